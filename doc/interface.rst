@@ -1,0 +1,344 @@
+Shieldbug-DCC interface
+=======================
+
+Shieldbug-DCC takes sixteen 8b10b links from two front-end hybrids and sends their hits to the board FPGA as a stream of 32-bit words on two 8-bit output lanes. This note gives everything that is seen at the pads and in the configuration registers, and is the reference for the testbench and the Python model in ``model/``.
+
+Pads
+----
+
+Every signal port is a pad cell of the kit's ``sg13g2_io`` library. North and south pads are listed from west to east, east and west pads from south to north. Each lane's nine pads are contiguous, with the clock pad fifth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pads in order
+   * - west
+     - ``VSS``, ``VDD``, ``IOVSS``, ``IOVDD``, ``rx_a_data[0]`` to ``rx_a_data[3]``, ``rx_clk_a``, ``rx_a_data[4]`` to ``rx_a_data[7]``, ``IOVDD``, ``IOVSS``, ``VDD``, ``VSS``
+   * - south
+     - ``VSS``, ``VDD``, ``IOVSS``, ``IOVDD``, ``rx_b_data[0]`` to ``rx_b_data[3]``, ``rx_clk_b``, ``rx_b_data[4]`` to ``rx_b_data[7]``, ``IOVDD``, ``IOVSS``, ``VDD``, ``VSS``
+   * - east
+     - ``VSS``, ``VDD``, ``IOVSS``, ``IOVDD``, ``tx0_data[0]`` to ``tx0_data[3]``, ``tx_fclk0``, ``tx0_data[4]`` to ``tx0_data[7]``, ``IOVDD``, ``IOVSS``, ``VDD``, ``VSS``
+   * - north
+     - ``VSS``, ``VDD``, ``IOVSS``, ``IOVDD``, ``rst_n``, ``cmd_in``, ``scan_en``, ``cmd_phase``, ``clk_core``, ``tx1_data[0]`` to ``tx1_data[3]``, ``tx_fclk1``, ``tx1_data[4]`` to ``tx1_data[7]``, ``IOVDD``, ``IOVSS``, ``VDD``, ``VSS``
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - pad cell
+     - function
+   * - ``clk_core``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 100 MHz board clock
+   * - ``rx_clk_a``, ``rx_clk_b``
+     - in
+     - ``sg13g2_IOPadIn``
+     - 40 MHz lane clocks forwarded by the hybrids
+   * - ``rx_a_data[7:0]``, ``rx_b_data[7:0]``
+     - in
+     - ``sg13g2_IOPadIn``
+     - DDR link data, link ``n`` of lane A on ``rx_a_data[n]``, link ``8+n`` of lane B on ``rx_b_data[n]``; scan inputs in ``shift``
+   * - ``tx0_data[7:0]``, ``tx1_data[7:0]``
+     - out
+     - ``sg13g2_IOPadOut30mA``
+     - output stream, bits 7:0 and 15:8 of each half-word; scan outputs in ``shift``
+   * - ``tx_fclk0``, ``tx_fclk1``
+     - out
+     - ``sg13g2_IOPadOut30mA``
+     - forwarded clocks, the inverse of ``clk_core``
+   * - ``rst_n``
+     - in
+     - ``sg13g2_IOPadIn``
+     - asynchronous reset, active low
+   * - ``cmd_in``
+     - in
+     - ``sg13g2_IOPadIn``
+     - command line, idle high
+   * - ``cmd_phase``
+     - out
+     - ``sg13g2_IOPadOut30mA``
+     - command sampling phase
+   * - ``scan_en``
+     - in
+     - ``sg13g2_IOPadIn``
+     - scan shift enable, held low in functional use
+   * - ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
+     - supply
+     - ``sg13g2_IOPadVdd``, ``Vss``, ``IOVdd``, ``IOVss``
+     - core and pad ring supplies, two of each kind on every edge
+
+Clocks at the board
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - duty cycle
+     - edge rate at the pad (10 to 90%)
+   * - ``clk_core``
+     - 100 MHz
+     - 45 to 55%
+     - 0.5 ns or faster
+   * - ``rx_clk_a``, ``rx_clk_b``
+     - 40 MHz, asynchronous to each other and to ``clk_core``
+     - 45 to 55%
+     - 0.5 ns or faster
+
+The forwarded clocks are ``clk_core`` inverted, so a rising ``tx_fclk`` edge falls in the middle of each output bit. In scan shift all three clock pads are driven by the tester at 25 MHz.
+
+Pad timing
+----------
+
+All figures are at the pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - reference
+     - requirement
+   * - ``rx_a_data``, ``rx_b_data``
+     - every edge of the lane's ``rx_clk``
+     - data stable from 3.5 ns before to 3.5 ns after the edge
+   * - ``tx0_data``, ``tx1_data``
+     - rising edge of the lane's ``tx_fclk``
+     - data valid from 3.0 ns before to 3.0 ns after the edge, with an 8 pF load
+   * - ``cmd_in``
+     - the rising ``clk_core`` edge that starts a 20 ns sampling window
+     - changes between 2.0 ns and 9.0 ns after that edge
+   * - ``cmd_phase``
+     - rising ``clk_core`` edge
+     - changes 9.0 ns or less after the edge, 8 pF load
+   * - ``rst_n``
+     - none
+     - asynchronous, see Resets
+
+Links
+-----
+
+Each link carries 8b10b code groups (IEEE Std 802.3, clause 36) at 80 Mb/s. A link bit is captured at each edge of the lane clock, and the bit taken at a rising edge comes before the bit taken at the following falling edge. Code-group bits are sent in the order ``a`` first to ``j`` last.
+
+The only control symbol is the comma K28.5. The receiver looks for the comma sequence (``0011111`` or ``1100000`` in bits ``abcdeif``) at every bit offset and aligns its symbol boundary to the last comma found. Running disparity is taken from each comma: after K28.5 in its RD- form the running disparity is positive, after its RD+ form negative. A link is aligned from its first comma. It loses alignment after four consecutive code errors and then delivers nothing until the next comma.
+
+Per symbol the receiver reports one of the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - meaning
+     - counted as a line error
+   * - comma
+     - idle, frame boundary
+     - no
+   * - data symbol
+     - one byte
+     - no
+   * - code error
+     - not a valid code group, or a control symbol other than K28.5
+     - yes
+   * - disparity error
+     - a valid data code group of the wrong disparity; the running disparity then follows the received group
+     - yes
+
+Frames
+------
+
+A frame is three data symbols. The first data symbol after a comma starts a frame, and frames may follow each other with no comma between. Bytes are sent first to last as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - hit frame
+     - epoch-marker frame
+   * - 0
+     - type ``0x1`` in bits 7:4, hit data bits 11:8 in bits 3:0
+     - type ``0x2`` in bits 7:4, bits 3:0 not used
+   * - 1
+     - hit data bits 7:0
+     - epoch value
+   * - 2
+     - fine time
+     - not used
+
+Each link keeps an 8-bit epoch, zero after reset. An epoch-marker frame advances it by one, wrapping from 255 to 0. Where the marker's epoch value differs from the advanced epoch, the link counts a line error and takes the marker's value. A hit frame becomes the hit word below with the current epoch, so the 16-bit time wraps from ``0xFFxx`` to ``0x00xx`` with the epoch.
+
+A frame is discarded, and one line error counted, when:
+
+- a comma arrives after its first or second byte (a frame cut by a comma);
+- its type is neither ``0x1`` nor ``0x2``.
+
+A code or disparity error discards the frame in progress without a second count, and the link discards data symbols until the next comma.
+
+Hit word
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - link ID, 0 to 15
+   * - 27:16
+     - hit data
+   * - 15:8
+     - epoch
+   * - 7:0
+     - fine time
+
+The hits of one link leave in the order in which they arrived. The order between hits of different links is free.
+
+Link FIFOs
+----------
+
+Each link has a FIFO of 512 hit words. A hit that finds its link's FIFO full is dropped and counted in the link's drop count. Two links share one SRAM write port by taking alternate lane clock cycles, and two links share one read port by taking alternate core cycles whenever both hold words, so neither link of a pair can starve the other. The link mask (``LINK_MASK``) discards a link's hits before its FIFO, without a count; its line errors are still counted.
+
+Output stream
+-------------
+
+The output carries one 16-bit half-word per ``clk_core`` cycle: bits 7:0 on ``tx0_data`` and bits 15:8 on ``tx1_data``. A 32-bit word takes two cycles, bits 31:16 first. Words are records or idle words.
+
+A record is a header word and eight data words, 18 cycles in all. When no record is ready, the output sends idle words (``0x00000000``). During reset the output lanes send idle words and the forwarded clocks keep running.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:28
+     - record type, ``0xA`` data, ``0xC`` status
+   * - 27:24
+     - valid data words, 0 to 8
+   * - 23:16
+     - sequence number, zero after reset, one more for each record of either type, wrapping at 255
+   * - 15:8 and 7:0
+     - the ``EPOCH`` register when the header is sent
+
+A data record holds hit words in its first ``count`` data words, and zeros in the rest. A data record is closed when it holds eight hits, or when ``FLUSH_CYCLES`` core cycles have passed since its last hit arrived at the record with no further hit on its way. A hit then waits no longer than the flush time once it has reached the record stage. When the flush timer runs out in the same cycle as a hit reaches the record, the hit joins the record and the timer starts again.
+
+A status record answers a write to ``STATUS_REQUEST``. Its data word ``i`` is the register at address ``A+i`` (``A`` from the request, wrapping at 255) in bits 15:0, with the address in bits 23:16 and zeros in bits 31:24. Its count is 8, and its values are those of the cycle in which the request packet was accepted. A status record that is ready at a record boundary is sent before any data record.
+
+With all 16 links at their highest legal rate (one hit per three symbols), records leave back to back, one every 18 core cycles, as long as records are waiting. The mean record interval is then about 18.75 cycles.
+
+Command packets
+---------------
+
+``cmd_in`` is sampled every second core cycle, at the rising ``clk_core`` edges at which ``cmd_phase`` falls, so one sample covers a 20 ns window. The line idles high. A packet is a start bit (0) followed by 32 payload bits, most significant first: an 8-bit address, 16-bit data and a CRC-8.
+
+- The CRC uses the polynomial x^8 + x^2 + x + 1, starts from zero, and covers the address and the data, most significant bit first. A packet whose CRC is wrong is discarded and counted in ``CMD_ERRORS``.
+- The sender inserts a 0 after every run of three consecutive 1 bits among the payload bits, including a run at the end of the CRC. The decoder removes these bits. Four consecutive high samples within a packet therefore always mean idle: the part packet is discarded, counted as aborted in ``CMD_ERRORS``, and the decoder waits for the next start bit.
+- A packet takes 33 to 43 samples. The next start bit may follow the last bit of a packet at once.
+- Every packet is a register write, carried out in the cycle after its last bit is sampled. Packets are carried out in the order in which they arrive.
+- During ``rst_n`` the line is not sampled. After ``rst_n`` rises, the decoder accepts a start bit only once it has seen four high samples. A start bit that reaches the pad 20 core cycles or more after ``rst_n`` rises, after at least four idle samples, is accepted.
+
+Registers
+---------
+
+Registers are 16 bits wide. A write to a read-only or unmapped address is ignored, and an unmapped address reads as zero. A write to a counter register clears it. A counter saturates at its top value, and where an event meets a clear in the same cycle the clear wins and the event is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset value
+     - contents
+   * - ``0x00``
+     - ``ID``
+     - read
+     - ``0xDCC1``
+     - device identifier
+   * - ``0x01``
+     - ``CONTROL``
+     - read, write
+     - ``0x0000``
+     - bit 0 lane A soft reset, bit 1 lane B soft reset
+   * - ``0x02``
+     - ``LINK_MASK``
+     - read, write
+     - ``0x0000``
+     - bit ``n`` set discards link ``n``'s hits; a change takes effect within 8 lane clock cycles
+   * - ``0x03``
+     - ``EPOCH``
+     - read, write
+     - ``0x0000``
+     - epoch field of every header
+   * - ``0x04``
+     - ``FLUSH_CYCLES``
+     - read, write
+     - ``0x0100``
+     - flush time in core cycles; values below 16 act as 16
+   * - ``0x05``
+     - ``STATUS_REQUEST``
+     - write
+     - reads as ``0x0000``
+     - a write sends a status record of eight registers from the address in bits 7:0
+   * - ``0x06``
+     - ``LANE_STATUS``
+     - read
+     - ``0x0000``
+     - bit 0 lane A held in soft reset, bit 1 lane B held
+   * - ``0x07``
+     - ``CMD_ERRORS``
+     - read, write clears
+     - ``0x0000``
+     - bits 7:0 CRC errors, bits 15:8 aborted packets
+   * - ``0x08``
+     - ``HIGH_WATER``
+     - read, write clears
+     - ``0x0000``
+     - highest fill of any link FIFO seen by the read side, 0 to 512
+   * - ``0x09``
+     - ``ALIGNED``
+     - read
+     - ``0x0000``
+     - bit ``n`` set while link ``n`` is aligned
+   * - ``0x10`` to ``0x1F``
+     - ``LINK_COUNT0`` to ``15``
+     - read, write clears
+     - ``0x0000``
+     - bits 7:0 line errors, bits 15:8 dropped hits, of link ``n`` at ``0x10+n``
+
+Only one status request can wait at a time. Because a status record leaves within two record times and a packet takes at least 66 core cycles, a second request can never find the first still waiting.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps running
+     - minimum length
+   * - ``rst_n`` low
+     - every register in all three clock domains, the configuration registers, all FIFOs (their contents are lost), the output sequence
+     - the forwarded clocks
+     - 250 ns with all three clocks running
+   * - lane A soft reset (``CONTROL`` bit 0)
+     - lane A's receivers, deframers, FIFO write side and that lane's FIFO contents
+     - lane B, the output, the command decoder, all counters
+     - none: the handshake sets the length
+   * - lane B soft reset (``CONTROL`` bit 1)
+     - as lane A, for lane B
+     - lane A and the rest
+     - none
+
+``rst_n`` is asynchronous. Each clock domain leaves reset through its own synchronizer, at most three cycles of its own clock after ``rst_n`` rises, so 250 ns covers two lane clock cycles for the assertion to reach every register through its synchronizer and leaves margin. While a domain is in reset its port accepts nothing: lane inputs are ignored, ``cmd_in`` is not sampled and the output lanes send idle words.
+
+A lane soft reset starts when its ``CONTROL`` bit is set. From that cycle the core holds the lane's FIFOs empty, discards the lane's hits that have not yet reached the packing network, and clears the lane's read pointers. The request then crosses to the lane, which resets its logic and acknowledges. When the bit is cleared, the request is withdrawn once the acknowledgement has been seen, the lane leaves reset, and the hold ends when the lane's release has been acknowledged back to the core. ``LANE_STATUS`` shows the hold. With the lane clock stopped the lane never acknowledges, and the hold stays on until the clock runs again or ``rst_n`` is asserted.
+
+After any reset a link delivers hits only from frames that follow its first comma. Hits of a lane that had reached the packing network before the hold began are still sent, so each link's output around a soft reset is a leading part of its hits before the reset, in order, followed by every hit of the frames that start after the hold has ended and a comma has been seen.
+
+Scan
+----
+
+In shift mode (``scan_en`` high, all clocks from the tester at 25 MHz) there are sixteen scan chains, each inside one clock domain, with scan inputs on ``rx_a_data[7:0]`` and ``rx_b_data[7:0]`` and scan outputs on ``tx0_data[7:0]`` and ``tx1_data[7:0]``. The reset synchronizers are bypassed to inactive and every clock gate is open while ``scan_en`` is high. The chains' order and lengths are listed in the specification once they are stitched.

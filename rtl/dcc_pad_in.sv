@@ -1,0 +1,12 @@
+// Input pad of the kit's I/O library.
+module dcc_pad_in (
+  input  wire pad,
+  output wire core
+);
+
+  sg13g2_IOPadIn u_cell (
+    .pad(pad),
+    .p2c(core)
+  );
+
+endmodule

@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by working concrete cases through it against the kit's Liberty and LEF figures. A second review of the plan added cases 12 to 15. Each row names the fix that the design carries and the test or run that covers it. Bench runs are named by their plusargs (``signoff help function``), unit tests by their script in ``tests/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The baseline network steered by the top destination bit first: two adjacent valid words (destinations ``d`` and ``d+1``) meet at one layer-1 switch and want the same output. All eight heads valid at fill 0, the backlog case, fails.
+     - high
+     - Layer ``k`` steers by bit ``k`` of the destination, bit 0 first, and output ``o`` feeds slot bit-reverse(``o``), so adjacent words differ in the bit their switch uses at every layer.
+     - ``run_pack_network.sh``: every valid pattern at every fill offset for each ``NET_WIDTH`` from 4 to 8
+   * - 2
+     - No back-pressure on reads: the record buffer fills while up to eight words sit in the capture registers and more reads issue. The capture register has no hold, so words are overwritten while the read pointers advance.
+     - high
+     - Reads are enabled against credits: buffer space less every word in flight. Flow control acts on the read request only.
+     - bench ``test=overflow``: buffer held full by status records under full-rate traffic, every word checked
+   * - 3
+     - The lane clock gate hides commas: each K28.5 flips the running disparity, so after an odd number of commas a gated decoder holds the wrong disparity and flags a good symbol. A frame cut by a comma is never closed, and the last word of a burst waits in the gated pipeline.
+     - high
+     - Running disparity and a comma-seen flag per link live in the ungated receiver. The lane gate also opens while the lane pipeline is busy.
+     - bench ``test=line_errors`` (odd and even comma gaps, cut frames) and ``test=bursts``; ``run_lane.sh``
+   * - 4
+     - A part-filled record never leaves, and "accumulator not empty" keeps the packing branch clocked through every idle stretch. A lone word can be stranded in P1 when the gate closes one edge early.
+     - high
+     - A flush timer closes a partial record after ``FLUSH_CYCLES`` with its count in the header. The gate enable is head valid, P1 valid, flush pending or buffer not empty.
+     - bench ``test=bursts`` (every length modulo 8, then idle) and ``test=idle``
+   * - 5
+     - Throughput measured from a backlog drain only measures the framer's format, and legal traffic (42.7 M words/s against 44.4 M out) never builds a backlog by itself.
+     - medium
+     - ``record_cycles`` is the longest header-to-header interval when the next record was already waiting, under all 16 links at the legal maximum. The run also prints the mean interval, words lost and the deepest FIFO fill.
+     - bench ``test=workload``, goal ``bench_record_cycles`` at most 18
+   * - 6
+     - A lane soft reset that clears only the write side: with the read pointer at 300 and the write pointer reset to 0, the core sees 724 words and sends stale data.
+     - high
+     - Four-phase handshake. The core clears the lane's read pointers, head words and credits while the lane is held, and stays held with the lane clock stopped.
+     - bench ``test=resets``; ``run_link_fifo.sh``
+   * - 7
+     - Command packets without a delimiter: one truncated packet misframes every later packet until ``rst_n``, and random windows pass the CRC.
+     - medium
+     - ``cmd_in`` idles high, a packet opens with a start bit, and a part packet is dropped after four idle samples.
+     - bench ``test=commands``; ``run_cmd_decoder.sh``
+   * - 8
+     - With the FIFO read side, framer and command decoder ungated, about a third of the flop clock load runs in idle, against a 20% power limit.
+     - high
+     - Read side gated per macro with the lane activity flag on its own synchronizer; framer record path and command decoder registers gated.
+     - idle-to-full power ratio from bench ``test=idle`` against ``test=workload`` on the final netlist
+   * - 9
+     - DDR capture spread: the input pad falls about 0.6 ns slower than it rises at the slow corner, so the falling-capture flops lag by 0.72 ns against a 0.5 ns target.
+     - high
+     - Matched delay in the rising-capture branch, board edge rate fixed in the SDC.
+     - lane skew script, input table, both corners (after clock tree synthesis)
+   * - 10
+     - Output skew: the forwarded clock's rising edge comes from ``clk_core``'s falling edge, 0.6 ns late at the slow corner, which with derate uses most of the 1.0 ns budget.
+     - medium
+     - Matched delay in the output data flops' clock branch; board clock edge rate and duty cycle in the interface note and the SDC.
+     - lane skew script, output table, both corners (after clock tree synthesis)
+   * - 11
+     - ``clk_core`` insertion from the north-centre pad to the far end of channel B reaches 3.25 to 3.6 ns with a stock tree, against the 3.5 ns cap.
+     - medium
+     - Hand-placed trunk from the pad to the core centre with the root gates at its end, planned insertion 2.3 ns. ``B_CLK`` needs no useful skew.
+     - insertion and skew script after clock tree synthesis
+   * - 12
+     - Bit stuffing was missing: inside a packet a data bit of 1 looks like an idle sample, so a write of ``0x00F0`` (four ones in a row) was taken for idle and dropped, and many register values could not be written.
+     - high
+     - The sender inserts a 0 after every run of three ones among the payload bits and the decoder removes it, so four high samples always mean idle.
+     - ``run_cmd_decoder.sh`` (``0x00F0`` and ``0xFFFF``); bench ``test=commands``
+   * - 13
+     - The FIFO read clock gate can close before the last hit is captured: the pointers become equal one cycle before ``B_DOUT`` is loaded. A write pointer crossing after the activity flag has fallen is frozen in a gated synchronizer.
+     - high
+     - An ungated counter keeps each macro's read gate open for 8 core cycles after the last enable term falls.
+     - ``run_link_fifo.sh`` (last word after the flag falls); bench ``test=bursts``
+   * - 14
+     - A lane soft reset started the FIFO hold only on the acknowledgement, so a write pointer that had already jumped from 100 to 0 could reach the core first and old SRAM words were read as hits.
+     - high
+     - The hold starts in the cycle the ``CONTROL`` bit is set, before the request leaves, and ends only when the release has been acknowledged.
+     - ``run_link_fifo.sh`` (soft reset with both pointers at 100); bench ``test=resets``
+   * - 15
+     - A lane soft reset during idle left the read pointers uncleared, because the read-side clock was stopped and no enable term covered the hold.
+     - high
+     - The hold is an enable term of the lane's read gates, and the lane's soft reset an enable term of its lane clock gate.
+     - ``run_link_fifo.sh`` (soft reset with the read gate closed); bench ``test=resets``

@@ -123,7 +123,7 @@ Links
 
 Each link carries 8b10b code groups (IEEE Std 802.3, clause 36) at 80 Mb/s. A link bit is captured at each edge of the lane clock, and the bit taken at a rising edge comes before the bit taken at the following falling edge. Code-group bits are sent in the order ``a`` first to ``j`` last.
 
-The only control symbol is the comma K28.5. The receiver looks for the comma sequence (``0011111`` or ``1100000`` in bits ``abcdeif``) at every bit offset and aligns its symbol boundary to the last comma found. Running disparity is taken from each comma: after K28.5 in its RD- form the running disparity is positive, after its RD+ form negative. A link is aligned from its first comma. It loses alignment after four consecutive code errors and then delivers nothing until the next comma.
+The only control symbol is the comma K28.5. The receiver looks for the comma sequence (``0011111`` or ``1100000`` in bits ``abcdeif``) at every bit offset and aligns its symbol boundary to the last comma found. K28.1 and K28.7 also carry the sequence, so they move the boundary, but they decode as code errors. Running disparity is taken from each K28.5: after its RD- form the running disparity is positive, after its RD+ form negative, and a comma is never a disparity error. A link is aligned from its first K28.5. It loses alignment after four code errors with no other symbol between them. An unaligned link reports no symbols and counts no line errors until the next K28.5.
 
 Per symbol the receiver reports one of the following.
 
@@ -146,6 +146,7 @@ Per symbol the receiver reports one of the following.
      - a valid data code group of the wrong disparity; the running disparity then follows the received group
      - yes
 
+A code error leaves the running disparity unchanged.
 Frames
 ------
 
@@ -172,9 +173,9 @@ Each link keeps an 8-bit epoch, zero after reset. An epoch-marker frame advances
 A frame is discarded, and one line error counted, when:
 
 - a comma arrives after its first or second byte (a frame cut by a comma);
-- its type is neither ``0x1`` nor ``0x2``.
+- its type is neither ``0x1`` nor ``0x2`` (checked when the frame is complete).
 
-A code or disparity error discards the frame in progress without a second count, and the link discards data symbols until the next comma.
+A code or disparity error discards the frame in progress without a second count, and the link discards data symbols until the next comma. Code and disparity errors are still counted while the link discards. Epoch markers of a masked link still advance its epoch.
 
 Hit word
 --------
@@ -215,15 +216,17 @@ A record is a header word and eight data words, 18 cycles in all. When no record
    * - 31:28
      - record type, ``0xA`` data, ``0xC`` status
    * - 27:24
-     - valid data words, 0 to 8
+     - valid data words, 1 to 8 in a data record, 8 in a status record
    * - 23:16
      - sequence number, zero after reset, one more for each record of either type, wrapping at 255
-   * - 15:8 and 7:0
+   * - 15:0
      - the ``EPOCH`` register when the header is sent
 
-A data record holds hit words in its first ``count`` data words, and zeros in the rest. A data record is closed when it holds eight hits, or when ``FLUSH_CYCLES`` core cycles have passed since its last hit arrived at the record with no further hit on its way. A hit then waits no longer than the flush time once it has reached the record stage. When the flush timer runs out in the same cycle as a hit reaches the record, the hit joins the record and the timer starts again.
+Words start on a fixed two-cycle grid from reset, so the upper half of a word is always sent in the same cycle parity. The board finds that parity from the first non-zero half-word, since the upper half of a header is never zero.
 
-A status record answers a write to ``STATUS_REQUEST``. Its data word ``i`` is the register at address ``A+i`` (``A`` from the request, wrapping at 255) in bits 15:0, with the address in bits 23:16 and zeros in bits 31:24. Its count is 8, and its values are those of the cycle in which the request packet was accepted. A status record that is ready at a record boundary is sent before any data record.
+A data record holds hit words in its first ``count`` data words, and zeros in the rest. A data record is closed when it holds eight hits, or when ``FLUSH_CYCLES`` core cycles have passed since its last hit reached the record stage. When the flush timer runs out in the same cycle as a hit reaches the record, the hit joins the record and the timer starts again. With the output otherwise idle, a hit therefore leaves no later than ``FLUSH_CYCLES`` + 100 core cycles after the last bit of its frame reaches the pad.
+
+A status record answers a write to ``STATUS_REQUEST``. Its data word ``i`` is the register at address ``A+i`` (``A`` from the request, wrapping at 255) in bits 15:0, with the address in bits 23:16 and zeros in bits 31:24. Its count is 8, and its values are those that the registers held at the start of the cycle in which the request took effect. A status record that is ready at a record boundary is sent before any data record.
 
 With all 16 links at their highest legal rate (one hit per three symbols), records leave back to back, one every 18 core cycles, as long as records are waiting. The mean record interval is then about 18.75 cycles.
 
@@ -236,7 +239,7 @@ Command packets
 - The sender inserts a 0 after every run of three consecutive 1 bits among the payload bits, including a run at the end of the CRC. The decoder removes these bits. Four consecutive high samples within a packet therefore always mean idle: the part packet is discarded, counted as aborted in ``CMD_ERRORS``, and the decoder waits for the next start bit.
 - A packet takes 33 to 43 samples. The next start bit may follow the last bit of a packet at once.
 - Every packet is a register write, carried out in the cycle after its last bit is sampled. Packets are carried out in the order in which they arrive.
-- During ``rst_n`` the line is not sampled. After ``rst_n`` rises, the decoder accepts a start bit only once it has seen four high samples. A start bit that reaches the pad 20 core cycles or more after ``rst_n`` rises, after at least four idle samples, is accepted.
+- During ``rst_n`` the line is not sampled. After ``rst_n`` rises, the decoder accepts a start bit only once it has seen four consecutive high samples. A start bit is accepted when it reaches the pad 20 core cycles or more after ``rst_n`` rises and ``cmd_in`` has been high from ``rst_n``'s rise until then.
 
 Registers
 ---------
@@ -260,7 +263,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``CONTROL``
      - read, write
      - ``0x0000``
-     - bit 0 lane A soft reset, bit 1 lane B soft reset
+     - bit 0 lane A soft reset, bit 1 lane B soft reset, bits 15:2 read as zero
    * - ``0x02``
      - ``LINK_MASK``
      - read, write
@@ -275,7 +278,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``FLUSH_CYCLES``
      - read, write
      - ``0x0100``
-     - flush time in core cycles; values below 16 act as 16
+     - flush time in core cycles; reads back as written, and values below 16 act as 16
    * - ``0x05``
      - ``STATUS_REQUEST``
      - write

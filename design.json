@@ -9,6 +9,7 @@
     "rtl/dcc_pad_in.sv",
     "rtl/dcc_pad_out.sv",
     "rtl/dcc_pad_supply.sv",
+    "rtl/dcc_decode_8b10b.sv",
     "rtl/dcc_link_rx.sv",
     "rtl/dcc_deframer.sv",
     "rtl/dcc_lane.sv",
@@ -18,30 +19,65 @@
     "rtl/dcc_record_buffer.sv",
     "rtl/dcc_out_framer.sv",
     "rtl/dcc_pack_path.sv",
+    "rtl/dcc_event_counter.sv",
+    "rtl/dcc_high_water.sv",
     "rtl/dcc_cmd_decoder.sv",
     "rtl/dcc_core.sv",
     "rtl/dcc_chip.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 10, "target_ns": 10},
-    {"port": "rx_clk_a", "period_ns": 25, "target_ns": 25},
-    {"port": "rx_clk_b", "period_ns": 25, "target_ns": 25}
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "rx_clk_a",
+      "period_ns": 25,
+      "target_ns": 25
+    },
+    {
+      "port": "rx_clk_b",
+      "period_ns": 25,
+      "target_ns": 25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dcc_tb",
-    "files": ["tb/dcc_tb.sv"],
+    "files": [
+      "tb/dcc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dcc_model.py",
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/dcc_chip.func.sdc"]},
-  "goal": {"figure": "bench_record_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/Makefile",
+    "sdc": [
+      "constraints/dcc_chip.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_record_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -50,15 +50,12 @@
   },
   "bench": {
     "top": "dcc_tb",
-    "files": [
-      "tb/dcc_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload"
-    ]
+    "files": ["tb/dcc_tb_pkg.sv", "tb/dcc_tb_monitor.sv", "tb/dcc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/model"],
+    "seconds": 15,
+    "plusargs": ["+test=workload", "+test=idle", "+test=bursts", "+test=model", "+test=resets +seed=1", "+test=resets +seed=7",
+                 "+test=lanes +seed=3", "+test=commands", "+test=errors", "+test=overflow"]
   },
   "spec": "doc/interface.rst",
   "model": "model/dcc_model.py",

@@ -224,7 +224,7 @@ A record is a header word and eight data words, 18 cycles in all. When no record
 
 Words start on a fixed two-cycle grid from reset, so the upper half of a word is always sent in the same cycle parity. The board finds that parity from the first non-zero half-word, since the upper half of a header is never zero.
 
-A data record holds hit words in its first ``count`` data words, and zeros in the rest. A data record is closed when it holds eight hits, or when ``FLUSH_CYCLES`` core cycles have passed since its last hit reached the record stage. When the flush timer runs out in the same cycle as a hit reaches the record, the hit joins the record and the timer starts again. With the output otherwise idle, a hit therefore leaves no later than ``FLUSH_CYCLES`` + 100 core cycles after the last bit of its frame reaches the pad.
+A data record holds hit words in its first ``count`` data words, and zeros in the rest. A data record is closed when it holds eight hits, or when ``FLUSH_CYCLES`` core cycles have passed since its last hit reached the record stage. When the flush timer runs out in the same cycle as a hit reaches the record, the hit joins the record and the timer starts again. With the output otherwise idle, every hit of a record has therefore left no later than ``FLUSH_CYCLES`` + 100 core cycles after the last bit of the record's latest hit frame reaches the pad.
 
 A status record answers a write to ``STATUS_REQUEST``. Its data word ``i`` is the register at address ``A+i`` (``A`` from the request, wrapping at 255) in bits 15:0, with the address in bits 23:16 and zeros in bits 31:24. Its count is 8, and its values are those that the registers held at the start of the cycle in which the request took effect. A status record that is ready at a record boundary is sent before any data record.
 
@@ -236,7 +236,7 @@ Command packets
 ``cmd_in`` is sampled every second core cycle, at the rising ``clk_core`` edges at which ``cmd_phase`` falls, so one sample covers a 20 ns window. The line idles high. A packet is a start bit (0) followed by 32 payload bits, most significant first: an 8-bit address, 16-bit data and a CRC-8.
 
 - The CRC uses the polynomial x^8 + x^2 + x + 1, starts from zero, and covers the address and the data, most significant bit first. A packet whose CRC is wrong is discarded and counted in ``CMD_ERRORS``.
-- The sender inserts a 0 after every run of three consecutive 1 bits among the payload bits, including a run at the end of the CRC. The decoder removes these bits. Four consecutive high samples within a packet therefore always mean idle: the part packet is discarded, counted as aborted in ``CMD_ERRORS``, and the decoder waits for the next start bit.
+- The sender inserts a 0 after every run of three consecutive 1 bits among the payload bits, including a run at the end of the CRC. The decoder removes these bits. A packet whose final stuffed 0 is missing is aborted. Four consecutive high samples within a packet therefore always mean idle: the part packet is discarded, counted as aborted in ``CMD_ERRORS``, and the decoder waits for the next start bit.
 - A packet takes 33 to 43 samples. The next start bit may follow the last bit of a packet at once.
 - Every packet is a register write, carried out in the cycle after its last bit is sampled. Packets are carried out in the order in which they arrive.
 - During ``rst_n`` the line is not sampled. After ``rst_n`` rises, the decoder accepts a start bit only once it has seen four consecutive high samples. A start bit is accepted when it reaches the pad 20 core cycles or more after ``rst_n`` rises and ``cmd_in`` has been high from ``rst_n``'s rise until then.
@@ -327,7 +327,7 @@ Resets
      - the forwarded clocks
      - 250 ns with all three clocks running
    * - lane A soft reset (``CONTROL`` bit 0)
-     - lane A's receivers, deframers, FIFO write side and that lane's FIFO contents
+     - lane A's receivers, deframers (epochs to zero), FIFO write side and that lane's FIFO contents
      - lane B, the output, the command decoder, all counters
      - none: the handshake sets the length
    * - lane B soft reset (``CONTROL`` bit 1)
@@ -335,7 +335,7 @@ Resets
      - lane A and the rest
      - none
 
-``rst_n`` is asynchronous. Each clock domain leaves reset through its own synchronizer, at most three cycles of its own clock after ``rst_n`` rises, so 250 ns covers two lane clock cycles for the assertion to reach every register through its synchronizer and leaves margin. While a domain is in reset its port accepts nothing: lane inputs are ignored, ``cmd_in`` is not sampled and the output lanes send idle words.
+``rst_n`` is asynchronous. Each clock domain leaves reset through its own synchronizer, at most three cycles of its own clock after ``rst_n`` rises, so 250 ns covers two lane clock cycles for the assertion to reach every register through its synchronizer and leaves margin. While a domain is in reset its port accepts nothing: lane inputs are ignored, ``cmd_in`` is not sampled and the output lanes send idle words, from at most four core cycles after ``rst_n`` falls.
 
 A lane soft reset starts when its ``CONTROL`` bit is set. From that cycle the core holds the lane's FIFOs empty, discards the lane's hits that have not yet reached the packing network, and clears the lane's read pointers. The request then crosses to the lane, which resets its logic and acknowledges. When the bit is cleared, the request is withdrawn once the acknowledgement has been seen, the lane leaves reset, and the hold ends when the lane's release has been acknowledged back to the core. ``LANE_STATUS`` shows the hold. With the lane clock stopped the lane never acknowledges, and the hold stays on until the clock runs again or ``rst_n`` is asserted.
 

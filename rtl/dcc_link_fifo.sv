@@ -144,6 +144,8 @@ module dcc_link_fifo (
   logic             read_stage;      // word in the SRAM output stage
   logic             capture_valid;
   logic [31:0]      capture_word;
+  logic [1:0][9:0]  fill_next;
+  logic [1:0][9:0]  fill_register;
 
   dcc_sync #(
     .WIDTH(20)
@@ -162,7 +164,8 @@ module dcc_link_fifo (
 
     // The hold empties the FIFO from its first cycle, before the pointers clear on the next edge
     assign write_pointer_core = gray_to_binary(write_gray_core[link]);
-    assign fill[link] = hold ? 10'd0 : write_pointer_core - read_pointer[link];
+    assign fill_next[link] = write_pointer_core - read_pointer[link];
+    assign fill[link] = hold ? 10'd0 : fill_register[link];
   end
 
   // alternate links when both hold words
@@ -191,6 +194,15 @@ module dcc_link_fifo (
       end
       read_stage <= read_issue;
       capture_valid <= read_stage;
+    end
+  end
+
+  // Registered so that the Gray decode and subtract stay out of the HIGH_WATER maximum
+  always_ff @(posedge clk_read or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fill_register <= '0;
+    end else begin
+      fill_register <= fill_next;
     end
   end
 

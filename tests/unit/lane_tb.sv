@@ -358,7 +358,7 @@ module lane_tb;
     pipeline_last = |word_valid || fifo_busy || soft_reset;
   end
 
-  // TEST HELPERS
+  // TEST TASKS
   int seed = 12345;
 
   function automatic int random_below(input int limit);

@@ -1,0 +1,69 @@
+DESIGN := dcc_chip
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW_DIR)/..)
+
+THREADS ?= 4
+RESULTS_DIR ?= $(ROOT)/build/flow/$(DESIGN)
+REPORTS_DIR := $(RESULTS_DIR)/reports
+LOGS_DIR := $(RESULTS_DIR)/logs
+EARLY_DIR ?= $(ROOT)/build/signoff_early
+
+RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json))
+
+export FLOW_SCRIPTS := $(FLOW_DIR)/scripts
+export RESULTS_DIR REPORTS_DIR RTL_FILES
+export SDC_FUNC := $(ROOT)/constraints/$(DESIGN).func.sdc
+export SPEC := $(ROOT)/doc/interface.rst
+export TMPDIR := /tmp
+export OMP_NUM_THREADS := $(THREADS)
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef,$(PLATFORM_LEF)/sg13g2_io.lef,$(PLATFORM_LEF)/bondpad_70x70.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+
+# Runs one stage with its log, and adds its wall time to the stage table
+define stage
+	@mkdir -p $(REPORTS_DIR) $(LOGS_DIR)
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); cd $(ROOT) && $(2) > $(LOGS_DIR)/$(1).log 2>&1; status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS_DIR)/stage_times.txt; \
+	  if [ $$status -ne 0 ]; then tail -20 $(LOGS_DIR)/$(1).log; exit $$status; fi
+endef
+
+.PHONY: synth floorplan pdn place place_report check_floorplan early ci clean
+
+synth: $(RESULTS_DIR)/1_synth.v
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+pdn: $(RESULTS_DIR)/2_pdn.odb
+place: $(RESULTS_DIR)/3_place.odb
+
+$(RESULTS_DIR)/1_synth.v: $(RTL_FILES) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/libraries.tcl
+	$(call stage,1_synth,yosys -c $(FLOW_DIR)/scripts/synth.tcl)
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.v $(SDC_FUNC) $(FLOW_DIR)/scripts/floorplan.tcl \
+  $(FLOW_DIR)/scripts/scan_swap.tcl
+	$(call stage,2_floorplan,$(OPENROAD) $(FLOW_DIR)/scripts/floorplan.tcl)
+
+$(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/2_floorplan.odb $(FLOW_DIR)/scripts/pdn.tcl
+	$(call stage,2_pdn,$(OPENROAD) $(FLOW_DIR)/scripts/pdn.tcl)
+
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/io_flops.tcl
+	$(call stage,3_place,$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl)
+
+place_report: $(RESULTS_DIR)/3_place.odb
+	$(call stage,3_report_slow,CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)
+	$(call stage,3_report_fast,CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)
+	$(call stage,3_image,klayout -b -r $(FLOW_DIR)/scripts/layout_image.py -rd layout=$(REPORTS_DIR)/3_place.def \
+	  -rd image=$(REPORTS_DIR)/3_place.png -rd lefs=$(IMAGE_LEFS))
+
+check_floorplan: $(RESULTS_DIR)/3_place.odb
+	$(call stage,check_floorplan,CHECK_DB=$(RESULTS_DIR)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/check_floorplan.tcl)
+
+early: $(RESULTS_DIR)/3_place.odb
+	cd $(ROOT) && signoff run signoff/$(DESIGN).toml --early $(RESULTS_DIR)/3_place.odb --out $(EARLY_DIR) -j $(THREADS)
+
+ci: place check_floorplan early
+
+clean:
+	rm -rf $(RESULTS_DIR) $(EARLY_DIR)

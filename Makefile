@@ -4,9 +4,9 @@ SIGNOFF_CONFIG := signoff/dcc_chip.toml
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: ci test model-test unit bench early floorplan-check flow-place vectors signoff
+.PHONY: ci test model-test unit bench flow-place vectors signoff
 
-ci: test bench flow-place early floorplan-check
+ci: test bench flow-place
 
 test: model-test unit
 
@@ -27,16 +27,11 @@ vectors:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_function
 
-# FLOW THROUGH GLOBAL PLACEMENT
+# FLOW THROUGH PLACEMENT
+# Detailed placement, the floorplan check and signoff --early on the placed database.
 flow-place:
 	$(MAKE) -C flow ci THREADS=$(THREADS)
 
-early: flow-place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early build/flow/dcc_chip/3_place.odb --out build/signoff/ci_early
-
-floorplan-check: flow-place
-	$(MAKE) -C flow check_floorplan
-
 signoff:
-	$(MAKE) -C flow all THREADS=$(THREADS)
+	$(MAKE) -C flow place THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -26,7 +26,7 @@ The plan was reviewed before any RTL was written, by working concrete cases thro
      - The lane clock gate hides commas: each K28.5 flips the running disparity, so after an odd number of commas a gated decoder holds the wrong disparity and flags a good symbol. A frame cut by a comma is never closed, and the last word of a burst waits in the gated pipeline.
      - high
      - Running disparity and a comma-seen flag per link live in the ungated receiver. The lane gate also opens while the lane pipeline is busy.
-     - bench ``test=line_errors`` (odd and even comma gaps, cut frames) and ``test=bursts``; ``run_lane.sh``
+     - bench ``test=errors`` (odd and even comma gaps, cut frames) and ``test=bursts``; ``run_lane.sh``
    * - 4
      - A part-filled record never leaves, and "accumulator not empty" keeps the packing branch clocked through every idle stretch. A lone word can be stranded in P1 when the gate closes one edge early.
      - high
@@ -41,7 +41,7 @@ The plan was reviewed before any RTL was written, by working concrete cases thro
      - A lane soft reset that clears only the write side: with the read pointer at 300 and the write pointer reset to 0, the core sees 724 words and sends stale data.
      - high
      - Four-phase handshake. The core clears the lane's read pointers, head words and credits while the lane is held, and stays held with the lane clock stopped.
-     - bench ``test=resets``; ``run_link_fifo.sh``
+     - bench ``test=lanes``; ``run_link_fifo.sh``
    * - 7
      - Command packets without a delimiter: one truncated packet misframes every later packet until ``rst_n``, and random windows pass the CRC.
      - medium
@@ -51,22 +51,22 @@ The plan was reviewed before any RTL was written, by working concrete cases thro
      - With the FIFO read side, framer and command decoder ungated, about a third of the flop clock load runs in idle, against a 20% power limit.
      - high
      - Read side gated per macro with the lane activity flag on its own synchronizer; framer record path and command decoder registers gated.
-     - idle-to-full power ratio from bench ``test=idle`` against ``test=workload`` on the final netlist
+     - flop clock load estimate from ``1_synth.v`` (run r01, 12.6%); the measured ratio from bench ``test=idle`` against ``test=workload`` on the final netlist is not run yet
    * - 9
      - DDR capture spread: the input pad falls about 0.6 ns slower than it rises at the slow corner, so the falling-capture flops lag by 0.72 ns against a 0.5 ns target.
      - high
      - Matched delay in the rising-capture branch, board edge rate fixed in the SDC.
-     - lane skew script, input table, both corners (after clock tree synthesis)
+     - lane skew script, input table, both corners, after clock tree synthesis (not built yet)
    * - 10
      - Output skew: the forwarded clock's rising edge comes from ``clk_core``'s falling edge, 0.6 ns late at the slow corner, which with derate uses most of the 1.0 ns budget.
      - medium
      - Matched delay in the output data flops' clock branch; board clock edge rate and duty cycle in the interface note and the SDC.
-     - lane skew script, output table, both corners (after clock tree synthesis)
+     - lane skew script, output table, both corners, after clock tree synthesis (not built yet)
    * - 11
      - ``clk_core`` insertion from the north-centre pad to the far end of channel B reaches 3.25 to 3.6 ns with a stock tree, against the 3.5 ns cap.
      - medium
      - Hand-placed trunk from the pad to the core centre with the root gates at its end, planned insertion 2.3 ns. ``B_CLK`` needs no useful skew.
-     - insertion and skew script after clock tree synthesis
+     - insertion and skew script after clock tree synthesis (not built yet)
    * - 12
      - Bit stuffing was missing: inside a packet a data bit of 1 looks like an idle sample, so a write of ``0x00F0`` (four ones in a row) was taken for idle and dropped, and many register values could not be written.
      - high
@@ -81,9 +81,9 @@ The plan was reviewed before any RTL was written, by working concrete cases thro
      - A lane soft reset started the FIFO hold only on the acknowledgement, so a write pointer that had already jumped from 100 to 0 could reach the core first and old SRAM words were read as hits.
      - high
      - The hold starts in the cycle the ``CONTROL`` bit is set, before the request leaves, and ends only when the release has been acknowledged.
-     - ``run_link_fifo.sh`` (soft reset with both pointers at 100); bench ``test=resets``
+     - ``run_link_fifo.sh`` (soft reset with both pointers at 100); bench ``test=lanes``
    * - 15
      - A lane soft reset during idle left the read pointers uncleared, because the read-side clock was stopped and no enable term covered the hold.
      - high
      - The hold is an enable term of the lane's read gates, and the lane's soft reset an enable term of its lane clock gate.
-     - ``run_link_fifo.sh`` (soft reset with the read gate closed); bench ``test=resets``
+     - ``run_link_fifo.sh`` (soft reset with the read gate closed); bench ``test=lanes``

@@ -35,4 +35,5 @@ for layer in view.each_layer():
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(image, 1600, 1600)
+pixels = int(size) if "size" in globals() else 1600
+view.save_image(image, pixels, pixels)

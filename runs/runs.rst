@@ -1,0 +1,34 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is in ns at the slow corner (``slow_1p08V_125C``, 5% derates, the SDC's uncertainty), with ideal clocks before the clock tree. Hold is the worst of the slow and fast corners. Area is standard cells without buffers and ties. Overflow and DRC are not reached before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - setup WNS (TNS) per clock
+     - hold WNS
+     - overflow
+     - DRC
+     - cells, area
+   * - r01
+     - working tree before ``73aa928``
+     - placement
+     - ``clk_core`` -0.386 (-4.34), ``rx_clk_a`` -0.572 (-3.70), ``rx_clk_b`` -0.054 (-0.13), ``tx_fclk0/1`` -3.59 (-28.7)
+     - -0.493
+     - not run
+     - not run
+     - 24,911, 472,437 um2
+   * - r02
+     - ``e117697``
+     - placement
+     - ``clk_core`` +0.456 (0), ``rx_clk_a`` +1.555 (0), ``rx_clk_b`` +1.554 (0), ``tx_fclk0`` -3.664 (-28.9), ``tx_fclk1`` -3.578 (-28.6)
+     - -0.484
+     - not run
+     - not run
+     - 25,192, 563,625 um2 after the scan swap
+
+The ``tx_fclk`` rows are not a timing result: before the tree, only the data carries the output pad's 4.1 ns at 8 pF, while the forwarded clock's identical pad is not yet in its latency. They are judged after clock tree synthesis (see r02).

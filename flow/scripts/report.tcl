@@ -37,6 +37,25 @@ foreach group [sta::path_group_names] {
 }
 close $summary
 
+# FORWARDED CLOCKS
+# With ideal clocks only the data carries the output pad (4 ns at 8 pF), not the forwarded clock's own
+# pad. Propagating every clock over the unbuffered nets puts both pads and the board clock pad on both
+# sides. The output flops' branch of the tree adds to the data only until the forwarded-clock inverter
+# hangs on that same branch, which the clock tree stage sees to.
+set_propagated_clock [all_clocks]
+set forwarded [open $reports/place_slack_forwarded_$corner.txt w]
+puts $forwarded [format "%-14s %-5s %9s" group check wns_ns]
+foreach group {tx_fclk0 tx_fclk1} {
+  foreach delay {max min} check {setup hold} {
+    set path [lindex [find_timing_paths -path_group [list $group] -path_delay $delay -sort_by_slack] 0]
+    puts $forwarded [format "%-14s %-5s %9.3f" $group $check [get_property $path slack]]
+  }
+}
+close $forwarded
+report_checks -path_delay max -path_group tx_fclk0 -format full_clock_expanded -digits 3 \
+  > $reports/place_forwarded_$corner.rpt
+unset_propagated_clock [all_clocks]
+
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
   -digits 3 > $reports/place_setup_$corner.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \

@@ -25,10 +25,10 @@ One row per flow run that decided something. Slack is in ns at the slow corner (
    * - r02
      - ``e117697``
      - placement
-     - ``clk_core`` +0.456 (0), ``rx_clk_a`` +1.555 (0), ``rx_clk_b`` +1.554 (0), ``tx_fclk0`` -3.664 (-28.9), ``tx_fclk1`` -3.578 (-28.6)
+     - ``clk_core`` +0.456 (0), ``rx_clk_a`` +1.555 (0), ``rx_clk_b`` +1.554 (0), ``tx_fclk0`` +0.472 (0), ``tx_fclk1`` +0.558 (0) with propagated clocks (-3.66 and -3.58 ideal)
      - -0.484
      - not run
      - not run
      - 25,192, 563,625 um2 after the scan swap
 
-The ``tx_fclk`` rows are not a timing result: before the tree, only the data carries the output pad's 4.1 ns at 8 pF, while the forwarded clock's identical pad is not yet in its latency. They are judged after clock tree synthesis (see r02).
+With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data carries the output pad's 4.1 ns at 8 pF, while the forwarded clock's identical pad is not in its latency. From commit ``27a7314`` on, the placement report also times the two forwarded-clock groups with every clock propagated over the unbuffered nets (see r02).

@@ -17,7 +17,7 @@ Figures are from run r02 (commit `e117697`, `runs/r02_pad_registers.rst`) unless
 | utilization | 53% starting figure | 53.2% at the floorplan, 54.5% placed | met |
 | core, die | square | core 2237.76 um, die 2963.52 um | |
 | setup, slow corner, placed, ideal clocks | 0 ns | `clk_core` +0.456, `rx_clk_a` +1.555, `rx_clk_b` +1.554 | met at placement |
-| setup, forwarded clocks | 0 ns | -3.66 with ideal clocks | open until the clock tree (see r02) |
+| setup, forwarded clocks | 0 ns | `tx_fclk0` +0.472, `tx_fclk1` +0.558 with propagated clocks (report of `27a7314` on the r02 placement) | met at placement; the tree must keep the inverter on the output flops' branch |
 | hold, slow and fast corners | 0 ns | -0.484 (SRAM write-side hold time) | open until hold repair after the tree |
 | insertion delay, every clock | 3.5 ns | not built | open |
 | `clk_core` skew | 0.6 ns | not built | open |

@@ -4,9 +4,9 @@ SIGNOFF_CONFIG := signoff/dcc_chip.toml
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: ci test model-test unit bench flow-place vectors signoff
+.PHONY: ci test model-test unit bench flow-place reset-x vectors signoff
 
-ci: test bench flow-place
+ci: test bench flow-place reset-x
 
 test: model-test unit
 
@@ -31,6 +31,11 @@ bench:
 # Detailed placement, the floorplan check and signoff --early on the placed database.
 flow-place:
 	$(MAKE) -C flow ci THREADS=$(THREADS)
+
+# FOUR-STATE RESET CHECK
+# Icarus on the synthesized netlist: no output is unknown after rst_n.
+reset-x: flow-place
+	bash tests/xcheck/run_reset_x.sh
 
 signoff:
 	$(MAKE) -C flow place THREADS=$(THREADS)

@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# NETLIST names the gate-level netlist to check (default: the synthesized one).
+set -euo pipefail
+root="$(cd "$(dirname "$0")/../.." && pwd)"
+netlist="${NETLIST:-$root/build/flow/dcc_chip/1_synth.v}"
+build="$root/build/xcheck"
+kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
+mkdir -p "$build"
+
+if [[ ! -f "$netlist" ]]; then
+  echo "netlist $netlist not found"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+iverilog -g2012 -DFUNCTIONAL -o "$build/reset_x.vvp" -s reset_x_tb \
+  "$kit/sg13g2_io/verilog/sg13g2_io.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$netlist" "$root/tests/xcheck/reset_x_tb.v" > "$build/build.log" 2>&1 || {
+  grep -v "sorry: ifnone" "$build/build.log" | tail -20
+  echo "0 passed, 1 failed"
+  exit 1
+}
+
+vvp -n "$build/reset_x.vvp" | tee "$build/run.log"
+grep -qx "1 passed, 0 failed" "$build/run.log"

@@ -127,3 +127,30 @@ foreach register [get_cells {*.stage[*}] {
 # seen to move by one code at a time, and it has no hold check.
 set_max_delay $crossing_bound -ignore_clock_latency -to $first_stage_inputs
 set_false_path -hold -to $first_stage_inputs
+
+# Once the chains are stitched, the ten clk_core chains start on rx_a_data[7:3] and rx_b_data[7:3], so these
+# pads also reach the scan data input of a clk_core register. With scan_en low that input is not selected,
+# but the timer applies no case analysis to the scan data checks. These crossings are bounded like the others,
+# after the pads' 9 ns input window, and have no hold check. The chain heads are the scan data inputs on the
+# pads' nets, through buffers; before stitching there are none.
+set chain_heads {}
+foreach pad [get_cells {u_pad_rx_a_data*.u_cell u_pad_rx_b_data*.u_cell}] {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]] \
+    -filter "direction == input"]
+  while {[llength $loads]} {
+    set pin [lindex $loads 0]
+    set loads [lrange $loads 1 end]
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+      lappend loads {*}[get_pins -of_objects [get_nets -of_objects \
+        [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
+    } elseif {[get_property $pin lib_pin_name] eq "SCD"} {
+      lappend chain_heads $pin
+    }
+  }
+}
+if {[llength $chain_heads]} {
+  set_max_delay [expr {9.0 + $crossing_bound}] -ignore_clock_latency -from [get_ports {rx_a_data[*] rx_b_data[*]}] \
+    -through $chain_heads -to [get_clocks clk_core]
+  set_false_path -hold -from [get_ports {rx_a_data[*] rx_b_data[*]}] -through $chain_heads -to [get_clocks clk_core]
+}

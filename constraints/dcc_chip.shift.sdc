@@ -43,16 +43,26 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0.5 -input
 set_load 8.0 [get_ports {tx0_data[*] tx1_data[*] tx_fclk0 tx_fclk1 cmd_phase}]
 
 # SCAN INPUTS
-# The tester changes the scan inputs from 2 to 10 ns after the rising edge of the lane's clock.
-set_input_delay -clock rx_clk_a -max 10.0 [get_ports {rx_a_data[*]}]
-set_input_delay -clock rx_clk_a -min 2.0 [get_ports {rx_a_data[*]}]
-set_input_delay -clock rx_clk_b -max 10.0 [get_ports {rx_b_data[*]}]
-set_input_delay -clock rx_clk_b -min 2.0 [get_ports {rx_b_data[*]}]
+# The tester changes the scan inputs from 2 to 10 ns after the rising edge of the clock of the chain that
+# each one starts: the lane's own clock on rx_a_data[2:0] and rx_b_data[2:0], clk_core on the others.
+set_input_delay -clock rx_clk_a -max 10.0 [get_ports {rx_a_data[0] rx_a_data[1] rx_a_data[2]}]
+set_input_delay -clock rx_clk_a -min 2.0 [get_ports {rx_a_data[0] rx_a_data[1] rx_a_data[2]}]
+set_input_delay -clock rx_clk_b -max 10.0 [get_ports {rx_b_data[0] rx_b_data[1] rx_b_data[2]}]
+set_input_delay -clock rx_clk_b -min 2.0 [get_ports {rx_b_data[0] rx_b_data[1] rx_b_data[2]}]
+set_input_delay -clock clk_core -max 10.0 \
+  [get_ports {rx_a_data[3] rx_a_data[4] rx_a_data[5] rx_a_data[6] rx_a_data[7]}]
+set_input_delay -clock clk_core -min 2.0 \
+  [get_ports {rx_a_data[3] rx_a_data[4] rx_a_data[5] rx_a_data[6] rx_a_data[7]}]
+set_input_delay -clock clk_core -max 10.0 \
+  [get_ports {rx_b_data[3] rx_b_data[4] rx_b_data[5] rx_b_data[6] rx_b_data[7]}]
+set_input_delay -clock clk_core -min 2.0 \
+  [get_ports {rx_b_data[3] rx_b_data[4] rx_b_data[5] rx_b_data[6] rx_b_data[7]}]
 set_input_delay -clock clk_core -max 10.0 [get_ports cmd_in]
 set_input_delay -clock clk_core -min 2.0 [get_ports cmd_in]
 
 # SCAN OUTPUTS
-# The tester strobes the outputs 10 ns before the next rising edge of clk_core.
+# The tester strobes the outputs 10 ns before the next rising edge of clk_core. The six lane chains end on
+# tx0_data[2:0] and tx1_data[7:5] through their scan-out muxes; the tester drives all clocks in phase.
 set_output_delay -clock clk_core -max 10.0 [get_ports {tx0_data[*] tx1_data[*] cmd_phase}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {tx0_data[*] tx1_data[*] cmd_phase}]
 

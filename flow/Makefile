@@ -14,6 +14,7 @@ RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c \
 export FLOW_SCRIPTS := $(FLOW_DIR)/scripts
 export RESULTS_DIR REPORTS_DIR RTL_FILES
 export SDC_FUNC := $(ROOT)/constraints/$(DESIGN).func.sdc
+export SDC_SHIFT := $(ROOT)/constraints/$(DESIGN).shift.sdc
 export SPEC := $(ROOT)/doc/interface.rst
 export TMPDIR := /tmp
 export OMP_NUM_THREADS := $(THREADS)
@@ -31,12 +32,16 @@ define stage
 	  if [ $$status -ne 0 ]; then tail -20 $(LOGS_DIR)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan pdn place place_report check_floorplan early ci clean
+.PHONY: synth floorplan pdn place place_report check_floorplan scan check_scan cts cts_report grt grt_report route early ci clean
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 pdn: $(RESULTS_DIR)/2_pdn.odb
 place: $(RESULTS_DIR)/3_place.odb
+scan: $(RESULTS_DIR)/3_scan.odb
+cts: $(RESULTS_DIR)/4_cts.odb
+grt: $(RESULTS_DIR)/5_grt.odb
+route: $(RESULTS_DIR)/5_route.odb
 
 $(RESULTS_DIR)/1_synth.v: $(RTL_FILES) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/libraries.tcl
 	$(call stage,1_synth,yosys -c $(FLOW_DIR)/scripts/synth.tcl)
@@ -50,6 +55,43 @@ $(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/2_floorplan.odb $(FLOW_DIR)/scripts/pdn
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/io_flops.tcl
 	$(call stage,3_place,$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl)
+
+$(RESULTS_DIR)/3_scan.odb: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/scripts/scan.tcl
+	$(call stage,3_scan,$(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl)
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_scan.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_shift.tcl \
+  $(SDC_FUNC) $(SDC_SHIFT)
+	$(call stage,4_cts,$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
+	$(call stage,4_cts_shift,$(OPENROAD) $(FLOW_DIR)/scripts/cts_shift.tcl)
+
+cts_report: $(RESULTS_DIR)/4_cts.odb
+	$(call stage,4_report_slow,STAGE=4_cts CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
+	$(call stage,4_report_fast,STAGE=4_cts CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
+	$(call stage,4_report_shift_slow,STAGE=4_cts CORNER=slow MODE=shift $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
+	$(call stage,4_report_shift_fast,STAGE=4_cts CORNER=fast MODE=shift $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
+
+$(RESULTS_DIR)/5_grt.odb: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/scripts/grt.tcl
+	$(call stage,5_grt,QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(THREADS) \
+	  $(FLOW_DIR)/scripts/grt.tcl)
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_grt.odb $(FLOW_DIR)/scripts/route.tcl
+	$(call stage,5_route,$(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
+
+grt_report: $(RESULTS_DIR)/5_grt.odb
+	$(call stage,5_report_slow,STAGE=5_grt CORNER=slow SPEF=$(RESULTS_DIR)/5_grt_slow.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
+	$(call stage,5_report_fast,STAGE=5_grt CORNER=fast SPEF=$(RESULTS_DIR)/5_grt_fast.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
+	$(call stage,5_report_shift_slow,STAGE=5_grt CORNER=slow MODE=shift SPEF=$(RESULTS_DIR)/5_grt_slow.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
+	$(call stage,5_report_shift_fast,STAGE=5_grt CORNER=fast MODE=shift SPEF=$(RESULTS_DIR)/5_grt_fast.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/clock_report.tcl)
+	$(call stage,5_image,klayout -b -r $(FLOW_DIR)/scripts/congestion_image.py -rd layout=$(REPORTS_DIR)/5_grt.def \
+	  -rd heatmap=$(REPORTS_DIR)/grt_congestion.csv -rd image=$(REPORTS_DIR)/5_grt_congestion.png -rd lefs=$(IMAGE_LEFS))
+
+check_scan: $(RESULTS_DIR)/3_scan.odb
+	$(call stage,check_scan,CHECK_DB=$(RESULTS_DIR)/3_scan.odb CHAIN_TABLE=$(REPORTS_DIR)/scan_chains.txt \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/check_scan.tcl)
 
 place_report: $(RESULTS_DIR)/3_place.odb
 	$(call stage,3_report_slow,CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/report.tcl)

@@ -1,0 +1,250 @@
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+read_db $results/3_scan.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_constraints $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pad_net {port pin} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getInst] isPad]} {
+      return [[[$iterm getInst] findITerm $pin] getNet]
+    }
+  }
+  error "port $port reaches no pad"
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Places a new cell centred on a point in microns; detailed placement makes it legal.
+proc add_cell {master name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x * $::dbu) - $width / 2}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Drives the given sink pins from a new net that the new cell's output carries.
+proc drive {inst net_name sinks} {
+  set net [odb::dbNet_create $::block $net_name]
+  [$inst findITerm X] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc centroid {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$x / [llength $insts] / $::dbu}] [expr {$y / [llength $insts] / $::dbu}]]
+}
+
+proc flop_through_buffers {iterm} {
+  set driver [driver_of [$iterm getNet]]
+  while {$driver ne ""} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      return $inst
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set driver [driver_of [[$inst findITerm A] getNet]]
+    } elseif {[string match sg13g2_mux2_* $master]} {
+      set driver [driver_of [[$inst findITerm A0] getNet]]
+    } else {
+      break
+    }
+  }
+  error "[[$iterm getInst] getName] is not driven by a flop"
+}
+
+# LANE CLOCK CAPTURE BRANCHES
+# The 16 capture flops of each input lane stay on a local branch beside the pads. The pad's rising edge
+# reaches the rising-capture flops through a delay cell that matches the pad's slower falling edge, which
+# reaches the falling-capture flops through their inverter. The rest of the domain hangs on a tree buffer.
+set tree_nets {}
+foreach clock {rx_clk_a rx_clk_b} lane {a b} {
+  set clock_net [pad_net $clock p2c]
+  set rising {}
+  set capture_flops {}
+  foreach bit {0 1 2 3 4 5 6 7} {
+    foreach iterm [[pad_net rx_${lane}_data\[$bit\] p2c] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend capture_flops $inst
+        if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+          lappend rising [$inst findITerm CLK]
+        }
+      }
+    }
+  }
+  set inverter ""
+  foreach iterm [$clock_net getITerms] {
+    if {[string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      set inverter [$iterm getInst]
+    }
+  }
+  if {[llength $capture_flops] != 16 || [llength $rising] != 8 || $inverter eq ""} {
+    error "$clock: [llength $capture_flops] capture flops, [llength $rising] rising, inverter '$inverter'"
+  }
+  lassign [centroid $capture_flops] x y
+  set delay [add_cell sg13g2_dlygate4sd3_1 clock_${clock}_capture_delay $x $y]
+  [$delay findITerm A] connect $clock_net
+  drive $delay ${clock}_capture_rise $rising
+  $inverter setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inverter setPlacementStatus PLACED
+
+  set others {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $delay && [$iterm getInst] ne $inverter} {
+      lappend others $iterm
+    }
+  }
+  set root [add_cell sg13g2_buf_8 clock_${clock}_root $x $y]
+  [$root findITerm A] connect $clock_net
+  drive $root ${clock}_root $others
+  lappend tree_nets ${clock}_root
+}
+
+# CLK_CORE TRUNK
+# From the north pad, two large buffers carry the clock into the spine, and a third at the core centre
+# drives the root gates, the free registers and the two output lane branches.
+set core [$block getCoreArea]
+set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set centre_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
+set core_top [microns [$core yMax]]
+set pad_box [[[driver_of [pad_net clk_core p2c]] getInst] getBBox]
+set pad_x [microns [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]]
+
+set clock_net [pad_net clk_core p2c]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks $iterm
+  }
+}
+set trunk_points [list [list $pad_x [expr {$core_top - 20.0}]] \
+  [list $centre_x [expr {($core_top + $centre_y) / 2.0}]] [list $centre_x $centre_y]]
+set trunk_input $clock_net
+set index 0
+foreach point $trunk_points {
+  lassign $point x y
+  set buffer [add_cell sg13g2_buf_16 clock_clk_core_trunk_$index $x $y]
+  [$buffer findITerm A] connect $trunk_input
+  set trunk_input [drive $buffer clk_core_trunk_$index {}]
+  incr index
+}
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $trunk_input
+}
+lappend tree_nets [$trunk_input getName]
+
+# OUTPUT LANE BRANCHES
+# Each output lane's eight flops and its forwarded-clock inverter share one branch of two leaf buffers
+# under a lane buffer, so that the tree's insertion is common to the data and the forwarded clock.
+foreach lane {0 1} {
+  set flops {}
+  foreach bit {0 1 2 3 4 5 6 7} {
+    set pad_input ""
+    foreach iterm [[pad_net tx${lane}_data\[$bit\] c2p] getITerms] {
+      if {[[$iterm getInst] isPad]} {
+        set pad_input $iterm
+      }
+    }
+    lappend flops [flop_through_buffers $pad_input]
+  }
+  set inverter [$block findInst u_fclk${lane}_invert.u_cell]
+  lassign [centroid [concat $flops [list $inverter]]] x y
+  set lane_buffer [add_cell sg13g2_buf_8 clock_tx${lane}_lane $x $y]
+  [$lane_buffer findITerm A] connect $trunk_input
+  set lane_net [drive $lane_buffer clk_core_tx${lane}_lane {}]
+
+  set low [concat [lrange $flops 0 3] [list $inverter]]
+  set high [lrange $flops 4 7]
+  foreach group [list $low $high] part {low high} {
+    set pins {}
+    foreach inst $group {
+      lappend pins [$inst findITerm [expr {$inst eq $inverter ? "A" : "CLK"}]]
+    }
+    lassign [centroid $group] x y
+    set leaf [add_cell sg13g2_buf_4 clock_tx${lane}_$part $x $y]
+    [$leaf findITerm A] connect $lane_net
+    drive $leaf clk_core_tx${lane}_$part $pins
+  }
+}
+
+# Every clock gate's output net gets its own tree.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+global_connect
+detailed_placement
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds the trees too: leaf clusters of 8 at most. Buffers every 100 um made
+# chains of 14 buffers across the die, so they stand 200 um apart.
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+write_db $results/4_1_cts.odb
+
+# TIMING REPAIR
+# The SDC is read again with the tree in place. Functional mode keeps scan_en low: the scan ports are lane
+# and output pads of other clocks, so a free enable would time the chains' ends as crossings. Shift paths
+# are repaired in a session of their own.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+
+# With both corners loaded, the forwarded clocks' latency mixes them and the output lanes read 3.5 ns off
+# either way. The lanes are balanced on the tree and judged one corner at a time, so repair leaves them out.
+set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]
+estimate_parasitics -placement
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/cts_check_placement.rpt
+global_connect
+
+write_db $results/4_2_func.odb

@@ -224,6 +224,34 @@ Scan
 
 All flops become scan flops (``sg13g2_sdfrbp_1``) after synthesis, before the power grid. Sixteen chains, each in one clock domain, run from the lane input pads to the lane output pads, so no lockup latches are needed. No chain ends on the first stage of a synchronizer.
 
+The chains are stitched by location after placement. A clock-domain chain ends on the output flop that drives its pad; a lane chain reaches its output pad through a scan-out multiplexer selected by ``scan_en``. Each lane's falling-edge capture flops lead its first chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - scan inputs
+     - scan outputs
+     - flops per chain
+   * - 0 to 2
+     - ``rx_clk_a``
+     - ``rx_a_data[0]``, ``[2]``, ``[1]``
+     - ``tx1_data[5]``, ``[7]``, ``[6]``
+     - 386
+   * - 3 to 5
+     - ``rx_clk_b``
+     - ``rx_b_data[0]``, ``[2]``, ``[1]``
+     - ``tx0_data[0]``, ``[2]``, ``[1]``
+     - 386, 386, 387
+   * - 6 to 15
+     - ``clk_core``
+     - ``rx_b_data[7]``, ``[3]``, ``[4]``, ``[5]``, ``rx_a_data[4]``, ``[6]``, ``[7]``, ``[5]``, ``rx_b_data[6]``, ``rx_a_data[3]``
+     - ``tx1_data[4]``, ``[0]``, ``[1]``, ``[2]``, ``tx0_data[4]``, ``[6]``, ``[7]``, ``[5]``, ``tx1_data[3]``, ``tx0_data[3]``
+     - 340 (chain 15: 341)
+
+The order of the flops in each chain is written by the scan stage to ``scan_chain_order.txt`` in its reports.
+
 Verification
 ------------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per flow run that decided something. Slack is in ns at the slow corner (``slow_1p08V_125C``, 5% derates, the SDC's uncertainty), with ideal clocks before the clock tree. Hold is the worst of the slow and fast corners. Area is standard cells without buffers and ties. Overflow and DRC are not reached before routing.
+One row per flow run that decided something. Slack is in ns at the slow corner (``slow_1p08V_125C``, 5% derates, the SDC's uncertainty), with ideal clocks before the clock tree and propagated clocks after it. Hold is the worst of the slow and fast corners. Area is standard cells without buffers and ties. Overflow and DRC are not reached before routing.
 
 .. list-table::
    :header-rows: 1
@@ -30,5 +30,13 @@ One row per flow run that decided something. Slack is in ns at the slow corner (
      - not run
      - not run
      - 25,192, 563,625 um2 after the scan swap
+   * - r03
+     - ``124ad27``
+     - detailed route
+     - after global route: ``clk_core`` +0.340, ``rx_clk_a`` +3.284, ``rx_clk_b`` +2.928, ``tx_fclk0`` +0.310, ``tx_fclk1`` +0.378 (all TNS 0)
+     - -0.145 (fast, 5 ``rx_clk_b`` paths)
+     - 0 at global route
+     - 0 router violations; 11 nets break the antenna rule
+     - 56.2% utilization after global route
 
 With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data carries the output pad's 4.1 ns at 8 pF, while the forwarded clock's identical pad is not in its latency. From commit ``27a7314`` on, the placement report also times the two forwarded-clock groups with every clock propagated over the unbuffered nets (see r02).

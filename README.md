@@ -4,28 +4,27 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 <img src="runs/r02_place.png" width="360" alt="placed dcc_chip">
 
-**Status: placed, not routed, not signed off.** The RTL, testbench, model, constraints and the flow through placement are in place. Clock trees, routing, GDS and the full sign-off run are still to come.
+**Status: routed, not signed off.** The RTL, testbench, model, constraints and the flow through detailed routing are in place (run r03). Hold closure after routing, the `clk_core` tree's insertion and skew, antennas, fill, seal ring, GDS and the full sign-off run are still to come.
 
 ## Targets
 
-Figures are from run r02 (commit `e117697`, `runs/r02_pad_registers.rst`) unless the row says otherwise.
+Each figure names its run; run records are in `runs/`.
 
-| target | limit | measured | state |
-|---|---|---|---|
-| record interval with records waiting | 18 core cycles | 18 (bench `test=workload`, mean 18.74, no word lost) | met in RTL simulation |
-| standard cells | about 31,000 (estimate) | 24,911 without buffers and ties (r01), `NET_WIDTH` = 8 | below the estimate |
-| utilization | 53% starting figure | 53.2% at the floorplan, 54.5% placed | met |
-| core, die | square | core 2237.76 um, die 2963.52 um | |
-| setup, slow corner, placed, ideal clocks | 0 ns | `clk_core` +0.456, `rx_clk_a` +1.555, `rx_clk_b` +1.554 | met at placement |
-| setup, forwarded clocks | 0 ns | `tx_fclk0` +0.472, `tx_fclk1` +0.558 with propagated clocks (report of `27a7314` on the r02 placement) | met at placement; the tree must keep the inverter on the output flops' branch |
-| hold, slow and fast corners | 0 ns | -0.484 (SRAM write-side hold time) | open until hold repair after the tree |
-| insertion delay, every clock | 3.5 ns | not built | open |
-| `clk_core` skew | 0.6 ns | not built | open |
-| input lane capture spread | 0.5 ns per lane | not built | open |
-| output lane data-to-clock skew | 1.0 ns per lane, both corners | not built | open |
-| idle-to-full standard-cell power | 20% | 12.6% of flop clock load, estimated from `1_synth.v` (r01) | estimate only |
-| static IR drop | 3% per rail | not run | open |
-| DRC, LVS | no marker | not run | open |
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| record interval with records waiting | 18 core cycles | 18 (mean 18.74, no word lost) | bench `test=workload`, `b303ddf` | met in RTL simulation |
+| standard cells | about 31,000 (estimate) | 24,911 without buffers and ties, `NET_WIDTH` = 8 | r01 | below the estimate |
+| utilization | 53% starting figure | 53.2% at the floorplan, 54.5% placed, 56.2% after global route | r02, r03 | met |
+| core, die | square | core 2237.76 um, die 2963.52 um | r02 | |
+| setup, slow corner | 0 ns | worst +0.310 (`tx_fclk0`) after global route, propagated clocks | r03 | met at global route |
+| hold, slow and fast corners | 0 ns | -0.145 (fast, 5 `rx_clk_b` paths) after global route | r03 | open |
+| insertion delay, every clock | 3.5 ns | `clk_core` 4.109, `rx_clk_a` 3.617, `rx_clk_b` 3.319 (slow) | r03 | open |
+| `clk_core` skew | 0.6 ns | 2.08 (slow), 1.34 (fast) arrival spread | r03 | open |
+| input lane capture spread | 0.5 ns per lane | 0.19 (slow), 0.10 (fast) | r03 | met after the tree |
+| output lane data-to-clock skew | 1.0 ns per lane, both corners | 0.53 (slow), 0.22 (fast) | r03 | met after the tree |
+| idle-to-full standard-cell power | 20% | 12.6% of flop clock load, estimated from `1_synth.v` | r01 | estimate only |
+| static IR drop | 3% per rail | not run | | open |
+| DRC, LVS | no marker | router: 0 violations; 11 nets over the antenna rule; KLayout decks not run | r03 | open |
 
 ## Tools
 
@@ -39,7 +38,9 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 |---|---|
 | `make test` | model tests (pytest) and unit tests in `tests/unit/` |
 | `make bench` | the sign-off's function checks on the testbench |
-| `make flow-place` | synthesis to detailed placement, reports and picture in `build/flow/dcc_chip/` |
+| `make flow-place` | synthesis to detailed placement, floorplan check and `signoff --early`, in `build/flow/dcc_chip/` |
+| `make -C flow scan check_scan cts cts_report grt grt_report route` | scan chains, clock trees, global and detailed route (run r03) |
+| `make reset-x` | four-state reset check of the synthesized netlist in Icarus |
 | `make early` | `signoff --early` on the placed database, both modes |
 | `make vectors` | regenerates `tests/cases/model/` from the model |
 
@@ -60,5 +61,6 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 ## Open items
 
 - The locked limits give `cells = 62000`, twice the specification's estimate of about 31,000; the lock is kept unchanged and the row `lock_cells` in `signoff/pending` says so.
-- Clock trees, scan chain stitching, routing, GDS, the full sign-off run and the project's own skew, power, scan and reset scripts are not done yet.
+- Not done yet: hold repair after routing, a balanced `clk_core` tree, antenna closure, fill, seal ring, GDS, the full sign-off run, the scan shift simulation, the measured idle power ratio and IR drop.
+- Mutants: 26 of 30 and 15 of 20 caught (bars 85% and 70%). The survivors are power-saving enables stuck on (no output changes), a reset left off registers that the running clock clears during `rst_n`, one bit of the read-credit count, and a reset synchronizer released one cycle early.
 - Known weaknesses found while writing the units: the packing path's one-record credit reserve has no directed test; a lane soft reset can count one spurious drop if a word meets the cleared read pointer in the few lane cycles before the lane enters reset; two line errors at one gated edge would be counted once (argued impossible, not asserted).

@@ -224,7 +224,7 @@ Scan
 
 All flops become scan flops (``sg13g2_sdfrbp_1``) after synthesis, before the power grid. Sixteen chains, each in one clock domain, run from the lane input pads to the lane output pads, so no lockup latches are needed. No chain ends on the first stage of a synchronizer.
 
-The chains are stitched by location after placement. A clock-domain chain ends on the output flop that drives its pad; a lane chain reaches its output pad through a scan-out multiplexer selected by ``scan_en``. Each lane's falling-edge capture flops lead its first chain.
+The chains are stitched by location after placement. A ``clk_core`` chain ends on the output flop that drives its pad; a lane chain reaches its output pad through a scan-out multiplexer selected by ``scan_en``. Each lane's falling-edge capture flops lead its first chain.
 
 .. list-table::
    :header-rows: 1

@@ -205,11 +205,81 @@ foreach lane {0 1} {
   }
 }
 
-# Every clock gate's output net gets its own tree.
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+# GATED BRANCHES
+# The tree builder gives a large gated branch a binary tree, ten buffers deep under the packing gate, which
+# put its registers 1.5 ns behind the free ones. Branches of more than 64 registers are built here instead,
+# with a fanout of 8 at every level, from a buffer beside the gate. Smaller branches get the builder's tree.
+proc split_sinks {items count} {
+  if {$count <= 1} {
+    return [list $items]
   }
+  set xs [lsort -real -index 1 $items]
+  set ys [lsort -real -index 2 $items]
+  set width [expr {[lindex $xs end 1] - [lindex $xs 0 1]}]
+  set height [expr {[lindex $ys end 2] - [lindex $ys 0 2]}]
+  set sorted [expr {$width >= $height ? $xs : $ys}]
+  set left [expr {$count / 2}]
+  set cut [expr {round(double([llength $items]) * $left / $count)}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+    [split_sinks [lrange $sorted $cut end] [expr {$count - $left}]]]
+}
+
+proc build_tree {net items name} {
+  if {[llength $items] <= 8} {
+    foreach item $items {
+      [lindex $item 0] connect $net
+    }
+    return
+  }
+  set capacity 8
+  while {$capacity * 8 < [llength $items]} {
+    set capacity [expr {$capacity * 8}]
+  }
+  set index 0
+  foreach group [split_sinks $items [expr {int(ceil(double([llength $items]) / $capacity))}]] {
+    set x 0.0
+    set y 0.0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 1] / [llength $group]}]
+      set y [expr {$y + [lindex $item 2] / [llength $group]}]
+    }
+    set buffer [add_cell sg13g2_buf_16 clock_${name}_$index $x $y]
+    [$buffer findITerm A] connect $net
+    set branch [drive $buffer ${name}_$index {}]
+    $branch setSigType CLOCK
+    build_tree $branch $group ${name}_$index
+    incr index
+  }
+}
+
+set gate_index 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend items [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  if {[llength $items] <= 64} {
+    lappend tree_nets [$gated_net getName]
+    continue
+  }
+  foreach item $items {
+    [lindex $item 0] disconnect
+  }
+  set box [$inst getBBox]
+  set root [add_cell sg13g2_buf_16 clock_gate_${gate_index}_root [microns [$box xMax]] [microns [$box yMin]]]
+  [$root findITerm A] connect $gated_net
+  set root_net [drive $root clk_gate_${gate_index}_root {}]
+  $root_net setSigType CLOCK
+  build_tree $root_net $items clk_gate_${gate_index}
+  incr gate_index
 }
 global_connect
 detailed_placement
@@ -239,7 +309,8 @@ read_constraints $::env(SDC_FUNC)
 set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]
 estimate_parasitics -placement
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+# Legalization and the re-route at global routing took back 0.05 ns of hold margin at the fast corner.
+repair_timing -hold -hold_margin 0.1 -verbose
 
 # DETAILED PLACEMENT
 detailed_placement

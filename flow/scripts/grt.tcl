@@ -28,12 +28,13 @@ set log [utl::redirectStringEnd]
 puts $log
 
 # TIMING REPAIR
-# Wire parasitics from the global route. The output lanes stay out of repair, as in the tree stage.
+# Wire parasitics from the global route. The output lanes stay out of repair, as in the tree stage. The
+# hold margin covers what legalization and the incremental re-route take back at the fast corner (0.1 ns).
 set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 detailed_placement
 utl::redirectStringBegin
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt -allow_congestion -verbose

@@ -38,5 +38,13 @@ One row per flow run that decided something. Slack is in ns at the slow corner (
      - 0 at global route
      - 0 router violations; 11 nets break the antenna rule
      - 56.2% utilization after global route
+   * - r04
+     - ``990baf1``
+     - global route
+     - ``clk_core`` +0.308, ``rx_clk_a`` +2.494, ``rx_clk_b`` +2.869, ``tx_fclk0`` +0.306, ``tx_fclk1`` +0.365 (all TNS 0)
+     - -0.063 (fast, 2 ``rx_clk_b`` paths)
+     - 0
+     - not run
+     - 35,023 cells in all
 
 With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data carries the output pad's 4.1 ns at 8 pF, while the forwarded clock's identical pad is not in its latency. From commit ``27a7314`` on, the placement report also times the two forwarded-clock groups with every clock propagated over the unbuffered nets (see r02).

@@ -4,7 +4,7 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 <img src="runs/r02_place.png" width="360" alt="placed dcc_chip">
 
-**Status: routed, not signed off.** The RTL, testbench, model, constraints and the flow through detailed routing are in place (run r03). Hold closure after routing, the `clk_core` tree's insertion and skew, antennas, fill, seal ring, GDS and the full sign-off run are still to come.
+**Status: routed, not signed off.** The RTL, testbench, model, constraints and the flow through detailed routing are in place (run r03, tree improved in r04). Hold closure, the `clk_core` tree's insertion and skew, antennas, fill, seal ring, GDS and the full sign-off run are still to come.
 
 ## Targets
 
@@ -16,10 +16,10 @@ Each figure names its run; run records are in `runs/`.
 | standard cells | about 31,000 (estimate) | 24,911 without buffers and ties, `NET_WIDTH` = 8 | r01 | below the estimate |
 | utilization | 53% starting figure | 53.2% at the floorplan, 54.5% placed, 56.2% after global route | r02, r03 | met |
 | core, die | square | core 2237.76 um, die 2963.52 um | r02 | |
-| setup, slow corner | 0 ns | worst +0.310 (`tx_fclk0`) after global route, propagated clocks | r03 | met at global route |
-| hold, slow and fast corners | 0 ns | -0.145 (fast, 5 `rx_clk_b` paths) after global route | r03 | open |
-| insertion delay, every clock | 3.5 ns | `clk_core` 4.109, `rx_clk_a` 3.617, `rx_clk_b` 3.319 (slow) | r03 | open |
-| `clk_core` skew | 0.6 ns | 2.08 (slow), 1.34 (fast) arrival spread | r03 | open |
+| setup, slow corner | 0 ns | worst +0.306 (`tx_fclk0`) after global route, propagated clocks | r04 | met at global route |
+| hold, slow and fast corners | 0 ns | -0.063 (fast, 2 `rx_clk_b` paths) after global route | r04 | open |
+| insertion delay, every clock | 3.5 ns | after the tree (slow): `clk_core` 3.508, `rx_clk_a` 3.552, `rx_clk_b` 3.228; at global route 3.199, 3.128, 2.826 | r04 | open (8 and 52 ps over after the tree) |
+| `clk_core` skew | 0.6 ns | 1.29 (slow), 0.99 (fast) arrival spread after the tree | r04 | open |
 | input lane capture spread | 0.5 ns per lane | 0.19 (slow), 0.10 (fast) | r03 | met after the tree |
 | output lane data-to-clock skew | 1.0 ns per lane, both corners | 0.53 (slow), 0.22 (fast) | r03 | met after the tree |
 | idle-to-full standard-cell power | 20% | 12.6% of flop clock load, estimated from `1_synth.v` | r01 | estimate only |

@@ -1,10 +1,13 @@
 # Shieldbug-DCC top-level targets. Flow stages live in flow/Makefile.
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
 SIGNOFF_CONFIG := signoff/dcc_chip.toml
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: ci test model-test unit bench flow-place reset-x vectors signoff
+.PHONY: ci test model-test unit bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
+  utilization reset-x-final
 
 ci: test bench flow-place reset-x
 
@@ -36,6 +39,34 @@ flow-place:
 # Icarus on the synthesized netlist: no output is unknown after rst_n.
 reset-x: flow-place
 	bash tests/xcheck/run_reset_x.sh
+
+# OWN CHECKS ON THE FINAL DATABASE
+# Each prints its figure and fails on a miss or when it cannot run.
+FINAL := build/flow/dcc_chip
+FLOW_ENV := FLOW_SCRIPTS=$(CURDIR)/flow/scripts RESULTS_DIR=$(CURDIR)/$(FINAL) REPORTS_DIR=$(CURDIR)/$(FINAL)/reports \
+  SDC_FUNC=$(CURDIR)/constraints/dcc_chip.func.sdc SDC_SHIFT=$(CURDIR)/constraints/dcc_chip.shift.sdc
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+own-checks: scan-shift clock-check utilization reset-x-final
+
+scan-shift:
+	bash tests/scan/run_scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/reports/scan_chains.txt
+
+# Insertion, clk_core skew and the per-lane skew table at both corners, on the extracted final layout
+clock-check:
+	for corner in slow fast; do \
+	  $(FLOW_ENV) STAGE=6_final CORNER=$$corner SPEF=$(CURDIR)/build/handoff/dcc_chip_$$corner.spef CLOCK_CHECK=1 \
+	    $(OPENROAD) flow/scripts/clock_report.tcl > $(FINAL)/logs/clock_check_$$corner.log 2>&1 \
+	    || { tail -20 $(FINAL)/logs/clock_check_$$corner.log; exit 1; }; \
+	  cat $(FINAL)/reports/6_final_insertion_$$corner.txt; \
+	done
+
+utilization:
+	CHECK_DB=$(FINAL)/2_floorplan.odb UTILIZATION_TARGET=53 $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
+	CHECK_DB=$(FINAL)/6_final.odb $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
+
+reset-x-final:
+	NETLIST=$(CURDIR)/$(FINAL)/6_final.v bash tests/xcheck/run_reset_x.sh
 
 signoff:
 	$(MAKE) -C flow place THREADS=$(THREADS)

@@ -149,6 +149,18 @@ Clock power dominates, so the idle limit (standard-cell power with commas only a
 
 The hold-off counter closes two races on the read side: the last word of a burst, whose capture edge comes one cycle after the pointers become equal, and a write pointer whose synchronizer would freeze if the activity flag fell first. The gates are ``sg13g2_slgcp_1`` behind ``dcc_clock_gate``, with ``scan_en`` on the test enable.
 
+Clock trees
+^^^^^^^^^^^
+
+The clock trees are built by ``flow/scripts/cts.tcl`` and ``clock_balance.tcl`` in this order:
+
+- ``clk_core`` enters at the north pad and runs down a trunk of three ``sg13g2_buf_16`` to the core centre, where the tree builder takes the free registers and the small gated branches.
+- Every gate with more than 64 registers (the packing path, the eight FIFO read sides, the status registers and each lane's write side) gets its own tree: a ``sg13g2_buf_16`` beside the gate, then levels of fanout 8 at most, each buffer at the centre of its group. Its gate takes the clock from a feed buffer that shares the input of the trunk end (or of the lane's root buffer), halfway between that driver and the gates. Left on the builder's tree, these gates got their clock four buffers later, which put the packing registers 0.8 ns behind the free ones.
+- Each output lane's eight data flops and its forwarded-clock inverter share one lane buffer and two leaf buffers, and each input lane's 16 capture flops stay on their local branch with the matched delay (see the timing budgets).
+- Leaf balancing then compares every leaf driver's latest register with its domain's latest, at the slow corner on placement parasitics. A leaf more than 0.2 ns early gets the largest delay cell that fits the gap (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` or ``sg13g2_buf_1``) ahead of it, in rounds until none is early. A tree buffer that drives registers beside other buffers first hands its registers to a leaf buffer of their own. The capture branches are left alone, and an output lane moves as a whole through its lane buffer.
+
+Insertion, ``clk_core`` skew, the capture spread and the output skew are measured by ``flow/scripts/clock_skew.tcl`` (``make clock-check`` on the final layout).
+
 Floorplan
 ---------
 

@@ -32,7 +32,8 @@ define stage
 	  if [ $$status -ne 0 ]; then tail -20 $(LOGS_DIR)/$(1).log; exit $$status; fi
 endef
 
-.PHONY: synth floorplan pdn place place_report check_floorplan scan check_scan cts cts_report grt grt_report route early ci clean
+.PHONY: synth floorplan pdn place place_report check_floorplan scan check_scan cts cts_report grt grt_report route final \
+  early ci clean
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -42,6 +43,7 @@ scan: $(RESULTS_DIR)/3_scan.odb
 cts: $(RESULTS_DIR)/4_cts.odb
 grt: $(RESULTS_DIR)/5_grt.odb
 route: $(RESULTS_DIR)/5_route.odb
+final: $(RESULTS_DIR)/6_final.odb
 
 $(RESULTS_DIR)/1_synth.v: $(RTL_FILES) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/libraries.tcl
 	$(call stage,1_synth,yosys -c $(FLOW_DIR)/scripts/synth.tcl)
@@ -60,6 +62,7 @@ $(RESULTS_DIR)/3_scan.odb: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/scripts/scan.t
 	$(call stage,3_scan,$(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl)
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_scan.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_shift.tcl \
+  $(FLOW_DIR)/scripts/clock_balance.tcl \
   $(SDC_FUNC) $(SDC_SHIFT)
 	$(call stage,4_cts,$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 	$(call stage,4_cts_shift,$(OPENROAD) $(FLOW_DIR)/scripts/cts_shift.tcl)
@@ -76,6 +79,9 @@ $(RESULTS_DIR)/5_grt.odb: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/scripts/grt.tcl
 
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_grt.odb $(FLOW_DIR)/scripts/route.tcl
 	$(call stage,5_route,$(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
+
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/scripts/eco.tcl
+	$(call stage,6_eco,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 grt_report: $(RESULTS_DIR)/5_grt.odb
 	$(call stage,5_report_slow,STAGE=5_grt CORNER=slow SPEF=$(RESULTS_DIR)/5_grt_slow.spef \

@@ -57,67 +57,13 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -f
   -digits 3 > $reports/${stage}_hold_$corner.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical_$corner.rpt
 
-# INSERTION AND SKEW
-# Insertion is the active edge's late arrival at each register clock pin, from the clock's source edge.
-# A falling-edge register's arrival counts from the falling source edge.
-set insertion [open $reports/${stage}_insertion_$corner.txt w]
-puts $insertion [format "%-10s %6s %9s %9s %9s %9s" clock pins min_ns mean_ns max_ns spread_ns]
-foreach clock {clk_core rx_clk_a rx_clk_b} {
-  set period [get_property [get_clocks $clock] period]
-  set arrivals {}
-  foreach edge {rise fall} offset [list 0.0 [expr {$period / 2.0}]] {
-    foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
-      lappend arrivals [expr {[get_property $pin arrival_max_rise] - $offset}]
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  set sum 0.0
-  foreach value $arrivals {
-    set sum [expr {$sum + $value}]
-  }
-  puts $insertion [format "%-10s %6d %9.3f %9.3f %9.3f %9.3f" $clock [llength $arrivals] [lindex $arrivals 0] \
-    [expr {$sum / [llength $arrivals]}] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-}
-
-# Capture flops of each input lane and the data-to-forwarded-clock arrival at each output lane's pads
-foreach clock {rx_clk_a rx_clk_b} lane {a b} {
-  set arrivals {}
-  foreach bit {0 1 2 3 4 5 6 7} {
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_rx_${lane}_data$bit.u_cell/p2c]] \
-                 -filter "direction == input"]
-    # Repair buffers on the pad's net lie between it and some of the flops
-    for {set index 0} {$index < [llength $loads]} {incr index} {
-      set pin [lindex $loads $index]
-      set cell [get_cells -of_objects $pin]
-      if {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-        lappend loads {*}[get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell \
-          -filter "direction == output"]] -filter "direction == input"]
-      }
-    }
-    foreach pin $loads {
-      if {[get_property $pin lib_pin_name] eq "D"} {
-        set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
-        set rising [expr {[string match *fall_bit* [get_full_name $pin]] ? 0 : 1}]
-        set offset [expr {$rising ? 0.0 : [get_property [get_clocks $clock] period] / 2.0}]
-        lappend arrivals [expr {[get_property $clock_pin arrival_max_rise] - $offset}]
-      }
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  puts $insertion [format "%-10s capture flops %d, clock arrival %.3f to %.3f ns, spread %.3f ns" $clock \
-    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-}
-foreach lane {0 1} {
-  set pads {}
-  foreach bit {0 1 2 3 4 5 6 7} {
-    lappend pads [get_property [get_pins u_pad_tx${lane}_data$bit.u_cell/pad] arrival_max_rise]
-  }
-  set clock_at [expr {[get_property [get_pins u_pad_tx_fclk${lane}.u_cell/pad] arrival_max_rise] - 5.0}]
-  set pads [lsort -real $pads]
-  puts $insertion [format "tx%d data at pads %.3f to %.3f ns, forwarded clock %.3f ns (rising, less 5 ns), data less clock %.3f to %.3f ns" \
-    $lane [lindex $pads 0] [lindex $pads end] $clock_at [expr {[lindex $pads 0] - $clock_at}] [expr {[lindex $pads end] - $clock_at}]]
-}
-close $insertion
+source $::env(FLOW_SCRIPTS)/clock_skew.tcl
 report_clock_latency > $reports/${stage}_clock_latency_$corner.rpt
 report_clock_skew -setup -digits 3 > $reports/${stage}_clock_skew_$corner.rpt
 report_clock_skew -hold -digits 3 >> $reports/${stage}_clock_skew_$corner.rpt
+
+# The check target fails on any figure over the specification's limit.
+if {[info exists ::env(CLOCK_CHECK)] && $clock_misses > 0} {
+  puts "CLOCK CHECK FAIL: $clock_misses figures over their limits"
+  exit 1
+}

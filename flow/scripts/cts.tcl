@@ -253,6 +253,7 @@ proc build_tree {net items name} {
 }
 
 set gate_index 0
+set large_gates {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
     continue
@@ -279,7 +280,36 @@ foreach inst [$block getInsts] {
   set root_net [drive $root clk_gate_${gate_index}_root {}]
   $root_net setSigType CLOCK
   build_tree $root_net $items clk_gate_${gate_index}
+  lappend large_gates $inst
   incr gate_index
+}
+
+# GATE FEEDS
+# Left on the tree builder's nets, the large gates got their clock four buffers below the trunk end. They
+# get a tree of their own instead, from a buffer that shares the input of the net's driver, halfway
+# between that driver and the gates.
+set feeds [dict create]
+foreach inst $large_gates {
+  dict lappend feeds [[[$inst findITerm CLK] getNet] getName] $inst
+}
+dict for {net_name gates} $feeds {
+  set driver [[driver_of [$block findNet $net_name]] getInst]
+  lassign [centroid [list $driver]] driver_x driver_y
+  lassign [centroid $gates] gates_x gates_y
+  set feed [add_cell sg13g2_buf_16 clock_${net_name}_feed [expr {($driver_x + $gates_x) / 2.0}] \
+    [expr {($driver_y + $gates_y) / 2.0}]]
+  [$feed findITerm A] connect [[$driver findITerm A] getNet]
+  set feed_net [drive $feed ${net_name}_feed {}]
+  $feed_net setSigType CLOCK
+  set items {}
+  foreach inst $gates {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    set box [$inst getBBox]
+    lappend items [list $clock_pin [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  build_tree $feed_net $items ${net_name}_feed
 }
 global_connect
 detailed_placement
@@ -292,6 +322,12 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg1
   -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+write_db $results/4_0_tree.odb
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+global_connect
+detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement

@@ -49,6 +49,13 @@ foreach port [$block getBTerms] {
   }
 }
 
+# FILLER CELLS
+# Fill only: the kit's decap cells break Metal1 spacing (M1.b). Placed before detailed routing, the router
+# sees them.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose -report_file_name $reports/route_fill_check_placement.rpt
+global_connect
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_antennas -report_file $reports/route_antennas.rpt

@@ -1,0 +1,118 @@
+# CLOCK BALANCING
+# Free registers and those below small gates arrive up to 0.8 ns before the large gated branches. Every
+# leaf driver that arrives more than 0.2 ns before its clock's latest register gets a delay cell ahead of
+# it, in rounds. A lane's output flops and forwarded clock move together through their lane buffer. The
+# input lanes' capture flops are matched to their data. A macro's clock pins count in their own domain.
+# A tree buffer that drives registers beside other buffers first hands its registers to a leaf of their own,
+# since a delay ahead of it would move the whole branch below.
+proc leaf_arrivals {clock} {
+  set arrivals [dict create]
+  set registers [dict create]
+  set period [get_property [get_clocks $clock] period]
+  foreach edge {rise fall} offset [list 0.0 [expr {$period / 2.0}]] {
+    foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+      dict set registers [sta::sta_to_db_pin $pin] 1
+      if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+        continue
+      }
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set master [get_property $driver ref_name]
+      set unit [sta::sta_to_db_inst $driver]
+      if {[regexp {^clock_tx(\d)_(low|high)$} [$unit getName] -> lane]} {
+        set unit [$::block findInst clock_tx${lane}_lane]
+      } elseif {[regexp {^sg13g2_(dlygate|inv|IOPad)} $master]} {
+        continue
+      }
+      set arrival [expr {[get_property $pin arrival_max_rise] - $offset}]
+      if {![dict exists $arrivals $unit] || [dict get $arrivals $unit] < $arrival} {
+        dict set arrivals $unit $arrival
+      }
+    }
+  }
+  set ::register_pins $registers
+  return $arrivals
+}
+
+proc register_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $::register_pins $iterm]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc has_other_loads {inst} {
+  set net [[$inst findITerm [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $::register_pins $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Slow-corner delay of each padding cell ahead of a leaf buffer. The largest that fits the gap is taken, so
+# that no leaf overtakes the latest.
+set balance_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_1 0.15}
+set balance_index 0
+foreach clock {clk_core rx_clk_a rx_clk_b} {
+  for {set round 0} {$round < 8} {incr round} {
+    set arrivals [leaf_arrivals $clock]
+    set latest 0.0
+    dict for {unit arrival} $arrivals {
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_unit [$unit getName]
+      }
+    }
+    set padded 0
+    set split 0
+    dict for {unit arrival} $arrivals {
+      set need [expr {$latest - $arrival}]
+      if {$need <= 0.2} {
+        continue
+      }
+      if {![string match clock_tx*_lane [$unit getName]] && [has_other_loads $unit]} {
+        set loads [register_loads $unit]
+        set x 0.0
+        set y 0.0
+        foreach iterm $loads {
+          set box [[$iterm getInst] getBBox]
+          set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $::dbu / [llength $loads]}]
+          set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu / [llength $loads]}]
+        }
+        set leaf [add_cell sg13g2_buf_8 clock_balance_leaf_$balance_index $x $y]
+        [$leaf findITerm A] connect [[lindex $loads 0] getNet]
+        set leaf_net [drive $leaf clock_balance_leaf_$balance_index $loads]
+        $leaf_net setSigType CLOCK
+        incr balance_index
+        incr split
+        continue
+      }
+      set master ""
+      foreach {cell delay} $::balance_cells {
+        if {$delay <= $need} {
+          set master $cell
+          break
+        }
+      }
+      set input [$unit findITerm [expr {[string match sg13g2_slgcp* [[$unit getMaster] getName]] ? "CLK" : "A"}]]
+      set net [$input getNet]
+      set box [$unit getBBox]
+      set delay [add_cell $master clock_balance_$balance_index [microns [$box xMin]] [microns [$box yMin]]]
+      [$delay findITerm A] connect $net
+      set delayed [drive $delay clock_balance_$balance_index [list $input]]
+      $delayed setSigType CLOCK
+      incr balance_index
+      incr padded
+    }
+    puts [format "balance %s round %d: latest %.3f ns at %s, %d leaves delayed, %d split" $clock $round $latest \
+      $latest_unit $padded $split]
+    if {$padded + $split == 0} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}

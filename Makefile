@@ -68,6 +68,15 @@ utilization:
 reset-x-final:
 	NETLIST=$(CURDIR)/$(FINAL)/6_final.v bash tests/xcheck/run_reset_x.sh
 
+# FULL SIGN-OFF
+# Everything from the sources to the GDS and the hand-off views, the sign-off command in both modes and the
+# own checks. Every step runs even after a miss; the target fails if any did. Wall time goes to the log.
+SIGNOFF_OUT := build/signoff/dcc_chip
+
 signoff:
-	$(MAKE) -C flow place THREADS=$(THREADS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	@start=$$(date +%s); status=0; \
+	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) | tee build/signoff.log || status=1; \
+	$(MAKE) -k own-checks power-ratio THREADS=$(THREADS) || status=1; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s wall, commit $$(git rev-parse --short HEAD), status $$status"; \
+	exit $$status

@@ -7,12 +7,13 @@ RESULTS_DIR ?= $(ROOT)/build/flow/$(DESIGN)
 REPORTS_DIR := $(RESULTS_DIR)/reports
 LOGS_DIR := $(RESULTS_DIR)/logs
 EARLY_DIR ?= $(ROOT)/build/signoff_early
+HANDOFF_DIR ?= $(ROOT)/build/handoff
 
 RTL_FILES := $(addprefix $(ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ROOT)/design.json))
 
 export FLOW_SCRIPTS := $(FLOW_DIR)/scripts
-export RESULTS_DIR REPORTS_DIR RTL_FILES
+export RESULTS_DIR REPORTS_DIR RTL_FILES HANDOFF_DIR
 export SDC_FUNC := $(ROOT)/constraints/$(DESIGN).func.sdc
 export SDC_SHIFT := $(ROOT)/constraints/$(DESIGN).shift.sdc
 export SPEC := $(ROOT)/doc/interface.rst
@@ -33,7 +34,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn place place_report check_floorplan scan check_scan cts cts_report grt grt_report route final \
-  early ci clean
+  handoff early ci clean
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -80,8 +81,20 @@ $(RESULTS_DIR)/5_grt.odb: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/scripts/grt.tcl
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_grt.odb $(FLOW_DIR)/scripts/route.tcl
 	$(call stage,5_route,$(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/scripts/eco.tcl
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl
+	$(call stage,6_extract,EXTRACT_DB=$(RESULTS_DIR)/5_route.odb EXTRACT_SPEF=$(RESULTS_DIR)/5_route.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 	$(call stage,6_eco,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+
+# HAND-OFF VIEWS
+# Netlist, abstract LEF, SDC by mode and the GDS, then SPEF and a Liberty model for each corner, each
+# corner in a session of its own.
+handoff: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds $(FLOW_DIR)/scripts/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	rm -f $(HANDOFF_DIR)/$(DESIGN).* $(HANDOFF_DIR)/$(DESIGN)_*
+	$(call stage,7_handoff,$(OPENROAD) $(FLOW_DIR)/scripts/handoff.tcl)
+	$(call stage,7_handoff_slow,CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/handoff.tcl)
+	$(call stage,7_handoff_typ,CORNER=typ $(OPENROAD) $(FLOW_DIR)/scripts/handoff.tcl)
+	$(call stage,7_handoff_fast,CORNER=fast $(OPENROAD) $(FLOW_DIR)/scripts/handoff.tcl)
 
 grt_report: $(RESULTS_DIR)/5_grt.odb
 	$(call stage,5_report_slow,STAGE=5_grt CORNER=slow SPEF=$(RESULTS_DIR)/5_grt_slow.spef \

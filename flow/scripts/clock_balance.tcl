@@ -20,7 +20,7 @@ proc leaf_arrivals {clock} {
       set unit [sta::sta_to_db_inst $driver]
       if {[regexp {^clock_tx(\d)_(low|high)$} [$unit getName] -> lane]} {
         set unit [$::block findInst clock_tx${lane}_lane]
-      } elseif {[regexp {^sg13g2_(dlygate|inv|IOPad)} $master]} {
+      } elseif {[regexp {^sg13g2_(dlygate|inv|IOPad)} $master] || [string match clock_*_capture_rise [$unit getName]]} {
         continue
       }
       set arrival [expr {[get_property $pin arrival_max_rise] - $offset}]
@@ -85,7 +85,7 @@ foreach clock {clk_core rx_clk_a rx_clk_b} {
         }
         set leaf [add_cell sg13g2_buf_8 clock_balance_leaf_$balance_index $x $y]
         [$leaf findITerm A] connect [[lindex $loads 0] getNet]
-        set leaf_net [drive $leaf clock_balance_leaf_$balance_index $loads]
+        set leaf_net [drive $leaf clk_balance_leaf_$balance_index $loads]
         $leaf_net setSigType CLOCK
         incr balance_index
         incr split
@@ -103,7 +103,7 @@ foreach clock {clk_core rx_clk_a rx_clk_b} {
       set box [$unit getBBox]
       set delay [add_cell $master clock_balance_$balance_index [microns [$box xMin]] [microns [$box yMin]]]
       [$delay findITerm A] connect $net
-      set delayed [drive $delay clock_balance_$balance_index [list $input]]
+      set delayed [drive $delay clk_balance_$balance_index [list $input]]
       $delayed setSigType CLOCK
       incr balance_index
       incr padded

@@ -118,10 +118,16 @@ foreach clock {rx_clk_a rx_clk_b} lane {a b} {
   if {[llength $capture_flops] != 16 || [llength $rising] != 8 || $inverter eq ""} {
     error "$clock: [llength $capture_flops] capture flops, [llength $rising] rising, inverter '$inverter'"
   }
+  # The delay cell and the synthesized inv_1 each left 1.07 ns clock slew on eight flops at the typical
+  # corner: a buffer follows the delay, and the inverter becomes an inv_4.
   lassign [centroid $capture_flops] x y
   set delay [add_cell sg13g2_dlygate4sd3_1 clock_${clock}_capture_delay $x $y]
   [$delay findITerm A] connect $clock_net
-  drive $delay ${clock}_capture_rise $rising
+  set delayed [drive $delay ${clock}_capture_delay {}]
+  set rise_buffer [add_cell sg13g2_buf_4 clock_${clock}_capture_rise $x $y]
+  [$rise_buffer findITerm A] connect $delayed
+  drive $rise_buffer ${clock}_capture_rise $rising
+  $inverter swapMaster [$db findMaster sg13g2_inv_4]
   $inverter setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inverter setPlacementStatus PLACED
 
@@ -253,6 +259,7 @@ proc build_tree {net items name} {
 }
 
 set gate_index 0
+set macro_index 0
 set large_gates {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -274,6 +281,22 @@ foreach inst [$block getInsts] {
   foreach item $items {
     [lindex $item 0] disconnect
   }
+
+  # A macro's clock pin gets a leaf buffer of its own: on a shared leaf its slew reached 190 ps.
+  set leaves {}
+  foreach item $items {
+    lassign $item iterm x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set leaf [add_cell sg13g2_buf_8 clock_macro_$macro_index $x $y]
+      set leaf_net [drive $leaf clk_macro_$macro_index {}]
+      $leaf_net setSigType CLOCK
+      $iterm connect $leaf_net
+      set item [list [$leaf findITerm A] $x $y]
+      incr macro_index
+    }
+    lappend leaves $item
+  }
+  set items $leaves
   set box [$inst getBBox]
   set root [add_cell sg13g2_buf_16 clock_gate_${gate_index}_root [microns [$box xMax]] [microns [$box yMin]]]
   [$root findITerm A] connect $gated_net

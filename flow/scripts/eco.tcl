@@ -3,6 +3,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 read_db $results/5_route.odb
+
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $corner_libs($corner) {
@@ -15,42 +16,54 @@ source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use_cells
 
+# Parasitics from extract.tcl, read for each corner as sign-off reads them
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/5_route.spef
+}
+
 # TIMING ON THE ROUTED LAYOUT
 # The output lanes are balanced on the tree and judged one corner at a time, as in the tree stage.
 set_false_path -to [get_ports {tx0_data[*] tx1_data[*]}]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set antennas [check_antennas -report_file $reports/eco_antennas_before.rpt]
-puts [format "routed: setup %.3f ns, hold %.3f ns, %d antenna nets" $setup $hold $antennas]
-
-# ECO ROUND
-# Hold buffers and antenna diodes on the routed database, from its extracted parasitics. The router then
-# reconnects what moved and clears its own markers.
-if {$setup < 0.0 || $hold < 0.05 || $antennas > 0} {
-  remove_fillers
-  global_route -start_incremental
-  if {$setup < 0.0} {
-    repair_timing -setup -verbose
-  }
-  if {$hold < 0.05} {
-    repair_timing -hold -hold_margin 0.1 -verbose
-  }
-  detailed_placement
-  global_route -end_incremental -allow_congestion -verbose
-  if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  }
-  detailed_placement
-  global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
-  set antennas [check_antennas -report_file $reports/eco_antennas_after.rpt]
-  puts "after the round: $antennas antenna nets"
+proc worst {check} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $check]]
 }
+set antennas [check_antennas -report_file $reports/eco_antennas_before.rpt]
+puts [format "routed: setup %.3f ns, hold %.3f ns, %d antenna nets" [worst max] [worst min] $antennas]
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/eco_hold_before.rpt
+
+# HOLD ECO
+# Hold buffers where a corner misses, placed among the routed cells. Only the nets whose pins changed
+# lose their wires; the router reconnects them and leaves the rest.
+remove_fillers
+global_route -allow_congestion
+global_route -start_incremental
+set before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
+puts "hold ECO: $added cells added"
+global_route -end_incremental -allow_congestion
+global_connect
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# ANTENNA ECO
+# Nets that detailed routing left over the antenna ratio get a diode beside the gate, and the router
+# reconnects them.
+set antennas [check_antennas -report_file $reports/eco_antennas_0.rpt]
+set round 0
+while {$antennas > 0 && $round < 3} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  global_connect
+  detailed_route -output_drc $reports/eco_antenna_drc_$round.rpt -verbose 1
+  incr round
+  set antennas [check_antennas -report_file $reports/eco_antennas_$round.rpt]
+  puts "antenna round $round: $antennas nets left"
+}
+
+# FILLER CELLS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose -report_file_name $reports/final_check_placement.rpt
 
 write_db $results/6_final.odb
 write_def $results/6_final.def

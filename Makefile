@@ -7,7 +7,7 @@ THREADS ?= 4
 PYTHON ?= python3
 
 .PHONY: ci test model-test unit bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
-  utilization reset-x-final
+  utilization reset-x-final layers
 
 ci: test bench flow-place reset-x
 
@@ -28,7 +28,7 @@ vectors:
 
 # SIGN-OFF, FUNCTION GROUP
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # FLOW THROUGH PLACEMENT
 # Detailed placement, the floorplan check and signoff --early on the placed database.
@@ -47,7 +47,7 @@ FLOW_ENV := FLOW_SCRIPTS=$(CURDIR)/flow/scripts RESULTS_DIR=$(CURDIR)/$(FINAL) R
   SDC_FUNC=$(CURDIR)/constraints/dcc_chip.func.sdc SDC_SHIFT=$(CURDIR)/constraints/dcc_chip.shift.sdc
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-own-checks: scan-shift clock-check utilization reset-x-final
+own-checks: scan-shift clock-check utilization reset-x-final layers
 
 scan-shift:
 	bash tests/scan/run_scan_shift.sh $(FINAL)/6_final.odb $(FINAL)/reports/scan_chains.txt
@@ -55,7 +55,7 @@ scan-shift:
 # Insertion, clk_core skew and the per-lane skew table at both corners, on the extracted final layout
 clock-check:
 	for corner in slow fast; do \
-	  $(FLOW_ENV) STAGE=6_final CORNER=$$corner SPEF=$(CURDIR)/build/handoff/dcc_chip_$$corner.spef CLOCK_CHECK=1 \
+	  $(FLOW_ENV) STAGE=6_final CORNER=$$corner SPEF=$(CURDIR)/$(FINAL)/6_final.spef CLOCK_CHECK=1 \
 	    $(OPENROAD) flow/scripts/clock_report.tcl > $(FINAL)/logs/clock_check_$$corner.log 2>&1 \
 	    || { tail -20 $(FINAL)/logs/clock_check_$$corner.log; exit 1; }; \
 	  cat $(FINAL)/reports/6_final_insertion_$$corner.txt; \
@@ -64,6 +64,11 @@ clock-check:
 utilization:
 	CHECK_DB=$(FINAL)/2_floorplan.odb UTILIZATION_TARGET=53 $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
 	CHECK_DB=$(FINAL)/6_final.odb $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
+
+# Signal and clock wiring on Metal1 to Metal5, beside the sign-off's routing check, which also counts the
+# bond pads of the ports
+layers:
+	$(PYTHON) flow/scripts/check_layers.py $(FINAL)/6_final.def
 
 reset-x-final:
 	NETLIST=$(CURDIR)/$(FINAL)/6_final.v bash tests/xcheck/run_reset_x.sh

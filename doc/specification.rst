@@ -156,8 +156,11 @@ The clock trees are built by ``flow/scripts/cts.tcl`` and ``clock_balance.tcl`` 
 
 - ``clk_core`` enters at the north pad and runs down a trunk of three ``sg13g2_buf_16`` to the core centre, where the tree builder takes the free registers and the small gated branches.
 - Every gate with more than 64 registers (the packing path, the eight FIFO read sides, the status registers and each lane's write side) gets its own tree: a ``sg13g2_buf_16`` beside the gate, then levels of fanout 8 at most, each buffer at the centre of its group. Its gate takes the clock from a feed buffer that shares the input of the trunk end (or of the lane's root buffer), halfway between that driver and the gates. Left on the builder's tree, these gates got their clock four buffers later, which put the packing registers 0.8 ns behind the free ones.
-- Each output lane's eight data flops and its forwarded-clock inverter share one lane buffer and two leaf buffers, and each input lane's 16 capture flops stay on their local branch with the matched delay (see the timing budgets).
+- Each output lane's eight data flops and its forwarded-clock inverter share one lane buffer and two leaf buffers. Each input lane's 16 capture flops stay on a local branch beside their pads: a common ``sg13g2_dlygate4sd3_1``, then the matched delay and a ``sg13g2_buf_16`` to the rising-capture flops and an ``sg13g2_inv_16`` to the falling-capture flops (see the timing budgets). The common delay puts the capture flops near the domain's mean register arrival, from which the port budgets count, and the large drivers keep the clock slew under 150 ps across the lane's 700 um of pads.
+- Every macro clock pin has a leaf buffer of its own.
 - Leaf balancing then compares every leaf driver's latest register with its domain's latest, at the slow corner on placement parasitics. A leaf more than 0.2 ns early gets the largest delay cell that fits the gap (``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` or ``sg13g2_buf_1``) ahead of it, in rounds until none is early. A tree buffer that drives registers beside other buffers first hands its registers to a leaf buffer of their own. The capture branches are left alone, and an output lane moves as a whole through its lane buffer.
+
+The routed ECO stage (``flow/scripts/eco.tcl``) runs one more round of leaf balancing on ``clk_core`` with the extracted parasitics, since extraction moves the leaves by up to 0.2 ns against the placement estimate.
 
 Insertion, ``clk_core`` skew, the capture spread and the output skew are measured by ``flow/scripts/clock_skew.tcl`` (``make clock-check`` on the final layout).
 
@@ -268,3 +271,10 @@ Verification
 ------------
 
 The Python model in ``model/`` follows the interface note and produces the vectors in ``tests/cases/model/``. The top-level testbench in ``tb/`` was written from the interface note alone and checks every hit word and register against its own expectations and, in its ``model`` run, against the model's vectors. Unit tests in ``tests/unit/`` cover the packing network exhaustively (every valid pattern at every fill offset for each ``NET_WIDTH`` from 4 to 8), the lane receivers and deframers, the link FIFO with its clock gate and soft reset, and the command decoder. The sign-off command ``signoff`` judges the bench, coverage, mutants, equivalence, crossings, timing, layout and the decks.
+
+The chip is flat, so the sign-off command's own timing of the whole layout is the flat timing across the hierarchy; no separate flat timing script is needed.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit ``73aa928``: the full pass through routing called for no RTL change, and coverage stands at 100% of lines and 99.7% of branches (sign-off run of ``rtl/`` at that commit). From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit and in ``runs/``, and coverage runs in CI.

@@ -63,7 +63,7 @@ $(RESULTS_DIR)/3_scan.odb: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/scripts/scan.t
 	$(call stage,3_scan,$(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl)
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_scan.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_shift.tcl \
-  $(FLOW_DIR)/scripts/clock_balance.tcl \
+  $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/cell_edit.tcl \
   $(SDC_FUNC) $(SDC_SHIFT)
 	$(call stage,4_cts,$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 	$(call stage,4_cts_shift,$(OPENROAD) $(FLOW_DIR)/scripts/cts_shift.tcl)
@@ -81,10 +81,13 @@ $(RESULTS_DIR)/5_grt.odb: $(RESULTS_DIR)/4_cts.odb $(FLOW_DIR)/scripts/grt.tcl
 $(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_grt.odb $(FLOW_DIR)/scripts/route.tcl
 	$(call stage,5_route,$(OPENROAD) $(FLOW_DIR)/scripts/route.tcl)
 
-$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl
+$(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/extract.tcl \
+  $(FLOW_DIR)/scripts/clock_balance.tcl $(FLOW_DIR)/scripts/cell_edit.tcl
 	$(call stage,6_extract,EXTRACT_DB=$(RESULTS_DIR)/5_route.odb EXTRACT_SPEF=$(RESULTS_DIR)/5_route.spef \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 	$(call stage,6_eco,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+	$(call stage,6_extract_final,EXTRACT_DB=$(RESULTS_DIR)/6_final.odb EXTRACT_SPEF=$(RESULTS_DIR)/6_final.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
 
 # HAND-OFF VIEWS
 # Netlist, abstract LEF, SDC by mode and the GDS, then SPEF and a Liberty model for each corner, each

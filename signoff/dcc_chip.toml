@@ -98,3 +98,45 @@ name = [
   "u_pad_cmd_phase.u_cell/pad",
 ]
 reason = "board load of 8 pF on sg13g2_IOPadOut30mA, beyond its max_capacitance and max_transition but inside its delay tables"
+
+# SCAN
+# Scan flops replace every flop before the grid, and the chains are stitched after placement. In
+# functional mode scan_en is low, so the netlist is compared with scan held off.
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_core.g_fifo[*].u_fifo.write_gray",
+  "u_core.g_fifo[*].u_fifo.read_gray",
+  "u_core.g_fifo[*].u_fifo.read_pointer",
+  "u_core.g_fifo[*].u_fifo.drop_toggle",
+  "u_core.g_lane_ctrl[*].u_lane_ctrl.request",
+  "u_core.u_lane_a.acknowledge",
+  "u_core.u_lane_b.acknowledge",
+  "u_core.u_lane_a.active",
+  "u_core.u_lane_b.active",
+  "u_core.u_cmd_decoder.link_mask",
+  "u_core.u_lane_a.g_link[*].u_rx.aligned",
+  "u_core.u_lane_b.g_link[*].u_rx.aligned",
+  "u_core.u_lane_a.g_link[*].u_deframer.error_toggle",
+  "u_core.u_lane_b.g_link[*].u_deframer.error_toggle",
+]
+reason = "Gray FIFO pointers (synthesis merges the top bit of the binary read pointer with the Gray one), toggle events of drops and line errors, the soft reset handshake, the activity and aligned flags and the static link mask, each through dcc_sync (specification, Clocking)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_reset_sync_a.chain", "u_core.u_reset_sync_b.chain", "u_core.u_reset_sync_core.chain"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through dcc_reset_sync in each domain (specification, Resets)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift scan_en forces every reset synchronizer inactive and the tester holds rst_n high, so the reset does not cross during shift"

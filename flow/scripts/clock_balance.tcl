@@ -56,9 +56,17 @@ proc has_other_loads {inst} {
 # Slow-corner delay of each padding cell ahead of a leaf buffer. The largest that fits the gap is taken, so
 # that no leaf overtakes the latest.
 set balance_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.33 sg13g2_buf_1 0.15}
+# The tree stage balances every clock in rounds on placement parasitics. The routed ECO sets its own
+# clocks, prefix and a single round on the extracted parasitics, which a new estimate would replace.
+foreach {name value} {balance_clocks {clk_core rx_clk_a rx_clk_b} balance_rounds 8 balance_estimate 1
+                      balance_prefix clock_balance} {
+  if {![info exists ::$name]} {
+    set ::$name $value
+  }
+}
 set balance_index 0
-foreach clock {clk_core rx_clk_a rx_clk_b} {
-  for {set round 0} {$round < 8} {incr round} {
+foreach clock $::balance_clocks {
+  for {set round 0} {$round < $::balance_rounds} {incr round} {
     set arrivals [leaf_arrivals $clock]
     set latest 0.0
     dict for {unit arrival} $arrivals {
@@ -83,9 +91,9 @@ foreach clock {clk_core rx_clk_a rx_clk_b} {
           set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $::dbu / [llength $loads]}]
           set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu / [llength $loads]}]
         }
-        set leaf [add_cell sg13g2_buf_8 clock_balance_leaf_$balance_index $x $y]
+        set leaf [add_cell sg13g2_buf_8 ${::balance_prefix}_leaf_$balance_index $x $y]
         [$leaf findITerm A] connect [[lindex $loads 0] getNet]
-        set leaf_net [drive $leaf clk_balance_leaf_$balance_index $loads]
+        set leaf_net [drive $leaf ${::balance_prefix}_leaf_net_$balance_index $loads]
         $leaf_net setSigType CLOCK
         incr balance_index
         incr split
@@ -101,9 +109,9 @@ foreach clock {clk_core rx_clk_a rx_clk_b} {
       set input [$unit findITerm [expr {[string match sg13g2_slgcp* [[$unit getMaster] getName]] ? "CLK" : "A"}]]
       set net [$input getNet]
       set box [$unit getBBox]
-      set delay [add_cell $master clock_balance_$balance_index [microns [$box xMin]] [microns [$box yMin]]]
+      set delay [add_cell $master ${::balance_prefix}_$balance_index [microns [$box xMin]] [microns [$box yMin]]]
       [$delay findITerm A] connect $net
-      set delayed [drive $delay clk_balance_$balance_index [list $input]]
+      set delayed [drive $delay ${::balance_prefix}_net_$balance_index [list $input]]
       $delayed setSigType CLOCK
       incr balance_index
       incr padded
@@ -113,6 +121,8 @@ foreach clock {clk_core rx_clk_a rx_clk_b} {
     if {$padded + $split == 0} {
       break
     }
-    estimate_parasitics -placement
+    if {$::balance_estimate} {
+      estimate_parasitics -placement
+    }
   }
 }

@@ -14,9 +14,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 set_dont_use $dont_use_cells
 
-set db [ord::get_db]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source $::env(FLOW_SCRIPTS)/cell_edit.tcl
 
 proc pad_net {port pin} {
   foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
@@ -34,30 +32,6 @@ proc driver_of {net} {
     }
   }
   return ""
-}
-
-proc microns {value} {
-  return [expr {double($value) / $::dbu}]
-}
-
-# Places a new cell centred on a point in microns; detailed placement makes it legal.
-proc add_cell {master name x y} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set width [[$inst getMaster] getWidth]
-  $inst setLocation [expr {round($x * $::dbu) - $width / 2}] [expr {round($y * $::dbu)}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# Drives the given sink pins from a new net that the new cell's output carries.
-proc drive {inst net_name sinks} {
-  set net [odb::dbNet_create $::block $net_name]
-  [$inst findITerm X] connect $net
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return $net
 }
 
 proc centroid {insts} {
@@ -118,22 +92,26 @@ foreach clock {rx_clk_a rx_clk_b} lane {a b} {
   if {[llength $capture_flops] != 16 || [llength $rising] != 8 || $inverter eq ""} {
     error "$clock: [llength $capture_flops] capture flops, [llength $rising] rising, inverter '$inverter'"
   }
-  # The delay cell and the synthesized inv_1 each left 1.07 ns clock slew on eight flops at the typical
-  # corner: a buffer follows the delay, and the inverter becomes an inv_4.
+  # The port budgets count from the domain's mean register arrival, and the routed capture flops sat
+  # 1.15 ns ahead of it at the slow corner: a common delay cell leads both capture edges. The flops span
+  # the lane's 700 um of pads, so their drivers are the largest buffer and inverter, beside the centre.
   lassign [centroid $capture_flops] x y
+  set common [add_cell sg13g2_dlygate4sd3_1 clock_${clock}_capture_common $x $y]
+  [$common findITerm A] connect $clock_net
+  set capture_net [drive $common ${clock}_capture_common [list [$inverter findITerm A]]]
   set delay [add_cell sg13g2_dlygate4sd3_1 clock_${clock}_capture_delay $x $y]
-  [$delay findITerm A] connect $clock_net
+  [$delay findITerm A] connect $capture_net
   set delayed [drive $delay ${clock}_capture_delay {}]
-  set rise_buffer [add_cell sg13g2_buf_4 clock_${clock}_capture_rise $x $y]
+  set rise_buffer [add_cell sg13g2_buf_16 clock_${clock}_capture_rise $x $y]
   [$rise_buffer findITerm A] connect $delayed
   drive $rise_buffer ${clock}_capture_rise $rising
-  $inverter swapMaster [$db findMaster sg13g2_inv_4]
+  $inverter swapMaster [$db findMaster sg13g2_inv_16]
   $inverter setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inverter setPlacementStatus PLACED
 
   set others {}
   foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $delay && [$iterm getInst] ne $inverter} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $common} {
       lappend others $iterm
     }
   }

@@ -31,17 +31,32 @@ set antennas [check_antennas -report_file $reports/eco_antennas_before.rpt]
 puts [format "routed: setup %.3f ns, hold %.3f ns, %d antenna nets" [worst max] [worst min] $antennas]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/eco_hold_before.rpt
 
-# HOLD ECO
-# Hold buffers where a corner misses, placed among the routed cells. Only the nets whose pins changed
-# lose their wires; the router reconnects them and leaves the rest.
 remove_fillers
 global_route -allow_congestion
 global_route -start_incremental
 set before [llength [[ord::get_db_block] getInsts]]
+
+# CLOCK ECO
+# The tree stage balanced clk_core on placement parasitics, and extraction moves its leaves by up to
+# 0.2 ns. One more round of leaf balancing on the extracted parasitics brings the early leaves back.
+source $::env(FLOW_SCRIPTS)/cell_edit.tcl
+set balance_clocks {clk_core}
+set balance_rounds 1
+set balance_estimate 0
+set balance_prefix eco_balance
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+
+# DESIGN AND TIMING ECO
+# Slew, capacitance, setup and hold repair among the routed cells, where the extracted layout misses.
+# Sign-off's slow corner, with maximum RC, read a register-to-register path 0.53 ns worse than this
+# session, so setup keeps 0.4 ns of margin here. Only the nets whose pins changed lose their wires;
+# the router reconnects them and leaves the rest.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.4 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
-puts "hold ECO: $added cells added"
+puts "clock, design and timing ECO: $added cells added"
 global_route -end_incremental -allow_congestion
 global_connect
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1

@@ -7,7 +7,7 @@ THREADS ?= 4
 PYTHON ?= python3
 
 .PHONY: ci test model-test unit bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
-  utilization reset-x-final layers
+  utilization reset-x-final layers power-ratio
 
 ci: test bench flow-place reset-x
 
@@ -64,6 +64,10 @@ clock-check:
 utilization:
 	CHECK_DB=$(FINAL)/2_floorplan.odb UTILIZATION_TARGET=53 $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
 	CHECK_DB=$(FINAL)/6_final.odb $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
+
+# Standard-cell power of the bench's idle run against its workload run on the final netlist (20% at most)
+power-ratio:
+	$(PYTHON) tests/power/power_ratio.py $(FINAL)/6_final.odb $(FINAL)/6_final.spef --build build/power --threads 3
 
 # Signal and clock wiring on Metal1 to Metal5, beside the sign-off's routing check, which also counts the
 # bond pads of the ports

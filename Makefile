@@ -85,7 +85,7 @@ SIGNOFF_OUT := build/signoff/dcc_chip
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) | tee build/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD) | tee build/signoff.log || status=1; \
 	$(MAKE) -k own-checks power-ratio THREADS=$(THREADS) || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s wall, commit $$(git rev-parse --short HEAD), status $$status"; \
 	exit $$status

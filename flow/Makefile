@@ -34,7 +34,7 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn place place_report check_floorplan scan check_scan cts cts_report grt grt_report route final \
-  handoff early ci clean
+  gds handoff early ci clean
 
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -45,6 +45,7 @@ cts: $(RESULTS_DIR)/4_cts.odb
 grt: $(RESULTS_DIR)/5_grt.odb
 route: $(RESULTS_DIR)/5_route.odb
 final: $(RESULTS_DIR)/6_final.odb
+gds: $(RESULTS_DIR)/6_final.gds
 
 $(RESULTS_DIR)/1_synth.v: $(RTL_FILES) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/libraries.tcl
 	$(call stage,1_synth,yosys -c $(FLOW_DIR)/scripts/synth.tcl)
@@ -88,6 +89,18 @@ $(RESULTS_DIR)/6_final.odb: $(RESULTS_DIR)/5_route.odb $(FLOW_DIR)/scripts/eco.t
 	$(call stage,6_eco,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 	$(call stage,6_extract_final,EXTRACT_DB=$(RESULTS_DIR)/6_final.odb EXTRACT_SPEF=$(RESULTS_DIR)/6_final.spef \
 	  $(OPENROAD) $(FLOW_DIR)/scripts/extract.tcl)
+
+# GDS
+# Streamed from the final DEF with the kit's cell, pad, bond pad and SRAM layouts, then sealed and filled.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STREAM_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds,$(PLATFORM_DIR)/gds/sg13g2_io.gds,$(PLATFORM_DIR)/gds/bondpad_70x70.gds,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/scripts/stream_gds.py $(FLOW_DIR)/scripts/fill.py
+	$(call stage,6_stream,klayout -b -r $(FLOW_DIR)/scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd lefs=$(IMAGE_LEFS) -rd gds=$(STREAM_GDS) \
+	  -rd layout_def=$(RESULTS_DIR)/6_final.def -rd output=$(RESULTS_DIR)/6_stream.gds)
+	$(call stage,6_fill,klayout -b -r $(FLOW_DIR)/scripts/fill.py -rd layout_in=$(RESULTS_DIR)/6_stream.gds \
+	  -rd layout_out=$@ -rd image=$(REPORTS_DIR)/6_final.png)
 
 # HAND-OFF VIEWS
 # Netlist, abstract LEF, SDC by mode and the GDS, then SPEF and a Liberty model for each corner, each

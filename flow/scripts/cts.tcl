@@ -317,10 +317,12 @@ detailed_placement
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the trees too: leaf clusters of 8 at most. Buffers every 100 um made
-# chains of 14 buffers across the die, so they stand 200 um apart.
+# chains of 14 buffers across the die, so they stand 200 um apart. These trees run in idle, where the
+# builder's buf_16 took 3.6 of the 7.7 mW of standard-cell power (21% of the workload's, over the 20%
+# limit), so they are built from buf_4 and buf_8.
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -17,9 +17,10 @@ set_dont_use $dont_use_cells
 
 # SHIFT HOLD REPAIR
 # Scan shift adds the chains' own paths, from each register to its neighbour's scan data input and from
-# the scan pads. Their hold is repaired here; setup has the 40 ns shift period.
+# the scan pads. Their hold is repaired here; setup has the 40 ns shift period. The routed ECO repairs
+# functional hold only, and routing took 0.1 ns from a scan input's hold, hence the margin.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -51,9 +51,12 @@ source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 # Sign-off's slow corner, with maximum RC, read a register-to-register path 0.53 ns worse than this
 # session, so setup keeps 0.4 ns of margin here. Only the nets whose pins changed lose their wires;
 # the router reconnects them and leaves the rest.
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.4 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Hold buffers ahead of the SRAM data inputs drive their long nets: slew is repaired once more.
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 puts "clock, design and timing ECO: $added cells added"

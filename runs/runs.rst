@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per flow run that decided something. Slack is in ns at the slow corner (``slow_1p08V_125C``, 5% derates, the SDC's uncertainty), with ideal clocks before the clock tree and propagated clocks after it. Hold is the worst of the slow and fast corners. Area is standard cells without buffers and ties. Overflow and DRC are not reached before routing.
+One row per flow run that decided something. From r05 on, slack is the sign-off command's on the extracted layout. Slack is in ns at the slow corner (``slow_1p08V_125C``, 5% derates, the SDC's uncertainty), with ideal clocks before the clock tree and propagated clocks after it. Hold is the worst of the slow and fast corners. Area is standard cells without buffers and ties. Overflow and DRC are not reached before routing.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +48,19 @@ One row per flow run that decided something. Slack is in ns at the slow corner (
      - 35,023 cells in all
 
 With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data carries the output pad's 4.1 ns at 8 pF, while the forwarded clock's identical pad is not in its latency. From commit ``27a7314`` on, the placement report also times the two forwarded-clock groups with every clock propagated over the unbuffered nets (see r02).
+   * - r05b
+     - working tree before ``7e987e2``
+     - routed ECO, GDS
+     - sign-off: func slow +0.262, shift slow +2.766 (all TNS 0)
+     - -0.041 (shift, slow, one scan input)
+     - 0 at global route
+     - router 0; DRC and LVS passed on the GDS
+     - 715,095 um2, 56.5%
+   * - r06
+     - ``7e987e2``, ``make signoff`` from a clean checkout
+     - sign-off in both modes
+     - sign-off: func slow -0.207 (TNS -0.207, one path), shift slow +2.648
+     - +0.052 (fast, both modes)
+     - 0 at global route
+     - router 0; DRC and LVS passed
+     - 712,691 um2, 56.4%

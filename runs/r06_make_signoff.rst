@@ -5,6 +5,8 @@ r06: full make signoff from a clean checkout
 
 The sign-off command's verdict was SIGNOFF FAIL, for the pending list and not for the layout: it still carried DRC and LVS rows from r05b, both of which passed, and had no row for the clock slew item below. The list was brought up to date in ``3173a96``, and the sign-off command alone was run again on the same build (r06b, below).
 
+r06b: ``signoff run signoff/dcc_chip.toml --record`` from a clone of ``3173a96`` on the r06 build gave SIGNOFF OPEN in 3,570 s: 24 checks passed (DRC in 3,468 s), and routing, slack, clocks and electrical are open, each under its row in ``signoff/pending``.
+
 Results
 -------
 

@@ -57,8 +57,8 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - router 0; DRC and LVS passed on the GDS
      - 715,095 um2, 56.5%
    * - r06
-     - ``7e987e2``, ``make signoff`` from a clean checkout
-     - sign-off in both modes
+     - ``7e987e2``, ``make signoff`` from a clean checkout (6,638 s)
+     - sign-off in both modes; OPEN with the pending list of ``3173a96`` (r06b)
      - sign-off: func slow -0.207 (TNS -0.207, one path), shift slow +2.648
      - +0.052 (fast, both modes)
      - 0 at global route

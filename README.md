@@ -4,7 +4,7 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 <img src="runs/r06_final.png" width="360" alt="dcc_chip, final GDS with fill and seal ring (r06)">
 
-**Status: routed, filled and sealed; not signed off.** `make signoff` from a clean checkout of `7e987e2` (run r06) built the GDS and the hand-off views and ran the sign-off command in both modes. The sign-off command gave SIGNOFF FAIL there only because its pending list was a run behind (DRC and LVS passed, one clock slew item was unlisted); with the list updated, the command alone on the same build (r06b) is recorded in `runs/r06_make_signoff.rst`. RTL freeze is at `73aa928` (see the specification, Verification).
+**Status: routed, filled and sealed; not signed off.** `make signoff` from a clean checkout of `7e987e2` (run r06) built the GDS and the hand-off views and ran the sign-off command in both modes. The sign-off command gave SIGNOFF FAIL there only because its pending list was a run behind (DRC and LVS passed, one clock slew item was unlisted). With the list updated in `3173a96`, the command alone on the same build (r06b) gives **SIGNOFF OPEN**: 24 checks pass, and routing (a `tool:` row), slack, clocks and electrical stay open in `signoff/pending`. RTL freeze is at `73aa928` (see the specification, Verification).
 
 ## Targets
 

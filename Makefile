@@ -8,6 +8,7 @@ PYTHON ?= python3
 
 .DEFAULT_GOAL := ci
 include mk/docs.mk
+include mk/eco.mk
 
 .PHONY: ci test model-test unit bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
   utilization reset-x-final layers power-ratio
@@ -73,8 +74,10 @@ utilization:
 	CHECK_DB=$(FINAL)/6_final.odb $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
 
 # Standard-cell power of the bench's idle run against its workload run on the final netlist (20% at most)
+POWER_BUILD ?= build/power
+
 power-ratio:
-	$(PYTHON) tests/power/power_ratio.py $(FINAL)/6_final.odb $(FINAL)/6_final.spef --build build/power --threads 3
+	$(PYTHON) tests/power/power_ratio.py $(FINAL)/6_final.odb $(FINAL)/6_final.spef --build $(POWER_BUILD) --threads 3
 
 # Signal and clock wiring on Metal1 to Metal5, beside the sign-off's routing check, which also counts the
 # bond pads of the ports
@@ -86,13 +89,20 @@ reset-x-final:
 
 # FULL SIGN-OFF
 # Everything from the sources to the GDS and the hand-off views, the sign-off command in both modes and the
-# own checks. Every step runs even after a miss; the target fails if any did. Wall time goes to the log.
+# own checks, for revision 1.0 and then for the ECO of revision 1.1 on its database. The sign-off of 1.0
+# runs while the ECO is built. Every step runs even after a miss; the target fails if any did. Wall time
+# goes to the log.
 SIGNOFF_OUT := build/signoff/dcc_chip
 
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD) | tee build/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD) > build/signoff.log 2>&1 & released=$$!; \
+	$(MAKE) eco-handoff THREADS=$(THREADS) || status=1; \
+	wait $$released || status=1; \
+	cat build/signoff.log; \
 	$(MAKE) -k own-checks power-ratio THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco-signoff THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco-own-checks THREADS=$(THREADS) || status=1; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s wall, commit $$(git rev-parse --short HEAD), status $$status"; \
 	exit $$status

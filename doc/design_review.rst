@@ -51,22 +51,22 @@ The plan was reviewed before any RTL was written, by working concrete cases thro
      - With the FIFO read side, framer and command decoder ungated, about a third of the flop clock load runs in idle, against a 20% power limit.
      - high
      - Read side gated per macro with the lane activity flag on its own synchronizer; framer record path and command decoder registers gated.
-     - flop clock load estimate from ``1_synth.v`` (run r01, 12.6%); the measured ratio from bench ``test=idle`` against ``test=workload`` on the final netlist is not run yet
+     - ``make power-ratio``: bench ``test=idle`` against ``test=workload`` on the final netlist, 18.08% in run r14
    * - 9
      - DDR capture spread: the input pad falls about 0.6 ns slower than it rises at the slow corner, so the falling-capture flops lag by 0.72 ns against a 0.5 ns target.
      - high
      - Matched delay in the rising-capture branch, board edge rate fixed in the SDC.
-     - lane skew script, input table, both corners, after clock tree synthesis (not built yet)
+     - ``make clock-check``, lane skew table, capture spread at both corners: lane A 0.191 and 0.088 ns, lane B 0.177 and 0.097 ns in run r14
    * - 10
      - Output skew: the forwarded clock's rising edge comes from ``clk_core``'s falling edge, 0.6 ns late at the slow corner, which with derate uses most of the 1.0 ns budget.
      - medium
      - Matched delay in the output data flops' clock branch; board clock edge rate and duty cycle in the interface note and the SDC.
-     - lane skew script, output table, both corners, after clock tree synthesis (not built yet)
+     - ``make clock-check``, lane skew table, output data-to-clock skew at both corners: lane 0 0.464 and 0.169 ns, lane 1 0.399 and 0.153 ns in run r14
    * - 11
      - ``clk_core`` insertion from the north-centre pad to the far end of channel B reaches 3.25 to 3.6 ns with a stock tree, against the 3.5 ns cap.
      - medium
      - Hand-placed trunk from the pad to the core centre with the root gates at its end, planned insertion 2.3 ns. ``B_CLK`` needs no useful skew.
-     - insertion and skew script after clock tree synthesis (not built yet)
+     - ``make clock-check``, insertion at both corners: ``clk_core`` 3.226 and 1.436 ns in run r14
    * - 12
      - Bit stuffing was missing: inside a packet a data bit of 1 looks like an idle sample, so a write of ``0x00F0`` (four ones in a row) was taken for idle and dropped, and many register values could not be written.
      - high

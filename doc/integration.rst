@@ -1,7 +1,7 @@
 Shieldbug-DCC integration note
 ==============================
 
-``dcc_chip`` sits on the tracker back-end board between two front-end hybrids and the board FPGA, one die for each pair of hybrids and 24 dies on the board. This note gives what the board, the FPGA firmware and the tester must do to use it. The interface note defines the pads, streams and registers, the data sheet gives the measured figures and the pad list the position of every pad. Figures quoted here name their run.
+``dcc_chip`` sits on the tracker back-end board between two front-end hybrids and the board FPGA, one die for each pair of hybrids and 24 dies on the board. This note gives what the board, the FPGA firmware and the tester must do to use it. The interface note defines the pads, streams and registers, the data sheet gives the measured figures, and the pad list gives the position of every pad. Figures quoted here name their run.
 
 Clocks and inputs
 -----------------

@@ -257,8 +257,8 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
    * - ``0x00``
      - ``ID``
      - read
-     - ``0xDCC1``
-     - device identifier
+     - ``0xDCC2``
+     - device identifier, ``0xDCC1`` in revision 1.0
    * - ``0x01``
      - ``CONTROL``
      - read, write
@@ -304,11 +304,29 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - read
      - ``0x0000``
      - bit ``n`` set while link ``n`` is aligned
+   * - ``0x0A``
+     - ``FLUSH``
+     - write
+     - reads as ``0x0000``
+     - a write closes the open data record, see below; revision 1.1 only
    * - ``0x10`` to ``0x1F``
      - ``LINK_COUNT0`` to ``15``
      - read, write clears
      - ``0x0000``
      - bits 7:0 line errors, bits 15:8 dropped hits, of link ``n`` at ``0x10+n``
+
+The two revisions differ only in ``ID`` and ``FLUSH``. In revision 1.0 address ``0x0A`` is unmapped, so a write to it is ignored.
+
+A write to ``FLUSH`` closes the open data record at once, exactly as if the flush timer had run out, when that record holds at least one hit. The data written is ignored. The write takes effect in the cycle after it is carried out, which is the cycle in which a configuration register written by the same packet would first hold its new value. When the write meets other events in that cycle, the outcome is as follows.
+
+- No hit reaches the record stage: a record holding one or more hits is closed in that cycle with the hits it holds. An empty record is left as it is, and nothing is sent.
+- A hit reaches the record stage: the hit joins the open record, and the flush waits. The record is closed in the first following cycle in which no hit reaches the record stage. A record that becomes full meanwhile is closed as a full record, and the flush then closes the partial record behind it, if that holds a hit. The flush is never lost while hits are arriving.
+- The flush timer runs out in the same cycle: one record is closed, the same as by either alone.
+- A status record is waiting: it is not affected, and is sent before the closed data record, as for any data record.
+- The record buffer is full to its credit limit: the closed record takes the buffer entry that the read credits keep free for a flush, and reads from the link FIFOs wait until the framer has taken records. No hit is lost and no record is cut short.
+- A lane soft reset is in progress: the flush closes the record with the hits that had reached the packing network, of either lane. The soft reset goes on unchanged.
+
+A closed record leaves as any data record, with the next sequence number, ``count`` set to the hits that it holds and zeros in the rest. A flush moves no record boundary other than the one that it closes, and the hits of each link keep their order.
 
 Only one status request can wait at a time. Because a status record leaves within two record times and a packet takes at least 66 core cycles, a second request can never find the first still waiting.
 

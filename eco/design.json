@@ -59,7 +59,7 @@
       "build/eco/src/tb"
     ],
     "data": [
-      "tests/cases/model"
+      "build/eco/src/tests/cases/model"
     ],
     "seconds": 15,
     "plusargs": [
@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/dcc_model.py",
+  "model": "build/eco/src/model/dcc_model.py",
   "macros": [
     "RM_IHPSG13_2P_1024x32_c2_bm_bist"
   ],

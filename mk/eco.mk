@@ -11,11 +11,12 @@ ECO_SIGNOFF_OUT := build/signoff/dcc_chip_eco
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib,$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+ECO_IMAGE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef,$(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
 ECO_ENV := FLOW_SCRIPTS=$(CURDIR)/flow/scripts RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
   REPORTS_DIR=$(CURDIR)/$(ECO_RESULTS)/reports SDC_FUNC=$(CURDIR)/constraints/dcc_chip.func.sdc \
   SDC_SHIFT=$(CURDIR)/constraints/dcc_chip.shift.sdc
 
-.PHONY: eco-src eco-bench eco eco-handoff eco-signoff eco-own-checks
+.PHONY: eco-src eco-bench eco eco-image eco-handoff eco-signoff eco-own-checks
 
 # PATCHED SOURCES
 eco-src: $(ECO_SRC)/patched
@@ -58,7 +59,7 @@ eco: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) -C flow gds THREADS=$(THREADS) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) -o $(CURDIR)/$(ECO_RESULTS)/6_final.odb
 
 # Hand-off views of revision 1.1, by the flow's recipe, which takes the ECO's database and GDS as built
-eco-handoff: eco
+eco-handoff: eco eco-image
 	$(MAKE) -C flow handoff THREADS=$(THREADS) RESULTS_DIR=$(CURDIR)/$(ECO_RESULTS) \
 	  HANDOFF_DIR=$(CURDIR)/$(ECO_DIR)/handoff \
 	  -o $(CURDIR)/$(ECO_RESULTS)/6_final.odb -o $(CURDIR)/$(ECO_RESULTS)/6_final.gds
@@ -69,3 +70,10 @@ eco-own-checks:
 
 eco-signoff:
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(RECORD) | tee build/signoff_eco.log
+
+# Picture of the changed area: the cells that are not in the released layout, over outlines and wiring
+eco-image: eco
+	grep -o '^ *- [^ ]*' $(ECO_RELEASED)/6_final.def | awk '{print $$2}' | tr -d '\\' > $(ECO_RESULTS)/reports/released_cells.txt
+	klayout -b -r eco/scripts/changed_area.py -rd layout=$(ECO_RESULTS)/6_final.def \
+	  -rd released_names=$(ECO_RESULTS)/reports/released_cells.txt -rd lefs=$(ECO_IMAGE_LEFS) \
+	  -rd image=$(ECO_RESULTS)/reports/eco_changed_area.png

@@ -93,6 +93,38 @@ proc touch {net} {
   dict set touched [$net getName] $net
 }
 
+# The patch's loads on a released net sit behind a buffer beside the net's driver, so that the released
+# paths through that net see one more input pin and keep their wiring. On the first trial, without these
+# buffers, a released path from lane_reset_bit to read_enable lost 0.68 ns to the new loads and their detour.
+set isolated {}
+set isolation_insts {}
+proc isolated_net {net} {
+  global block db isolated isolation_insts
+  set name [$net getName]
+  if {![dict exists $isolated $name]} {
+    set index [dict size $isolated]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_1] "eco_isolate_$index"]
+    set output [odb::dbNet_create $block "eco_isolate_net_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $buffer setLocation {*}[centre [$iterm getInst]]
+      }
+    }
+    $buffer setPlacementStatus PLACED
+    lappend isolation_insts $buffer
+    touch $net
+    dict set isolated $name $output
+  }
+  return [dict get $isolated $name]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # New cone cells, each input on a new net or on the released driver of its leaf
 set new_insts {}
 foreach cell $patch_cells {
@@ -103,12 +135,13 @@ foreach cell $patch_cells {
     set pin [lindex $connection 0]
     set spec [lrange $connection 1 end]
     set net [patch_net $spec]
-    [$inst findITerm $pin] connect $net
     if {[lindex $spec 0] eq "pin"} {
-      touch $net
+      set net [isolated_net $net]
     }
+    [$inst findITerm $pin] connect $net
   }
 }
+puts "patch: [dict size $isolated] released nets buffered for the new loads"
 
 # Changed registers take the new next-state net; their old one is swept below
 set old_nets {}
@@ -142,7 +175,9 @@ foreach register $patch_new_registers {
   foreach pin {CLK RESET_B SCE} {
     set net [[$neighbour findITerm $pin] getNet]
     [$inst findITerm $pin] connect $net
-    touch $net
+    if {$pin ne "CLK"} {
+      touch $net
+    }
   }
 
   # Chain: neighbour, new register, then the neighbour's successor
@@ -216,11 +251,10 @@ puts "patch: [llength $patch_cells] cone cells, $tie_count tie cells, [llength $
 # PLACEMENT OF THE NEW CELLS
 # Each new cell starts at the mean of the released pins that it connects to, then at the mean of its
 # neighbours, new ones included; the legalizer moves only new cells.
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 set placed {}
+foreach inst $isolation_insts {
+  dict set placed [$inst getName] 1
+}
 foreach round {0 1 2 3 4} {
   foreach inst $new_insts {
     set x 0
@@ -277,6 +311,110 @@ proc release_start_cells {} {
 hold_start_cells
 detailed_placement
 release_start_cells
+
+# CLOCK LEAVES OF THE NEW REGISTERS
+# A new register takes the nearest leaf of its neighbour's tree that drives fewer than eight pins, the
+# Liberty fanout limit. The leaves of one tree are balanced, so any of them keeps the skew.
+proc is_buffer {inst} {
+  return [string match {sg13g2_buf_*} [[$inst getMaster] getName]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+foreach register $patch_new_registers {
+  set inst [find_inst [lindex $register 0]]
+  set clock_pin [$inst findITerm CLK]
+  set root [$clock_pin getNet]
+  while {[set driver [net_driver $root]] ne "" && [is_buffer [$driver getInst]]} {
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  set best_distance 0
+  set full_leaves {}
+  lassign [centre $inst] x y
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      incr loads
+      if {[is_buffer [$iterm getInst]]} {
+        lappend queue [[[$iterm getInst] findITerm X] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks == 0 || $net eq [$clock_pin getNet] && $loads > 8 || $net ne [$clock_pin getNet] && $loads >= 8} {
+      lappend full_leaves $net
+      continue
+    }
+    lassign [centre [[net_driver $net] getInst]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+
+  # Every leaf full: a copy of the nearest leaf buffer whose input net has room drives the register alone
+  if {$best eq ""} {
+    set source ""
+    foreach net $full_leaves {
+      set leaf_buffer [[net_driver $net] getInst]
+      if {![is_buffer $leaf_buffer]} {
+        continue
+      }
+      set parent [[$leaf_buffer findITerm A] getNet]
+      set parent_loads 0
+      foreach iterm [$parent getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+          incr parent_loads
+        }
+      }
+      if {$parent_loads >= 8} {
+        continue
+      }
+      lassign [centre $leaf_buffer] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$source eq "" || $distance < $best_distance} {
+        set source $leaf_buffer
+        set best_distance $distance
+      }
+    }
+    if {$source eq ""} {
+      error "new register [$inst getName]: no clock leaf with room and no leaf buffer to copy"
+    }
+    set clone [odb::dbInst_create $block [$source getMaster] "eco_clock_leaf_[llength $new_insts]"]
+    set best [odb::dbNet_create $block "eco_clock_leaf_net_[llength $new_insts]"]
+    [$clone findITerm A] connect [[$source findITerm A] getNet]
+    [$clone findITerm X] connect $best
+    $best setSigType CLOCK
+    $clone setLocation {*}[centre $inst]
+    $clone setPlacementStatus PLACED
+    lappend new_insts $clone
+    touch [[$source findITerm A] getNet]
+    puts "new register [$inst getName]: every leaf full, leaf buffer [$source getName] copied"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  touch $best
+  puts "new register [$inst getName] on clock leaf [$best getName], [expr {$best_distance / $dbu}] um away"
+}
+if {[llength $new_insts] > 0} {
+  hold_start_cells
+  detailed_placement
+  release_start_cells
+}
 
 # TIMING OF THE NEW LOGIC
 # Repair may size cells and buffer nets; released cells keep their places. Nets that the patch touched are

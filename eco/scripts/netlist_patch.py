@@ -318,9 +318,11 @@ def main():
             patch.write(f"  {{{{{released_registers[base]}}} {{{tcl_net(patched.cells[name][1]['D'])}}}}}\n")
         patch.write("}\n")
         patch.write("set patch_cells {\n")
+        leaves = set()
         for cell in cells:
             master, pins = patched.cells[cell]
             connections = " ".join(f"{{{pin} {tcl_net(net)}}}" for pin, net in sorted(pins.items()))
+            leaves.update(tcl_net(net) for net in pins.values() if tcl_net(net).startswith("pin "))
             patch.write(f"  {{{cell_names[cell]} {master} {{{connections}}}}}\n")
         patch.write("}\n")
 
@@ -333,6 +335,7 @@ def main():
         for net in removed:
             report.write(f"  removed {released_registers[net]}\n")
         report.write(f"cone cells: {len(cells)}\n")
+        report.write(f"released nets read by the cones: {len(leaves)}\n")
         report.write(f"released cone cells of the changed registers: {len(released_cells)}\n")
     if removed:
         fail(f"{len(removed)} registers removed, which this patch cannot carry")

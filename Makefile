@@ -10,10 +10,10 @@ PYTHON ?= python3
 include mk/docs.mk
 include mk/eco.mk
 
-.PHONY: ci test model-test unit bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
+.PHONY: ci test model-test unit bench functions flow-place reset-x vectors signoff own-checks scan-shift clock-check \
   utilization reset-x-final layers power-ratio
 
-ci: test bench flow-place reset-x
+ci: test functions flow-place reset-x
 
 test: model-test unit
 
@@ -33,6 +33,15 @@ vectors:
 # SIGN-OFF, FUNCTION GROUP
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+
+# Both revisions' function checks side by side, each on half the threads
+functions:
+	@status=0; \
+	$(MAKE) bench THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/functions_1v0.log 2>&1 & released=$$!; \
+	$(MAKE) eco-bench THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/functions_1v1.log 2>&1 || status=1; \
+	wait $$released || status=1; \
+	cat build/functions_1v0.log build/functions_1v1.log; \
+	exit $$status
 
 # FLOW THROUGH PLACEMENT
 # Detailed placement, the floorplan check and signoff --early on the placed database.

@@ -76,6 +76,13 @@ A packet is a start bit (0) and 32 payload bits, most significant first: an 8-bi
 
 A packet takes 33 to 43 samples, 66 to 86 core cycles, and is carried out in the cycle after its last bit. Every packet is a register write. A packet with a wrong CRC, or one that breaks off, is dropped and counted in ``CMD_ERRORS`` (``0x07``), so the firmware should read that register back by a status request after a configuration sequence. Registers are read through ``STATUS_REQUEST`` (``0x05``), which sends eight registers from a given address as a status record on the output lanes.
 
+Revisions and the end-of-run flush
+----------------------------------
+
+Two revisions exist, and the firmware tells them apart by ``ID`` (``0x00``): ``0xDCC1`` is revision 1.0 and ``0xDCC2`` revision 1.1. Revision 1.1 is revision 1.0 with one register more, ``FLUSH`` (``0x0A``), made as an ECO on the routed layout of 1.0. Pads, pad order, outline, timing and supplies are those of 1.0, and every other register behaves the same.
+
+At the end of a spill the firmware should write ``FLUSH`` once the last hit frames have reached the pads. The open record then closes in the cycle after the packet is carried out, instead of ``FLUSH_CYCLES`` core cycles after its last hit, and leaves at the next record boundary behind any records already waiting. A hit still inside the chip when the write takes effect, for example in a link FIFO, goes into the next record, which the flush timer closes as before, so the firmware should leave at least 100 core cycles (1 us) between the last hit frame and the write. A write with nothing open does nothing, so the firmware may write ``FLUSH`` without knowing whether a record is open. Revision 1.0 ignores the write.
+
 Scan
 ----
 

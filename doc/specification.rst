@@ -447,3 +447,26 @@ RTL freeze
 The RTL was frozen at commit ``73aa928``: the full pass through routing called for no RTL change, and coverage stood at 100% of lines and 99.7% of branches (sign-off run of ``rtl/`` at that commit). From freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit and in ``runs/``, and coverage runs in CI.
 
 Two changes were made after freeze, in ``ab301bf``, with their reasons in ``runs/r07_correlation.rst`` and ``runs/r14_closure.rst``. The output framer keeps one copy of its record state for each output lane, because the single copy missed setup at the slow corner in the sign-off of r06. The core clears a lane's read pointers once the lane has acknowledged its soft reset, as the plan has it, because clearing them earlier let a link count a drop that did not happen. Neither changes a port, a register or the output stream.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the ``FLUSH`` register and reads ``ID`` as ``0xDCC2`` (interface note, Registers). It was made as an ECO on the routed database of revision 1.0, whose RTL, SDC and flow scripts stay as they are, so ``make`` still rebuilds 1.0. The RTL change is the patch ``eco/rtl.patch``:
+
+- The command decoder decodes a write to ``0x0A`` as ``flush_request``, a single-cycle pulse in the cycle the packet is carried out, and passes it through the core to the packing network. ``0x0A`` already read as zero.
+- In the packing network the request sets the flush timer to zero, so the existing flush condition (no word in P1, timer at zero, fill above zero) closes the record in the next cycle. A new register ``flush_pending`` holds the timer at zero while a word sits in P1, so that the flush is not lost when the word's arrival would reload the timer. It clears in the first cycle without a word in P1. It is clocked by the packing clock, whose gate already runs while the record holds a hit or a word is in P1.
+- The record closed by a flush takes the buffer entry that the read credits keep in reserve, as a timer flush does. Packets are at least 66 cycles apart, so a command adds at most one flush to a credit window.
+- ``DEVICE_ID`` is ``0xDCC2``.
+- The assertions ``no_collision``, ``no_push_when_full`` and ``no_pop_when_empty`` wait for the first reset (reset test plan above).
+
+The ECO
+^^^^^^^
+
+No tool computes a functional patch, so ``make eco`` builds one from the two synthesized netlists:
+
+#. ``make eco-src`` applies ``eco/rtl.patch`` and ``eco/bench.patch`` to a copy in ``build/eco/src``, and ``flow/scripts/synth.tcl`` synthesizes the copy as it synthesizes 1.0.
+#. ``eco/scripts/netlist_patch.py`` pairs the registers of both netlists by name and simulates every register's next-state cone over 65,536 random values of its leaves. A register whose cone gives other values, or that is new, is changed: the 16 ``flush_timer`` bits, 16 bits of ``status_value`` (bits 0 and 1 of each status word, which can show ``ID``) and the new ``flush_pending``. It writes their cones from the new netlist, 427 cells, as a Tcl patch whose leaves are the released drivers in the layout. A change that shows for fewer than about one in 65,000 leaf values can be missed this way, so the sign-off's equivalence check of the final netlist against the new one is what proves the patch.
+#. ``eco/scripts/eco.tcl`` reads the final database of 1.0 and its parasitics, builds the cones, connects the changed registers' data pins to them and sweeps the released cells that lose their last load (234). The patch's loads on each released net sit behind a buffer beside the net's driver (121 buffers), so that released paths see one more pin. The new register is a scan flop in chain 11 behind ``fill[0]``, on the packing clock's tree. Every leaf of that tree drives eight pins, the Liberty fanout limit, so a copy of the nearest leaf buffer drives it. Only the new cells are placed: every released cell is locked around ``detailed_placement``. Repair runs on placement estimates for the changed nets, then the changed nets are routed incrementally, with antenna repair, fill and the extraction of 1.0.
+#. GDS, the picture of the changed area and the hand-off views come from the flow's own recipes in ``build/eco``.
+
+``signoff/dcc_chip_eco.toml`` signs revision 1.1 off with the same locked limits, a ``[frozen]`` table against the released database (ports, pins, pin order, outline, placement and the clock tree, with the swept cells and the new register and leaf buffer as exceptions) and targets from the patch's size. Chain 11 has 342 flops in 1.1 and the design 5,725.

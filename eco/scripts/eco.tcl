@@ -95,7 +95,7 @@ proc touch {net} {
 
 # The patch's loads on a released net sit behind a buffer beside the net's driver, so that the released
 # paths through that net see one more input pin and keep their wiring. On the first trial, without these
-# buffers, a released path from lane_reset_bit to read_enable lost 0.68 ns to the new loads and their detour.
+# buffers, a released path from lane_reset_bit to read_enable lost 0.78 ns to the new loads and their detour.
 set isolated {}
 set isolation_insts {}
 proc isolated_net {net} {

@@ -4,7 +4,11 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 <img src="runs/r14_final.png" width="360" alt="dcc_chip, final GDS with fill and seal ring (r14)">
 
-**Status: closed except one tool row, not signed off until SIGNOFF PASS.** `make signoff` on a clean checkout of `cc25409` (run r14, 7,411 s) built the routed, filled and sealed GDS and the hand-off views, and ran the sign-off command in both modes and every own check. The sign-off command gave **SIGNOFF OPEN**: every check passed but the routing check's top-layer item, which counts the ports, the kit's bond pads on TopMetal2; that item stays open on a `tool:` row, and `make layers` stands in for it. `signoff run --release` on the same build failed on that open row, as the release bars require (`runs/r14_closure.rst`). The RTL changed twice after its freeze at `73aa928`, in `ab301bf`, for a setup miss and a spurious drop count (specification, RTL freeze).
+**Revisions.** Release 1.0 is the design as built by run r14 from `cc25409`, released with the documents of `e33694f`. Revision 1.1 adds one register, `FLUSH` (`0x0A`), which closes the open data record at once, and reads `ID` as `0xDCC2`. It is made as an ECO on the routed database of 1.0: the RTL, SDC and flow scripts of 1.0 are unchanged, the RTL and test changes are patches in `eco/`, and `eco/scripts/eco.tcl` carries the changed registers' logic into the released layout (specification, Revision 1.1).
+
+**Status of 1.0: closed except one tool row, not signed off until SIGNOFF PASS.** `make signoff` on a clean checkout of `cc25409` (run r14, 7,411 s) built the routed, filled and sealed GDS and the hand-off views, and ran the sign-off command in both modes and every own check. The sign-off command gave **SIGNOFF OPEN**: every check passed but the routing check's top-layer item, which counts the ports, the kit's bond pads on TopMetal2; that item stays open on a `tool:` row, and `make layers` stands in for it. `signoff run --release` on the same build failed on that open row, as the release bars require (`runs/r14_closure.rst`). The RTL changed twice after its freeze at `73aa928`, in `ab301bf`, for a setup miss and a spurious drop count (specification, RTL freeze).
+
+**Status of 1.1: built, sign-off run r15 not finished at this commit.** `make eco-handoff` on a clean checkout of `b877fa7`, over a clean rebuild of 1.0 that equals r14 byte for byte, built the ECO's GDS and hand-off views (run r15, `runs/r15_eco.rst`). The ECO added 571 cells, removed 234 and moved none. On the second ECO trial, the same database as r15, the sign-off's timing, electrical, frozen, equivalence and goal checks passed: setup +0.379 ns and hold +0.057 ns, as in 1.0. All seven planted faults of the new logic and the read credits were caught, and CI passed on `b877fa7` (1,699 s).
 
 ## Targets
 
@@ -74,8 +78,8 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 ## Open items
 
 - The sign-off command's routing check counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a `tool:` row in `signoff/pending`; `make layers` stands in and finds no signal or clock segment above Metal5.
-- Eight mutants survive (26 of 30 and 16 of 20 caught, above the bars): four power-saving enables stuck on, which change no output, three registers without reset, which the running clocks clear during the required `rst_n`, and bit 1 of the read-credit count. The credit-limit check has not been seen to fail with the reserve removed. Details in `tests/README.rst`.
-- The reset test plan's random start uses seed 3, because RTL assertions fire before the first reset for 10 of 24 seeds.
+- Eight mutants survive in each revision (26 of 30 and 16 of 20 caught, above the bars): four power-saving enables stuck on, which change no output, three registers without reset, which the running clocks clear during the required `rst_n`, and bit 1 of one adder of the read-credit count. In 1.1 the packing path unit test fails with the credit reserve removed and with bit 1 of the summed credit count inverted, but that mutant still survives the bench, and source copies that invert bit 1 of each of the three counts it adds were not caught. Details in `tests/README.rst`.
+- In 1.0 the reset test plan's random start uses seed 3, because RTL assertions fire before the first reset for 10 of 24 seeds. In 1.1 the assertions wait for the first reset, and 48 of 48 seeds pass.
 - The scan shift simulation has no delays except 100 ps on flop outputs; the packing path gate with its test enable tied low is caught only from the X start.
 - SRAM power, total power and the supply currents in the data sheet are estimates (typical-only and timing-only views).
 - `scan_en` is constant in both timing modes; the integration note asks the tester to stop the clocks while it changes.

@@ -86,7 +86,8 @@ utilization:
 POWER_BUILD ?= build/power
 
 power-ratio:
-	$(PYTHON) tests/power/power_ratio.py $(FINAL)/6_final.odb $(FINAL)/6_final.spef --build $(POWER_BUILD) --threads 3
+	$(PYTHON) tests/power/power_ratio.py $(FINAL)/6_final.odb $(FINAL)/6_final.spef --build $(POWER_BUILD) --threads 3 \
+	  $(POWER_ARGS)
 
 # Signal and clock wiring on Metal1 to Metal5, beside the sign-off's routing check, which also counts the
 # bond pads of the ports

@@ -268,3 +268,10 @@ Each check was seen to fail once on a damaged copy of its input:
      - ``pins on TopMetal2, which has no obstruction``
 
 ``make -C flow handoff`` took 314 s of wall time on 4 threads for r06, with other jobs on the machine (load average about 13): 109 s for the views, 119 s for the second pass and 86 s for the read-back.
+
+Revision 1.1
+------------
+
+``make eco-handoff`` builds the views of revision 1.1 with the same recipe, from the ECO's database in ``build/eco/flow``, into ``build/eco/handoff``. The recipe is the flow's own: ``make -C flow handoff`` with ``RESULTS_DIR`` and ``HANDOFF_DIR`` pointing there, told that the ECO's ``6_final.odb`` and ``6_final.gds`` are up to date so that it does not try to build them. The repeat pass and the read-back run as for 1.0.
+
+In run r15 the twelve views of 1.1 repeated byte for byte and were read back. The abstract and the GDS have the same outline and 73 pin shapes as in 1.0. The netlist holds 38,004 instances (37,667 in 1.0) and the physical netlist 179,734. The SPEF of each corner has 297 drivers without parasitics, the same count as in 1.0: 41 on the unrouted port nets of the pads and 256 that drive nothing. Flat timing through the views read setup +0.379 ns and hold +0.123 ns (slow), +0.644 and +0.092 ns (typical), +0.765 and +0.057 ns (fast), and the models agreed with it within 0.018 ns at the outputs.

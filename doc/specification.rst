@@ -304,9 +304,9 @@ The chains are stitched by location after placement. A ``clk_core`` chain ends o
      - ``clk_core``
      - ``rx_a_data[3]``, ``rx_b_data[3]``, ``[4]``, ``[5]``, ``rx_a_data[4]``, ``[5]``, ``[6]``, ``[7]``, ``rx_b_data[6]``, ``[7]``
      - ``tx0_data[3]``, ``tx1_data[0]``, ``[1]``, ``[2]``, ``tx0_data[4]``, ``[5]``, ``[6]``, ``[7]``, ``tx1_data[3]``, ``[4]``
-     - 340, 341, 341, 340, 341, 341, 340, 341, 341, 341
+     - 340, 341, 341, 340, 341, 342, 340, 341, 341, 341
 
-The table is that of run r14 (5,724 flops). The order of the flops in each chain is written by the scan stage to ``scan_chain_order.txt`` in its reports.
+The table is that of revision 1.1, run r15 (5,725 flops). Revision 1.0 (run r14) had 341 flops in chain 11 and 5,724 in all, because the ECO of 1.1 added ``flush_pending`` to chain 11. The order of the flops in each chain is written by the scan stage to ``scan_chain_order.txt`` in its reports.
 
 Verification
 ------------

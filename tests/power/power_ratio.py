@@ -30,6 +30,8 @@ def parse_arguments():
                         help="lowest share of standard-cell signal pins whose activity agrees with the dump (95)")
     parser.add_argument("--build", default=str(ROOT / "build" / "power"), help="build folder (build/power)")
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose bench runs on the netlist (design.json)")
     parser.add_argument("--timeout", type=int, default=3600, help="time-out of each step in seconds (3600)")
     parser.add_argument("--activity", nargs=2, metavar=("IDLE_VCD", "WORKLOAD_VCD"),
                         help="dumps of an earlier simulation of the same database, instead of simulating")
@@ -86,7 +88,7 @@ def write_cell_models(args, build, kit):
 
 # SIMULATION
 def build_bench(args, build, kit):
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]
+    bench = json.loads((ROOT / args.design).read_text())["bench"]
     obj = build / "obj"
     shutil.rmtree(obj, ignore_errors=True)
 

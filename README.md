@@ -12,28 +12,29 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 ## Targets
 
-Every figure below is from run r14: `make signoff` on a clean checkout of `cc25409`, record in `runs/r14_closure.rst`.
+Revision 1.0 figures are from run r14 (`make signoff` on a clean checkout of `cc25409`, `runs/r14_closure.rst`), revision 1.1 figures from run r15 (the ECO of `b877fa7` on a clean rebuild of 1.0, `runs/r15_eco.rst`).
 
-| target | limit | measured | state |
-|---|---|---|---|
-| record interval with records waiting | 18 core cycles | 18 (mean 18.74, no word lost), bench `test=workload` | met |
-| synthesized cells | about 26,500 planned (first estimate 31,000), size ceiling 53,000 | 26,511 (25,237 logic and flops), 37,586 placed | met |
-| die area | 8,782,451 um2, outline frozen at RTL freeze | die 2963.52 um square, core 2237.76 um square | met |
-| utilization | 53% starting figure | 53.5% at the floorplan, 56.7% final | met |
-| setup, both modes, every corner | 0 ns | func +0.379 slow, +0.645 typical, +0.765 fast; shift +2.393 slow | met |
-| hold, both modes, every corner | 0 ns | worst +0.057 (fast); slow +0.130 func, +0.117 shift | met |
-| insertion delay, every clock | 3.5 ns | slow: `clk_core` 3.226, `rx_clk_a` 3.053, `rx_clk_b` 2.643; fast: 1.436, 1.330, 1.145 | met |
-| `clk_core` skew, late-arrival spread | 0.6 ns | 0.366 slow, 0.176 fast | met |
-| `clk_core` skew, worst pair with derates, less CRPR | 0.6 ns | 0.474 slow, 0.230 fast | met |
-| input lane capture spread | 0.5 ns per lane | lane A 0.191 / 0.088, lane B 0.177 / 0.097 (slow / fast) | met |
-| output lane data-to-clock skew | 1.0 ns per lane | lane 0 0.464 / 0.169, lane 1 0.399 / 0.153 (slow / fast) | met |
-| clock pin slew at typical | 150 ps | 129.4 ps, 0 pins over | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner | met |
-| idle-to-full standard-cell power | 20% | 18.08% (idle 6.655 mW, workload 36.811 mW) | met |
-| static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | met |
-| DRC, LVS | no marker | no marker (1,098 `Pad.fR` markers inside the kit's pad cells are not counted), LVS clean, router 0, antennas 0 | met |
-| routing layers | signal and clock wiring up to Metal5 | 0 segments above Metal5 (`make layers`); the sign-off's item counts the 41 bond-pad ports | open (`tool:` row) |
-| coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | met |
+| target | limit | 1.0, r14 | 1.1, r15 | state |
+|---|---|---|---|---|
+| record interval with records waiting | 18 core cycles | 18 (mean 18.74, no word lost), bench `test=workload` | 18, bench `test=workload` of 1.1 | met |
+| synthesized cells | about 26,500 planned (first estimate 31,000), size ceiling 53,000 | 26,511 (25,237 logic and flops), 37,586 placed | 26,448 in the resynthesized netlist (25,159 logic and flops); 37,923 placed, 571 added to the 37,586 of 1.0 and 234 removed | met |
+| die area | 8,782,451 um2, outline frozen at RTL freeze | die 2963.52 um square, core 2237.76 um square | the same (`[frozen]` outline, pins, placement) | met |
+| utilization | 53% starting figure | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.7% final | met |
+| setup, both modes, every corner | 0 ns | func +0.379 slow, +0.645 typical, +0.765 fast; shift +2.393 slow | func +0.379 slow, +0.644 typical, +0.765 fast; shift +2.388 slow | met |
+| hold, both modes, every corner | 0 ns | worst +0.057 (fast); slow +0.130 func, +0.117 shift | worst +0.057 (fast); slow +0.123 func, +0.117 shift | met |
+| insertion delay, every clock | 3.5 ns | slow: `clk_core` 3.226, `rx_clk_a` 3.053, `rx_clk_b` 2.643; fast: 1.436, 1.330, 1.145 | slow: 3.220, 3.061, 2.638; fast: 1.432, 1.337, 1.143 | met |
+| `clk_core` skew, late-arrival spread | 0.6 ns | 0.366 slow, 0.176 fast | 0.375 slow, 0.170 fast | met |
+| `clk_core` skew, worst pair with derates, less CRPR | 0.6 ns | 0.474 slow, 0.230 fast | 0.468 slow, 0.232 fast | met |
+| input lane capture spread | 0.5 ns per lane | lane A 0.191 / 0.088, lane B 0.177 / 0.097 (slow / fast) | lane A 0.191 / 0.088, lane B 0.177 / 0.097 | met |
+| output lane data-to-clock skew | 1.0 ns per lane | lane 0 0.464 / 0.169, lane 1 0.399 / 0.153 (slow / fast) | lane 0 0.464 / 0.169, lane 1 0.399 / 0.152 | met |
+| clock pin slew at typical | 150 ps | 129.4 ps, 0 pins over | 129.4 ps, 0 pins over | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner | 0 pins over at every corner | met |
+| idle-to-full standard-cell power | 20% | 18.08% (idle 6.655 mW, workload 36.811 mW) | 18.09% (idle 6.669 mW, workload 36.870 mW) | met |
+| static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | r15 sign-off not finished at this commit | met |
+| DRC, LVS | no marker | no marker (1,098 `Pad.fR` markers inside the kit's pad cells are not counted), LVS clean, router 0, antennas 0 | r15 sign-off not finished at this commit; router 0, antennas 0 | met |
+| routing layers | signal and clock wiring up to Metal5 | 0 segments above Metal5 (`make layers`); the sign-off's item counts the 41 bond-pad ports | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | open (`tool:` row) |
+| coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | coverage passed; mutants r15 not finished at this commit (CI on `b877fa7`: 26 of 30, 16 of 20) | met |
+| ECO size (1.1 only) | from the patch: at most 686 added, 0 moved, 386 removed, 27 resized, 1,647 nets rerouted | | 571 added, 0 moved, 234 removed (second trial: 1 resized, nets rerouted as in r15's record) | met |
 
 The flow times each corner as the sign-off does (capacitance scaled by 1.12 at the slow and 0.88 at the fast corner). On r14 its own session read the worst paths exactly as the sign-off did (`runs/r14_closure.rst`).
 
@@ -43,7 +44,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 ## Test command
 
-`make ci` is the test command that `.ci/run` calls. It runs the model's tests, the four unit tests, `signoff run signoff/dcc_chip.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its floorplan check (outline included), `signoff run --early` on the placed database, and the four-state reset check.
+`make ci` is the test command that `.ci/run` calls. It runs the model's tests, the four unit tests, `signoff run --only lock,design,bench,mutants,coverage` for both revisions side by side (`signoff/dcc_chip.toml` and, on the patched copy, `signoff/dcc_chip_eco.toml` with the packing path unit test), the flow through placement with its floorplan check (outline included), `signoff run --early` on the placed database, and the four-state reset check. On `b877fa7` it took 1,699 s, above the 20 minutes aimed at, most of it in the two mutant runs.
 
 | target | what it does |
 |---|---|
@@ -52,9 +53,13 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make flow-place` | synthesis to detailed placement, floorplan check and `signoff --early`, in `build/flow/dcc_chip/` |
 | `make -C flow final gds handoff` | scan, clock trees, routing, the routed ECO, the GDS and the hand-off views |
 | `make -C flow unit_cells` | cell count of each unit from a synthesis that keeps the hierarchy |
-| `make signoff` | everything from the sources to the hand-off views, the sign-off command in both modes and the own checks; prints its wall time (`RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | everything from the sources to the hand-off views, the sign-off command in both modes and the own checks, for 1.0 and then for the ECO of 1.1; prints its wall time (`RECORD=--record` renews `runs/signoff.csv`) |
+| `make eco-src` | revision 1.1's sources: `eco/rtl.patch` and `eco/bench.patch` applied to a copy in `build/eco/src` |
+| `make eco-bench` | the sign-off's function checks on revision 1.1, with mutants and coverage, and the packing path unit test |
+| `make eco-handoff` | revision 1.1 from the final database of 1.0: synthesis of the copy, the netlist patch, the ECO, extraction, GDS, the picture of the changed area and the hand-off views, in `build/eco/` |
+| `make eco-signoff eco-own-checks` | the sign-off command with `signoff/dcc_chip_eco.toml`, and the own checks and power ratio on the ECO's database |
 | `make own-checks power-ratio` | scan shift simulation, clock check (with clock pin slew), utilization, four-state reset check on the final netlist, signal layers, idle-to-full power ratio |
-| `make pad-list datasheet RUN=...` | rewrites `doc/pad_list.rst` from the final database and prints every figure of `doc/datasheet.rst` |
+| `make pad-list datasheet RUN=...` | rewrites `doc/pad_list.rst` from the final database and prints every figure of `doc/datasheet.rst`; for 1.1 with `DOCS_FLOW=build/eco/flow DOCS_SIGNOFF=build/signoff/dcc_chip_eco DOCS_POWER=build/eco/power` |
 | `make reset-x` | four-state reset check of the synthesized netlist in Icarus |
 | `make vectors` | regenerates `tests/cases/model/` from the model |
 
@@ -70,8 +75,9 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `tests/` | model, unit, scan shift, power ratio and four-state tests; `tests/cases/model/` holds the model vectors |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys, OpenROAD and KLayout stage scripts and their Makefile |
-| `mk/` | make rules for the pad list and the data sheet |
-| `signoff/` | sign-off configuration, the locked limits, open items (`signoff/pending`) |
+| `mk/` | make rules for the pad list, the data sheet and the ECO of revision 1.1 |
+| `eco/` | revision 1.1: RTL and test patches, the netlist patch and ECO scripts, planted faults |
+| `signoff/` | sign-off configurations of 1.0 and 1.1, the locked limits, open items (`signoff/pending`) |
 | `doc/` | specification, interface note, design review, data sheet, pad list, integration note, hand-off views |
 | `runs/` | run table, run records and `signoff.csv` |
 
@@ -86,4 +92,6 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 ## Release notes
 
-Release 1.0 (tag `v1.0`) hands over `dcc_chip` as built by run r14 from `cc25409`: the filled and sealed GDS and the hand-off views from `make handoff`, with the data sheet (`doc/datasheet.rst`), the pad list (`doc/pad_list.rst`) and the integration note (`doc/integration.rst`) at that run's figures. `make signoff` gave SIGNOFF OPEN, and `signoff run --release` on the same build gave SIGNOFF FAIL on the one open row, so the release is not signed off. Open at release, each with its figure: the routing `tool:` row (41 bond-pad ports counted above Metal5, 0 wiring segments there), eight surviving mutants (26 of 30, 16 of 20), and the estimates listed above.
+Release 1.0 (commit `e33694f`, tag `v1.0`, which was not carried with the repository) hands over `dcc_chip` as built by run r14 from `cc25409`: the filled and sealed GDS and the hand-off views from `make handoff`, with the data sheet (`doc/datasheet.rst`), the pad list (`doc/pad_list.rst`) and the integration note (`doc/integration.rst`) at that run's figures. `make signoff` gave SIGNOFF OPEN, and `signoff run --release` on the same build gave SIGNOFF FAIL on the one open row, so the release is not signed off. Open at release, each with its figure: the routing `tool:` row (41 bond-pad ports counted above Metal5, 0 wiring segments there), eight surviving mutants (26 of 30, 16 of 20), and the estimates listed above.
+
+Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 and the release run had not finished at this commit.

@@ -3,7 +3,7 @@ Shieldbug-DCC data sheet
 
 ``dcc_chip`` takes the sixteen 8b10b links of two front-end hybrids on two DDR input lanes at 40 MHz and sends their hits to the board FPGA as 32-bit words on two 8-bit output lanes with forwarded clocks, at a 100 MHz core clock. This sheet gives the figures of the final layout as the board sees them. The pads, registers and stream formats are in the interface note, the pad positions in the pad list, and the board's side of each interface in the integration note.
 
-Every table and figure names the run and commit it comes from. The current figures are from run r14, the final database of ``make signoff`` at ``cc25409``. ``make datasheet RUN=<run>`` prints every figure of this sheet in one go, in blocks that open with the same comment (``.. datasheet: <name>``) as the blocks below, so a later run is taken over by replacing each block with the printed one.
+Every table and figure names the run and commit it comes from. The current figures are those of revision 1.1, from run r15: the ECO's final database built by ``make eco-handoff`` at ``b877fa7``, with the sign-off of its release run. The power-ratio simulation ran on the same database (byte for byte) from ``a465894``. The figures of revision 1.0 (run r14 at ``cc25409``) are in the data sheet of ``e33694f``. ``make datasheet RUN=<run>`` prints every figure of this sheet in one go, in blocks that open with the same comment (``.. datasheet: <name>``) as the blocks below, so a later run is taken over by replacing each block with the printed one.
 
 Sources and corners
 -------------------
@@ -37,7 +37,7 @@ Each data pad of a lane feeds a rising-edge and a falling-edge capture flop. The
 
 .. datasheet: input lanes
 
-.. list-table:: Input lanes, data stable at the pads before and after each lane clock edge (ns), r14 at ``cc25409``
+.. list-table:: Input lanes, data stable at the pads before and after each lane clock edge (ns), r15 at ``b877fa7``
    :header-rows: 1
 
    * - lane, edge
@@ -73,7 +73,7 @@ Data leaves from rising-edge flops on ``clk_core``, and the rising edge of the f
 
 .. datasheet: output lanes
 
-.. list-table:: Output lanes, data valid at the pads before and after each rising ``tx_fclk`` edge, 8 pF (ns), r14 at ``cc25409``
+.. list-table:: Output lanes, data valid at the pads before and after each rising ``tx_fclk`` edge, 8 pF (ns), r15 at ``b877fa7``
    :header-rows: 1
 
    * - lane
@@ -87,14 +87,14 @@ Data leaves from rising-edge flops on ``clk_core``, and the rising edge of the f
      - 3.765
      - 3.776
    * - 1
-     - 3.426
+     - 3.425
      - 3.497
-     - 3.786
-     - 3.770
+     - 3.785
+     - 3.771
 
 .. datasheet: output edges
 
-.. list-table:: Output edges at the pads, 10 to 90%, 8 pF (ns), r14 at ``cc25409``
+.. list-table:: Output edges at the pads, 10 to 90%, 8 pF (ns), r15 at ``b877fa7``
    :header-rows: 1
 
    * - pads
@@ -125,24 +125,24 @@ Command interface
 
 .. datasheet: command
 
-.. list-table:: Command interface, times after the rising ``clk_core`` edge at its pad (ns), r14 at ``cc25409``
+.. list-table:: Command interface, times after the rising ``clk_core`` edge at its pad (ns), r15 at ``b877fa7``
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - ``cmd_in`` may change from
-     - 1.344
-     - 0.634
+     - 1.353
+     - 0.636
    * - ``cmd_in`` may change until
-     - 19.626
-     - 19.743
+     - 19.634
+     - 19.745
    * - ``cmd_phase`` changes from
-     - 6.998
-     - 2.757
+     - 7.107
+     - 2.798
    * - ``cmd_phase`` changes until
-     - 8.134
-     - 3.484
+     - 8.263
+     - 3.532
 
 Reset
 -----
@@ -158,7 +158,7 @@ The table gives the asynchronous path from the pad to the synchronizers, which t
 
 .. datasheet: reset
 
-.. list-table:: Reset, ``rst_n`` pad to the clear pins of the reset synchronizers (ns), r14 at ``cc25409``
+.. list-table:: Reset, ``rst_n`` pad to the clear pins of the reset synchronizers (ns), r15 at ``b877fa7``
    :header-rows: 1
 
    * - figure
@@ -171,7 +171,7 @@ The table gives the asynchronous path from the pad to the synchronizers, which t
      - 3.361
      - 4.383
 
-In r14 at ``cc25409``, the sign-off's recovery check on the first synchronizer stage reads a slack of 3.361 ns (slow), 4.014 ns (typical), 4.383 ns (fast).
+In r15 at ``b877fa7``, the sign-off's recovery check reads a worst slack of 2.937 ns (slow, from u_core.u_reset_sync_core.chain[1]), 4.014 ns (typical), 4.383 ns (fast).
 
 Clocks
 ------
@@ -180,7 +180,7 @@ Insertion is the latest arrival at a register clock pin, counted from the clock'
 
 .. datasheet: clocks
 
-.. list-table:: Clock insertion from the pad, latest arrival and late-arrival spread (ns), r14 at ``cc25409``
+.. list-table:: Clock insertion from the pad, latest arrival and late-arrival spread (ns), r15 at ``b877fa7``
    :header-rows: 1
 
    * - clock
@@ -189,39 +189,39 @@ Insertion is the latest arrival at a register clock pin, counted from the clock'
      - insertion, fast
      - spread, fast
    * - ``clk_core``
-     - 3.226
-     - 0.366
-     - 1.436
-     - 0.176
+     - 3.220
+     - 0.375
+     - 1.432
+     - 0.170
    * - ``rx_clk_a``
-     - 3.053
-     - 0.785
-     - 1.330
-     - 0.383
+     - 3.061
+     - 0.792
+     - 1.337
+     - 0.390
    * - ``rx_clk_b``
-     - 2.643
-     - 0.675
-     - 1.145
-     - 0.299
+     - 2.638
+     - 0.670
+     - 1.143
+     - 0.297
    * - ``tx_fclk0``, at its pad
-     - 8.043
+     - 8.041
      - one pad
-     - 3.481
+     - 3.478
      - one pad
    * - ``tx_fclk1``, at its pad
-     - 7.931
+     - 7.938
      - one pad
-     - 3.446
+     - 3.447
      - one pad
    * - ``clk_core`` skew, worst derated pair less CRPR
      -
-     - 0.474
+     - 0.468
      -
-     - 0.230
+     - 0.232
 
 .. datasheet: lane skew
 
-.. list-table:: Per-lane skew, ``make clock-check`` (ns), r14 at ``cc25409``
+.. list-table:: Per-lane skew, ``make clock-check`` (ns), r15 at ``b877fa7``
    :header-rows: 1
 
    * - lane
@@ -247,7 +247,7 @@ Insertion is the latest arrival at a register clock pin, counted from the clock'
    * - 1, output
      - data and forwarded clock at pads
      - 0.399
-     - 0.153
+     - 0.152
      - 1.0
 
 Power
@@ -262,7 +262,7 @@ Standard cells are the instances of LEF class CORE, clock tree buffers and clock
 
 .. datasheet: power
 
-.. list-table:: Power at the typical corner, final netlist (mW); SRAM macros and totals are estimates; r14 at ``cc25409``
+.. list-table:: Power at the typical corner, final netlist (mW); SRAM macros and totals are estimates; r15 at ``b877fa7``
    :header-rows: 1
 
    * - run
@@ -275,26 +275,26 @@ Standard cells are the instances of LEF class CORE, clock tree buffers and clock
      - pads' share
    * - idle, ``test=idle``
      - 6105 to 36105
-     - 6.655
-     - 3.601
+     - 6.669
+     - 3.608
      - 0.005
      - 34.815
-     - 41.475
+     - 41.489
      - 83.9%
    * - workload, ``test=workload``
      - 48855 to 73855
-     - 36.811
-     - 18.907
+     - 36.870
+     - 18.941
      - 0.637
      - 76.286
-     - 113.733
-     - 67.1%
+     - 113.792
+     - 67.0%
 
-In r14 at ``cc25409``, the idle-to-full standard-cell power is 6.655 mW / 36.811 mW = 18.08%. The sign-off's power check reads 102.3 mW over the whole ``test=workload`` run of 85,355 ns, 69.7 mW (68.2%) of it in the pads and 0.40 mW in the SRAM macros (estimate).
+In r15 at ``b877fa7``, the idle-to-full standard-cell power is 6.669 mW / 36.870 mW = 18.09%. The sign-off's power check reads 102.3 mW over the whole ``test=workload`` run of 85,355 ns, 69.8 mW (68.2%) of it in the pads and 0.40 mW in the SRAM macros (estimate).
 
 .. datasheet: supply currents
 
-.. list-table:: Mean supply currents, estimate (mA), 8 ``VDD`` pads at 1.2 V and 8 ``IOVDD`` pads at 3.3 V, r14 at ``cc25409``
+.. list-table:: Mean supply currents, estimate (mA), 8 ``VDD`` pads at 1.2 V and 8 ``IOVDD`` pads at 3.3 V, r15 at ``b877fa7``
    :header-rows: 1
 
    * - run
@@ -303,19 +303,19 @@ In r14 at ``cc25409``, the idle-to-full standard-cell power is 6.655 mW / 36.811
      - ``IOVDD``, all pad power
      - per ``IOVDD`` pad
    * - idle
-     - 5.5
+     - 5.6
      - 0.7
      - 10.5
      - 1.3
    * - workload
-     - 31.2
+     - 31.3
      - 3.9
      - 23.1
      - 2.9
 
 .. datasheet: ir drop
 
-.. list-table:: Static IR drop, sign-off, estimate, r14 at ``cc25409``
+.. list-table:: Static IR drop, sign-off, estimate, r15 at ``b877fa7``
    :header-rows: 1
 
    * - rail
@@ -326,13 +326,13 @@ In r14 at ``cc25409``, the idle-to-full standard-cell power is 6.655 mW / 36.811
      - pads
    * - ``VDD``
      - 0.40
-     - 4.8
+     - 4.81
      - 3
      - ``clkbuf_3_2_0_rx_clk_b_root`` (1271.48, 1402.83)
      - 8
    * - ``VSS``
      - 0.37
-     - 4.47
+     - 4.49
      - 3
      - ``clock_clk_core_trunk_2_feed`` (1430.16, 1609.89)
      - 8
@@ -344,7 +344,7 @@ With all 16 links at their highest legal rate, a record should leave every 18 co
 
 .. datasheet: throughput
 
-.. list-table:: Record interval under ``test=workload`` (core cycles), r14 at ``cc25409``
+.. list-table:: Record interval under ``test=workload`` (core cycles), r15 at ``b877fa7``
    :header-rows: 1
 
    * - simulation
@@ -366,7 +366,7 @@ With all 16 links at their highest legal rate, a record should leave every 18 co
      - 133
      - 0
 
-In r14 at ``cc25409``, the sign-off's figure ``bench_record_cycles`` is 18.
+In r15 at ``b877fa7``, the sign-off's figure ``bench_record_cycles`` is 18.
 
 Scan
 ----
@@ -375,7 +375,7 @@ All flops are in 16 chains, each inside one clock domain, stitched by the scan s
 
 .. datasheet: scan chains
 
-.. list-table:: Scan chains, r14 at ``cc25409``
+.. list-table:: Scan chains, r15 at ``b877fa7``
    :header-rows: 1
 
    * - chain
@@ -442,7 +442,7 @@ All flops are in 16 chains, each inside one clock domain, stitched by the scan s
      - ``clk_core``
      - ``rx_a_data[5]``
      - ``tx0_data[5]``
-     - 341
+     - 342
    * - 12
      - ``clk_core``
      - ``rx_a_data[6]``
@@ -466,23 +466,23 @@ All flops are in 16 chains, each inside one clock domain, stitched by the scan s
 
 .. datasheet: scan enable
 
-.. list-table:: ``scan_en`` from its pad to its endpoints (ns), r14 at ``cc25409``
+.. list-table:: ``scan_en`` from its pad to its endpoints (ns), r15 at ``b877fa7``
    :header-rows: 1
 
    * - arrival
      - ns
      - pin
    * - latest, slow
-     - 38.821
+     - 39.521
      - ``u_core.g_fifo[1].u_fifo.u_read_pointer_sync.stage[19]$_DFF_PN0_/RESET_B``
    * - latest, fast
-     - 15.548
+     - 15.773
      - ``u_core.g_fifo[1].u_fifo.u_read_pointer_sync.stage[19]$_DFF_PN0_/RESET_B``
    * - earliest, fast
-     - 0.419
+     - 0.420
      - ``u_core.g_fifo[0].u_fifo.write_gray[9]$_DFF_PN0_/SCE``
 
-In r14 at ``cc25409``, the 11485 endpoints are 5718 ``RESET_B`` pins, 5761 ``SCE`` pins, 6 output ports, and 89 cells lie between the pad and the latest.
+In r15 at ``b877fa7``, the 11487 endpoints are 5719 ``RESET_B`` pins, 5762 ``SCE`` pins, 6 output ports, and 90 cells lie between the pad and the latest.
 
 Not measured
 ------------

@@ -14,3 +14,18 @@ dcc_chip,setup_slack_ns,0.379432
 dcc_chip,synth_cells,26511
 dcc_chip,timed_endpoints,29600
 dcc_chip,wire_length_um,2.44253e+06
+dcc_chip_eco,bench_record_cycles,18
+dcc_chip_eco,cell_area_um2,726867
+dcc_chip_eco,core_area_um2,5.00757e+06
+dcc_chip_eco,die_area_um2,8.78245e+06
+dcc_chip_eco,excepted_endpoints,1610
+dcc_chip_eco,exceptions,14
+dcc_chip_eco,hold_slack_ns,0.057265
+dcc_chip_eco,max_delays_ns,19
+dcc_chip_eco,multicycles,3
+dcc_chip_eco,period_ns,10
+dcc_chip_eco,power_mw,102.34
+dcc_chip_eco,setup_slack_ns,0.379411
+dcc_chip_eco,synth_cells,26448
+dcc_chip_eco,timed_endpoints,29605
+dcc_chip_eco,wire_length_um,2.47817e+06

@@ -325,17 +325,18 @@ def write_blocks(run, pads, clocks, report, drops, power, voltages, benches, cha
 
     recovery = []
     for item in report["slack"]:
-        match = re.match(r"([-\d.]+) ns \(at least [-\d.]+\), rst_n to (\S+)$", item["text"])
+        match = re.match(r"([-\d.]+) ns \(at least [-\d.]+\), (\S+) to (\S+)$", item["text"])
         if not match:
             raise DatasheetError(f"recovery item {item['name']} not parsed: '{item['text']}'")
         corner = item["name"].split("/")[-1].split("_")[0]
-        recovery.append(f"{float(match.group(1)):.3f} ns ({'typical' if corner == 'typ' else corner})")
+        start = "" if match.group(2) == "rst_n" else f", from {match.group(2).split('$')[0]}"
+        recovery.append(f"{float(match.group(1)):.3f} ns ({'typical' if corner == 'typ' else corner}{start})")
     blocks.append(("reset", table(
         f"Reset, ``rst_n`` pad to the clear pins of the reset synchronizers (ns), {run}",
         ["figure", "slow", "fast"],
         [["latest arrival", *both("rst_n_to_synchronizers_ns")],
          ["slack against the SDC's 5 ns bound", *both("rst_n_max_delay_slack_ns")]])
-        + f"\n\nIn {run}, the sign-off's recovery check on the first synchronizer stage reads a slack of"
+        + f"\n\nIn {run}, the sign-off's recovery check reads a worst slack of"
         f" {', '.join(recovery)}."))
 
     rows = []

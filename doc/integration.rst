@@ -107,7 +107,7 @@ The bonding order is the pad list's order: 17 pads on the west, south and east e
 Open items
 ----------
 
-The chip is routed, filled and sealed but not signed off: the sign-off command gives SIGNOFF OPEN on the r14 build (``make signoff`` at ``cc25409``), and ``signoff run --release`` fails on the same open row. The items below are open at r14.
+The chip is routed, filled and sealed but not signed off: the sign-off command gives SIGNOFF OPEN on the r14 build of revision 1.0 (``make signoff`` at ``cc25409``) and on the r15 build of revision 1.1 (``b877fa7``), and ``signoff run --release`` fails on the same open row in both. The items below are open at r14 and r15 alike.
 
 .. list-table::
    :header-rows: 1

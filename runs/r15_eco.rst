@@ -9,7 +9,7 @@ The run
 Run r15 is a clean clone of ``e33694f`` with an empty build folder. ``make -C flow handoff THREADS=8`` rebuilt revision 1.0 from the sources. Its ``1_synth.v``, ``6_final.v`` and ``6_final.def`` are byte for byte those of r14. The clone was then brought to ``b877fa7``, which changes no input of the 1.0 flow, and the ECO ran there:
 
 - ``make eco-handoff THREADS=8``: patched sources, synthesis, netlist patch, the ECO on the routed database, extraction, GDS, the picture of the changed area and the hand-off views (34 min).
-- ``signoff run signoff/dcc_chip_eco.toml --record`` on the record's checks alone, then ``make eco-signoff`` and ``signoff run --release`` side by side, with ``make eco-own-checks`` beside them.
+- ``signoff run signoff/dcc_chip_eco.toml --record`` on the record's checks alone (9 min), then ``make eco-signoff`` and ``signoff run --release`` side by side on 6 threads each (88 min), with ``make eco-own-checks`` beside them. The whole ECO part took 7,862 s.
 
 The sign-off of revision 1.0 was not run again in r15. Its figures stand from r14, on the same database.
 
@@ -85,7 +85,24 @@ Every other item of the slack check moved by less than 0.012 ns on the same path
 Results
 -------
 
-The sign-off of r15 had not finished at this commit. The figures above are from the ECO's log of r15 and the sign-off of the second trial.
+The sign-off with ``signoff/dcc_chip_eco.toml`` gave SIGNOFF OPEN, and the release run SIGNOFF FAIL on the same row:
+
+::
+
+   OPEN  routing      5 of 6 items passed, 1376 s
+   PASS  drc          3 of 3 items passed, 4610 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       7 of 7 items passed, 662 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN dcc_chip_eco (not signed off): 30 passed; open: routing; not applicable: lock, rebuilt, levels
+
+   SIGNOFF FAIL dcc_chip_eco (not signed off): 30 passed; failed: routing; not applicable: lock, rebuilt, levels
+
+The open item is the top-layer count of the 41 bond-pad ports, as in 1.0. Lock had nothing to compare in the clone, which has no locked limits beside it; ``signoff lock`` passes in the project. The slack, frozen and goal items were those of the second trial: setup +0.379 ns and hold +0.057 ns, 564 cells added, 0 moved, 234 removed, 1 resized and 1,297 nets rerouted, each within its target. The faults check ran the seven faults of ``b877fa7``. The two faults of the head and pending credit counts were added in ``a465894`` and caught there by ``--only faults`` on the same database.
+
+The own checks on the ECO's database all passed but the power ratio: scan shift 16 of 16 chains from zero, random and X starts (chain 11 at 342 flops), clock check (insertion ``clk_core`` 3.220 ns slow and 1.432 ns fast, spread 0.375 and 0.170 ns, worst derated pair 0.468 and 0.232 ns, lane capture and output skew within 0.01 ns of 1.0), clock slew 129.4 ps, utilization 56.7%, four-state reset on the final netlist and signal layers (0 segments above Metal5). The power ratio failed there because it ran the bench of 1.0 (``register 00 reads dcc2, expected dcc1``). With ``--design eco/design.json`` (``f0b0a89``) it passed on the same database, byte for byte, in the project's own build: 6.669 mW idle against 36.870 mW workload, 18.09%.
+
+The sign-off's power and IR checks give 102.3 mW and drops of 0.40% (``VDD``) and 0.37% (``VSS``), the same as 1.0.
 
 Layout
 ------

@@ -104,3 +104,27 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0 at global route
      - router 0; DRC and LVS passed
      - 724,267 um2, 56.7%
+   * - ECO trial 1
+     - working tree before ``8cd53aa``, ECO on the r14 and r15 database (the same)
+     - revision 1.1 ECO to GDS; sign-off without the function checks
+     - sign-off: -0.299 (func slow, ``lane_reset_bit[1]`` to ``read_enable[0]``)
+     - +0.057
+     - 0
+     - router 0; a clock leaf at fanout 9
+     - 451 cells added, 234 removed
+   * - ECO trial 2
+     - ``8cd53aa`` with the working tree of ``b877fa7``, on the r15 database
+     - revision 1.1 ECO to GDS; sign-off timing, frozen, equivalence and goals
+     - sign-off: func slow +0.379 (register to register +0.414)
+     - +0.057
+     - 0
+     - router 0
+     - 571 cells added, 234 removed, 0 moved
+   * - r15
+     - ``e33694f`` rebuilt from a clean clone (1.0, equal to r14), then ``b877fa7`` for the ECO
+     - revision 1.1: ECO, GDS, hand-off views, sign-off, release run, own checks
+     - sign-off: func slow +0.379, shift slow +2.388 (all TNS 0); SIGNOFF OPEN on the routing ``tool:`` row; release: FAIL on that row
+     - +0.057 (fast, both modes)
+     - 0
+     - router 0; DRC and LVS passed
+     - 571 cells added, 234 removed, 0 moved

@@ -8,7 +8,7 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 **Status of 1.0: closed except one tool row, not signed off until SIGNOFF PASS.** `make signoff` on a clean checkout of `cc25409` (run r14, 7,411 s) built the routed, filled and sealed GDS and the hand-off views, and ran the sign-off command in both modes and every own check. The sign-off command gave **SIGNOFF OPEN**: every check passed but the routing check's top-layer item, which counts the ports, the kit's bond pads on TopMetal2; that item stays open on a `tool:` row, and `make layers` stands in for it. `signoff run --release` on the same build failed on that open row, as the release bars require (`runs/r14_closure.rst`). The RTL changed twice after its freeze at `73aa928`, in `ab301bf`, for a setup miss and a spurious drop count (specification, RTL freeze).
 
-**Status of 1.1: built, sign-off run r15 not finished at this commit.** `make eco-handoff` on a clean checkout of `b877fa7`, over a clean rebuild of 1.0 that equals r14 byte for byte, built the ECO's GDS and hand-off views (run r15, `runs/r15_eco.rst`). The ECO added 571 cells, removed 234 and moved none. On the second ECO trial, the same database as r15, the sign-off's timing, electrical, frozen, equivalence and goal checks passed: setup +0.379 ns and hold +0.057 ns, as in 1.0. All seven planted faults of the new logic and the read credits were caught, and CI passed on `b877fa7` (1,699 s).
+**Status of 1.1: closed except the same tool row, not signed off until SIGNOFF PASS.** Run r15 rebuilt 1.0 from a clean checkout of `e33694f` (byte for byte r14's database), brought the clone to `b877fa7`, and ran `make eco-handoff`, the sign-off with `signoff/dcc_chip_eco.toml`, the release run and the own checks (7,862 s after the 1.0 rebuild). The sign-off gave **SIGNOFF OPEN**: 30 checks passed, among them frozen, equiv, rtl, gatesim, goals, faults, DRC and LVS, and only the routing check's top-layer item is open on its `tool:` row. `signoff run --release` on the same build gave SIGNOFF FAIL on that row alone. The ECO added 564 cells, removed 234 and moved none (`runs/r15_eco.rst`).
 
 ## Targets
 
@@ -30,11 +30,11 @@ Revision 1.0 figures are from run r14 (`make signoff` on a clean checkout of `cc
 | clock pin slew at typical | 150 ps | 129.4 ps, 0 pins over | 129.4 ps, 0 pins over | met |
 | slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner | 0 pins over at every corner | met |
 | idle-to-full standard-cell power | 20% | 18.08% (idle 6.655 mW, workload 36.811 mW) | 18.09% (idle 6.669 mW, workload 36.870 mW) | met |
-| static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | r15 sign-off not finished at this commit | met |
-| DRC, LVS | no marker | no marker (1,098 `Pad.fR` markers inside the kit's pad cells are not counted), LVS clean, router 0, antennas 0 | r15 sign-off not finished at this commit; router 0, antennas 0 | met |
+| static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | `VDD` 0.40%, `VSS` 0.37% | met |
+| DRC, LVS | no marker | no marker (1,098 `Pad.fR` markers inside the kit's pad cells are not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | met |
 | routing layers | signal and clock wiring up to Metal5 | 0 segments above Metal5 (`make layers`); the sign-off's item counts the 41 bond-pad ports | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | open (`tool:` row) |
-| coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | coverage passed; mutants r15 not finished at this commit (CI on `b877fa7`: 26 of 30, 16 of 20) | met |
-| ECO size (1.1 only) | from the patch: at most 686 added, 0 moved, 386 removed, 27 resized, 1,647 nets rerouted | | 571 added, 0 moved, 234 removed (second trial: 1 resized, nets rerouted as in r15's record) | met |
+| coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | lines and branches 100%; mutants 26 of 30 and 16 of 20; nine planted faults of the new logic and the read credits caught | met |
+| ECO size (1.1 only) | from the patch: at most 686 added, 0 moved, 386 removed, 27 resized, 1,647 nets rerouted | | 564 added, 0 moved, 234 removed, 1 resized, 1,297 nets rerouted | met |
 
 The flow times each corner as the sign-off does (capacitance scaled by 1.12 at the slow and 0.88 at the fast corner). On r14 its own session read the worst paths exactly as the sign-off did (`runs/r14_closure.rst`).
 
@@ -88,10 +88,13 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - In 1.0 the reset test plan's random start uses seed 3, because RTL assertions fire before the first reset for 10 of 24 seeds. In 1.1 the assertions wait for the first reset, and 48 of 48 seeds pass.
 - The scan shift simulation has no delays except 100 ps on flop outputs; the packing path gate with its test enable tied low is caught only from the X start.
 - SRAM power, total power and the supply currents in the data sheet are estimates (typical-only and timing-only views).
+- The bench's FLUSH stress (`test=directed`) had its two stimulus gates lowered after its first run, and the new bench checks were seen to fail only through the planted RTL faults. Two outcomes of the interface note cannot be told apart at the pins (a write that meets a hit in P1, and a waiting status record, which no packet can reach in time).
+- The sign-off of 1.0 was not run again in r15; its figures stand from r14 on the same database. The power ratio of 1.1 ran in the project's build on r15's database (the same bytes), not in the clone.
+- `flow/scripts/datasheet.py`, a document generator that feeds no flow stage, was changed for 1.1 to name the start of the worst recovery path.
 - `scan_en` is constant in both timing modes; the integration note asks the tester to stop the clocks while it changes.
 
 ## Release notes
 
 Release 1.0 (commit `e33694f`, tag `v1.0`, which was not carried with the repository) hands over `dcc_chip` as built by run r14 from `cc25409`: the filled and sealed GDS and the hand-off views from `make handoff`, with the data sheet (`doc/datasheet.rst`), the pad list (`doc/pad_list.rst`) and the integration note (`doc/integration.rst`) at that run's figures. `make signoff` gave SIGNOFF OPEN, and `signoff run --release` on the same build gave SIGNOFF FAIL on the one open row, so the release is not signed off. Open at release, each with its figure: the routing `tool:` row (41 bond-pad ports counted above Metal5, 0 wiring segments there), eight surviving mutants (26 of 30, 16 of 20), and the estimates listed above.
 
-Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 and the release run had not finished at this commit.
+Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 gave SIGNOFF OPEN and `signoff run --release` on the same build SIGNOFF FAIL on the one open row, so revision 1.1 is not signed off either. Open at release, each with its figure: the routing `tool:` row (the same 41 bond-pad ports), eight surviving mutants (26 of 30, 16 of 20, the read-credit adder among them), and the estimates listed above.

@@ -11,9 +11,9 @@ include mk/docs.mk
 include mk/eco.mk
 
 .PHONY: ci test model-test unit bench functions flow-place reset-x vectors signoff own-checks scan-shift clock-check \
-  utilization reset-x-final layers power-ratio
+  utilization reset-x-final layers power-ratio bench-period
 
-ci: test functions flow-place reset-x
+ci: test functions bench-period flow-place reset-x
 
 test: model-test unit
 
@@ -43,15 +43,36 @@ functions:
 	cat build/functions_1v0.log build/functions_1v1.log; \
 	exit $$status
 
+# Both revisions' bench runs at another core period, each from a copy of its configuration and design file
+# whose clk_core period is BENCH_PERIOD. Runs only: the mutants stay at the design file's period.
+BENCH_PERIOD ?= 9.0
+PERIOD_DIR := build/bench_period
+
+bench-period: eco-src
+	@status=0; \
+	for revision in 1v0 1v1; do \
+	  config=signoff/dcc_chip.toml; [[ $$revision == 1v1 ]] && config=$(ECO_CONFIG); \
+	  $(PYTHON) tests/bench/period_config.py $$config $(BENCH_PERIOD) $(PERIOD_DIR)/$$revision || exit 1; \
+	done; \
+	signoff run $(PERIOD_DIR)/1v0/bench.toml -j $$(( ($(THREADS) + 1) / 2 )) --only design,bench \
+	  --out build/signoff/ci_bench_period > build/bench_period_1v0.log 2>&1 & released=$$!; \
+	signoff run $(PERIOD_DIR)/1v1/bench.toml -j $$(( ($(THREADS) + 1) / 2 )) --only design,bench \
+	  --out build/signoff/ci_bench_period_eco > build/bench_period_1v1.log 2>&1 || status=1; \
+	wait $$released || status=1; \
+	cat build/bench_period_1v0.log build/bench_period_1v1.log; \
+	exit $$status
+
 # FLOW THROUGH PLACEMENT
 # Detailed placement, the floorplan check and signoff --early on the placed database.
 flow-place:
 	$(MAKE) -C flow ci THREADS=$(THREADS)
 
 # FOUR-STATE RESET CHECK
-# Icarus on the synthesized netlist: no output is unknown after rst_n.
+# Icarus on the synthesized netlist: no output is unknown after rst_n. Clocks from DESIGN_FILE.
+DESIGN_FILE ?= design.json
+
 reset-x: flow-place
-	bash tests/xcheck/run_reset_x.sh
+	DESIGN=$(DESIGN_FILE) bash tests/xcheck/run_reset_x.sh
 
 # OWN CHECKS ON THE FINAL DATABASE
 # Each prints its figure and fails on a miss or when it cannot run.
@@ -87,7 +108,7 @@ POWER_BUILD ?= build/power
 
 power-ratio:
 	$(PYTHON) tests/power/power_ratio.py $(FINAL)/6_final.odb $(FINAL)/6_final.spef --build $(POWER_BUILD) --threads 3 \
-	  $(POWER_ARGS)
+	  --design $(DESIGN_FILE)
 
 # Signal and clock wiring on Metal1 to Metal5, beside the sign-off's routing check, which also counts the
 # bond pads of the ports
@@ -95,24 +116,28 @@ layers:
 	$(PYTHON) flow/scripts/check_layers.py $(FINAL)/6_final.def
 
 reset-x-final:
-	NETLIST=$(CURDIR)/$(FINAL)/6_final.v bash tests/xcheck/run_reset_x.sh
+	NETLIST=$(CURDIR)/$(FINAL)/6_final.v DESIGN=$(DESIGN_FILE) bash tests/xcheck/run_reset_x.sh
 
 # FULL SIGN-OFF
 # Everything from the sources to the GDS and the hand-off views, the sign-off command in both modes and the
-# own checks, for revision 1.0 and then for the ECO of revision 1.1 on its database. The sign-off of 1.0
-# runs while the ECO is built. Every step runs even after a miss; the target fails if any did. Wall time
-# goes to the log.
+# own checks, for revision 1.0 and for the ECO of revision 1.1 on its database. Once 1.0 is built, its
+# sign-off and own checks run while the ECO is built and signed off. The own checks of the two revisions
+# share build folders, so they run one after the other. Every step runs even after a miss; the target fails
+# if any did. Wall time goes to the log.
 SIGNOFF_OUT := build/signoff/dcc_chip
+SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(RECORD) > build/signoff.log 2>&1 & released=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(RECORD) > build/signoff.log 2>&1 & released=$$!; \
+	$(MAKE) -k own-checks power-ratio THREADS=2 > build/own_checks.log 2>&1 & released_checks=$$!; \
 	$(MAKE) eco-handoff THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco-signoff THREADS=$(SIGNOFF_THREADS) > build/eco_signoff_make.log 2>&1 & eco=$$!; \
+	wait $$released_checks || status=1; \
+	$(MAKE) eco-own-checks THREADS=2 || status=1; \
+	wait $$eco || status=1; \
 	wait $$released || status=1; \
-	cat build/signoff.log; \
-	$(MAKE) -k own-checks power-ratio THREADS=$(THREADS) || status=1; \
-	$(MAKE) eco-signoff THREADS=$(THREADS) || status=1; \
-	$(MAKE) eco-own-checks THREADS=$(THREADS) || status=1; \
+	cat build/signoff.log build/own_checks.log build/eco_signoff_make.log; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s wall, commit $$(git rev-parse --short HEAD), status $$status"; \
 	exit $$status

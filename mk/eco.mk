@@ -67,7 +67,7 @@ eco-handoff: eco eco-image
 # Own checks on the ECO's database, in the same recipes as for revision 1.0
 eco-own-checks:
 	$(MAKE) -k own-checks power-ratio THREADS=$(THREADS) FINAL=$(ECO_RESULTS) POWER_BUILD=$(ECO_DIR)/power \
-	  POWER_ARGS="--design eco/design.json"
+	  DESIGN_FILE=eco/design.json
 
 eco-signoff:
 	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(ECO_SIGNOFF_OUT) $(RECORD) | tee build/signoff_eco.log

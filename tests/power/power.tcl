@@ -5,7 +5,7 @@ set run $::env(POWER_RUN)
 read_db $::env(POWER_DATABASE)
 read_libraries typ
 set ::clock_tree_built 1
-read_constraints $::env(POWER_ROOT)/constraints/dcc_chip.func.sdc
+read_constraints $::env(POWER_SDC)
 set block [ord::get_db_block]
 
 # PARASITICS

@@ -2,6 +2,7 @@
 import argparse
 import json
 import os
+import re
 import shutil
 import signal
 import subprocess
@@ -126,12 +127,31 @@ def build_bench(args, build, kit):
     require_file(obj / "bench", "testbench binary")
 
 
+def core_clock(args):
+    design = json.loads((ROOT / args.design).read_text())
+    clocks = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]
+    if len(clocks) != 1 or not clocks[0].get("period_ns"):
+        raise Failure(f"{args.design}: no clk_core period")
+    period = float(clocks[0]["period_ns"])
+
+    # The bench runs at the design file's period and the power is read with the SDC of the same level
+    sdcs = [ROOT / name for name in (design.get("flow") or {}).get("sdc") or [] if "func" in Path(name).name]
+    if len(sdcs) != 1:
+        raise Failure(f"{args.design}: no single func SDC in flow.sdc")
+    match = re.search(r"create_clock\s+-name\s+clk_core\s+-period\s+([0-9.]+)", sdcs[0].read_text())
+    if not match:
+        raise Failure(f"{sdcs[0]}: no clk_core clock")
+    if abs(float(match.group(1)) - period) > 1e-6:
+        raise Failure(f"{sdcs[0]}: clk_core period {match.group(1)} ns, the design file's {period:g} ns")
+    return period, sdcs[0]
+
+
 def simulate(args, build, run):
     trace = build / f"trace_{run}.vcd"
     trace.unlink(missing_ok=True)
     log = build / f"sim_{run}.log"
     run_step(f"simulate {run}", [str(build / "obj" / "bench"), f"+test={run}", f"+power_window={run}",
-                                 f"+power_vcd={trace}", "+period_ns=10"], log, args.timeout, cwd=ROOT)
+                                 f"+power_vcd={trace}", f"+period_ns={core_clock(args)[0]:g}"], log, args.timeout, cwd=ROOT)
     lines = [line.strip() for line in log.read_text(errors="replace").splitlines()
              if line.strip() and not line.startswith("- ")]
     if not lines or lines[-1] != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
@@ -338,7 +358,7 @@ def window_activity(trace, run, pins, output):
 def report_power(args, build, run):
     spef = "" if args.spef == "none" else str(Path(args.spef).resolve())
     env = dict(os.environ, POWER_ROOT=str(ROOT), POWER_BUILD=str(build), POWER_RUN=run,
-               POWER_DATABASE=str(Path(args.database).resolve()), POWER_SPEF=spef)
+               POWER_SDC=str(core_clock(args)[1]), POWER_DATABASE=str(Path(args.database).resolve()), POWER_SPEF=spef)
     results = build / f"power_{run}.tsv"
     others = build / f"other_activity_{run}.tsv"
     for path in (results, others):

@@ -17,6 +17,7 @@ module reset_x_tb;
   wire       cmd_phase;
   integer    unknown = 0;
   integer    cycle;
+  real       period_ns;
 
   dcc_chip dut (
     .clk_core(clk_core),
@@ -34,14 +35,23 @@ module reset_x_tb;
     .cmd_phase(cmd_phase)
   );
 
-  always #5.0 clk_core = ~clk_core;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("no +period_ns for clk_core");
+      $display("0 passed, 1 failed");
+      $finish;
+    end
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
   always #12.5 rx_clk_a = ~rx_clk_a;
   always #12.3 rx_clk_b = ~rx_clk_b;
 
   // RESET FROM AN UNKNOWN START
+  // Held for 30 core cycles, and judged from 10 cycles after release
   initial begin
     #40 rst_n = 1'b0;
-    #300 rst_n = 1'b1;
+    #(30.0 * period_ns) rst_n = 1'b1;
     cmd_in = 1'b1;
     rx_a_data = 8'h00;
     rx_b_data = 8'h00;
@@ -50,7 +60,7 @@ module reset_x_tb;
   // OUTPUTS AFTER RESET
   // Sampled mid-cycle for 200 core cycles once every reset synchronizer has released.
   initial begin
-    #(340 + 100);
+    #(40.0 + 40.0 * period_ns);
     for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
       @(negedge clk_core);
       if ((^{tx0_data, tx1_data, tx_fclk0, tx_fclk1, cmd_phase}) === 1'bx) begin

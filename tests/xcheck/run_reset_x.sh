@@ -1,11 +1,20 @@
 #!/usr/bin/env bash
-# NETLIST names the gate-level netlist to check (default: the synthesized one).
+# NETLIST names the gate-level netlist to check (default: the synthesized one), DESIGN the design file whose
+# clk_core period it runs at (default: design.json).
 set -euo pipefail
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 netlist="${NETLIST:-$root/build/flow/dcc_chip/1_synth.v}"
 build="$root/build/xcheck"
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
 mkdir -p "$build"
+
+period=$(python3 -c 'import json, sys
+clocks = [c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"]
+print("%g" % float(clocks[0]["period_ns"]))' "${DESIGN:-$root/design.json}") || {
+  echo "no clk_core period in ${DESIGN:-$root/design.json}"
+  echo "0 passed, 1 failed"
+  exit 1
+}
 
 if [[ ! -f "$netlist" ]]; then
   echo "netlist $netlist not found"
@@ -25,5 +34,6 @@ iverilog -g2012 -DFUNCTIONAL -o "$build/reset_x.vvp" -s reset_x_tb \
   exit 1
 }
 
-vvp -n "$build/reset_x.vvp" | tee "$build/run.log"
+echo "clk_core at $period ns"
+vvp -n "$build/reset_x.vvp" +period_ns="$period" | tee "$build/run.log"
 grep -qx "1 passed, 0 failed" "$build/run.log"

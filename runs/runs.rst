@@ -128,3 +128,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0
      - router 0; DRC and LVS passed
      - 571 cells added, 234 removed, 0 moved
+   * - r16
+     - ``e858bad``, clean clone, ``make signoff``
+     - revisions 1.0 and 1.1 from the sources: flow, ECO, GDS, hand-off views, both sign-offs, own checks
+     - sign-off: func slow +0.379, shift slow +2.393 (1.0) and +2.388 (1.1), all TNS 0; SIGNOFF OPEN on the routing ``tool:`` row for each
+     - +0.057 (fast, both modes, both revisions)
+     - 0
+     - router 0; DRC and LVS passed; databases byte for byte those of r14 and r15
+     - 37,586 placed (1.0); 564 added, 234 removed, 0 moved (1.1)

@@ -6,15 +6,15 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 **Revisions.** Release 1.0 is the design as built by run r14 from `cc25409`, released with the documents of `e33694f`. Revision 1.1 adds one register, `FLUSH` (`0x0A`), which closes the open data record at once, and reads `ID` as `0xDCC2`. It is made as an ECO on the routed database of 1.0: the RTL, SDC and flow scripts of 1.0 are unchanged, the RTL and test changes are patches in `eco/`, and `eco/scripts/eco.tcl` carries the changed registers' logic into the released layout (specification, Revision 1.1).
 
-**Status of 1.0: closed except one tool row, not signed off until SIGNOFF PASS.** `make signoff` on a clean checkout of `cc25409` (run r14, 7,411 s) built the routed, filled and sealed GDS and the hand-off views, and ran the sign-off command in both modes and every own check. The sign-off command gave **SIGNOFF OPEN**: every check passed but the routing check's top-layer item, which counts the ports, the kit's bond pads on TopMetal2; that item stays open on a `tool:` row, and `make layers` stands in for it. `signoff run --release` on the same build failed on that open row, as the release bars require (`runs/r14_closure.rst`). The RTL changed twice after its freeze at `73aa928`, in `ab301bf`, for a setup miss and a spurious drop count (specification, RTL freeze).
+**Status of 1.0: closed except one tool row, not signed off until SIGNOFF PASS.** `make signoff` on a clean checkout of `cc25409` (run r14, 7,411 s) built the routed, filled and sealed GDS and the hand-off views, and ran the sign-off command in both modes and every own check. The sign-off command gave **SIGNOFF OPEN**: every check passed but the routing check's top-layer item, which counts the ports, the kit's bond pads on TopMetal2; that item stays open on a `tool:` row, and `make layers` stands in for it. `signoff run --release` on the same build failed on that open row, as the release bars require (`runs/r14_closure.rst`). Run r16, `make signoff` on a clean checkout of `e858bad`, rebuilt it byte for byte and gave SIGNOFF OPEN again on that row alone (`runs/r16_signoff.rst`). The RTL changed twice after its freeze at `73aa928`, in `ab301bf`, for a setup miss and a spurious drop count (specification, RTL freeze).
 
-**Status of 1.1: closed except the same tool row, not signed off until SIGNOFF PASS.** Run r15 rebuilt 1.0 from a clean checkout of `e33694f` (byte for byte r14's database), brought the clone to `b877fa7`, and ran `make eco-handoff`, the sign-off with `signoff/dcc_chip_eco.toml`, the release run and the own checks (7,862 s after the 1.0 rebuild). The sign-off gave **SIGNOFF OPEN**: 30 checks passed, among them frozen, equiv, rtl, gatesim, goals, faults, DRC and LVS, and only the routing check's top-layer item is open on its `tool:` row. `signoff run --release` on the same build gave SIGNOFF FAIL on that row alone. The ECO added 564 cells, removed 234 and moved none (`runs/r15_eco.rst`).
+**Status of 1.1: closed except the same tool row, not signed off until SIGNOFF PASS.** Run r15 rebuilt 1.0 from a clean checkout of `e33694f` (byte for byte r14's database), brought the clone to `b877fa7`, and ran `make eco-handoff`, the sign-off with `signoff/dcc_chip_eco.toml`, the release run and the own checks (7,862 s after the 1.0 rebuild). The sign-off gave **SIGNOFF OPEN**: 30 checks passed, among them frozen, equiv, rtl, gatesim, goals, faults, DRC and LVS, and only the routing check's top-layer item is open on its `tool:` row. `signoff run --release` on the same build gave SIGNOFF FAIL on that row alone. The ECO added 564 cells, removed 234 and moved none (`runs/r15_eco.rst`). In run r16 the same `make signoff` as for 1.0, on `e858bad`, rebuilt the ECO byte for byte and signed it off with all nine faults caught: SIGNOFF OPEN on the same row alone (`runs/r16_signoff.rst`).
 
 ## Targets
 
-Revision 1.0 figures are from run r14 (`make signoff` on a clean checkout of `cc25409`, `runs/r14_closure.rst`), revision 1.1 figures from run r15 (the ECO of `b877fa7` on a clean rebuild of 1.0, `runs/r15_eco.rst`).
+The figures of both revisions are from run r16, `make signoff` on a clean checkout of `e858bad` (`runs/r16_signoff.rst`). It rebuilt the final databases of 1.0 and 1.1 byte for byte as runs r14 (`runs/r14_closure.rst`) and r15 (`runs/r15_eco.rst`) made them, and every figure below equals theirs. Each power ratio ran the bench of its own revision at 10 ns.
 
-| target | limit | 1.0, r14 | 1.1, r15 | state |
+| target | limit | 1.0, r16 (as r14) | 1.1, r16 (as r15) | state |
 |---|---|---|---|---|
 | record interval with records waiting | 18 core cycles | 18 (mean 18.74, no word lost), bench `test=workload` | 18, bench `test=workload` of 1.1 | met |
 | synthesized cells | about 26,500 planned (first estimate 31,000), size ceiling 53,000 | 26,511 (25,237 logic and flops), 37,586 placed | 26,448 in the resynthesized netlist (25,159 logic and flops); 37,923 placed, 571 added to the 37,586 of 1.0 and 234 removed | met |
@@ -90,12 +90,12 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - The scan shift simulation has no delays except 100 ps on flop outputs; the packing path gate with its test enable tied low is caught only from the X start.
 - SRAM power, total power and the supply currents in the data sheet are estimates (typical-only and timing-only views).
 - The bench takes the `clk_core` period from `+period_ns` and passes every run at 10 and 9.0 ns. Below 10 ns three stimuli send more status requests back to back, because the one-at-a-time overflow fill stalls at exactly 9.0 ns for a reason not found, and only 10 and 9.0 ns were run (`tests/README.rst`, Core clock period). The FLUSH stress gates stand just below what the stimulus reaches (180 hits waiting and 24 short records at 10 ns), and the short-record gate was seen to fail on a weakened stimulus; the new bench checks were otherwise seen to fail only through the planted RTL faults. Two outcomes of the interface note cannot be told apart at the pins (a write that meets a hit in P1, and a waiting status record, which no packet can reach in time).
-- The sign-off of 1.0 was not run again in r15; its figures stand from r14 on the same database. The power ratio of 1.1 ran in the project's build on r15's database (the same bytes), not in the clone.
+- The release run (`signoff run --release`) was not repeated in r16; in r14 and r15 it failed on the routing row alone.
 - `flow/scripts/datasheet.py`, a document generator that feeds no flow stage, was changed for 1.1 to name the start of the worst recovery path.
 - `scan_en` is constant in both timing modes; the integration note asks the tester to stop the clocks while it changes.
 
 ## Release notes
 
-Release 1.0 (commit `e33694f`, tag `v1.0`, which was not carried with the repository) hands over `dcc_chip` as built by run r14 from `cc25409`: the filled and sealed GDS and the hand-off views from `make handoff`, with the data sheet (`doc/datasheet.rst`), the pad list (`doc/pad_list.rst`) and the integration note (`doc/integration.rst`) at that run's figures. `make signoff` gave SIGNOFF OPEN, and `signoff run --release` on the same build gave SIGNOFF FAIL on the one open row, so the release is not signed off. Open at release, each with its figure: the routing `tool:` row (41 bond-pad ports counted above Metal5, 0 wiring segments there), eight surviving mutants (26 of 30, 16 of 20), and the estimates listed above.
+Release 1.0 (commit `e33694f`, tag `v1.0`, which was not carried with the repository) hands over `dcc_chip` as built by run r14 from `cc25409`: the filled and sealed GDS and the hand-off views from `make handoff`, with the data sheet (`doc/datasheet.rst`), the pad list (`doc/pad_list.rst`) and the integration note (`doc/integration.rst`) at that run's figures. `make signoff` gave SIGNOFF OPEN, and `signoff run --release` on the same build gave SIGNOFF FAIL on the one open row, so the release is not signed off. Open at release, each with its figure: the routing `tool:` row (41 bond-pad ports counted above Metal5, 0 wiring segments there), eight surviving mutants (26 of 30, 16 of 20), and the estimates listed above. Run r16 rebuilt the release's database byte for byte from `e858bad` and gave the same verdict.
 
-Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 gave SIGNOFF OPEN and `signoff run --release` on the same build SIGNOFF FAIL on the one open row, so revision 1.1 is not signed off either. Open at release, each with its figure: the routing `tool:` row (the same 41 bond-pad ports), eight surviving mutants (26 of 30, 16 of 20, the read-credit adder among them), and the estimates listed above.
+Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 gave SIGNOFF OPEN and `signoff run --release` on the same build SIGNOFF FAIL on the one open row, so revision 1.1 is not signed off either. Open at release, each with its figure: the routing `tool:` row (the same 41 bond-pad ports), eight surviving mutants (26 of 30, 16 of 20, the read-credit adder among them), and the estimates listed above. Run r16 rebuilt its database byte for byte from `e858bad`, with the bench that runs at any core period, and signed off both revisions at that one commit: SIGNOFF OPEN on the routing row, nine of nine faults caught, and the power ratio of each revision from its own bench.

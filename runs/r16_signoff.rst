@@ -6,7 +6,7 @@ Run r16 is ``make signoff THREADS=8`` on a clean clone of ``e858bad`` with an em
 The run
 -------
 
-``make signoff`` built revision 1.0 from the sources to the hand-off views (56 min, 22:39 to 23:35). It then ran the sign-off of 1.0 (``signoff/dcc_chip.toml``, 6 threads) and the own checks of 1.0 while it built the ECO of 1.1 (``make eco-handoff``). Once the ECO was built, it ran the sign-off of 1.1 (``signoff/dcc_chip_eco.toml``, with its nine faults) and then the own checks of 1.1. ``make signoff`` ended with status 0 after 9,223 s (``make signoff: 9223 s wall, commit e858bad, status 0``). No ``--record`` was given, so the record check compared each run with the committed ``runs/signoff.csv``. The release run was not repeated.
+``make signoff`` built revision 1.0 from the sources to the hand-off views (56 min, 22:39 to 23:35). It then ran the sign-off of 1.0 (``signoff/dcc_chip.toml``, 6 threads) and the own checks of 1.0 while it built the ECO of 1.1 (``make eco-handoff``). Once the ECO was built, it ran the sign-off of 1.1 (``signoff/dcc_chip_eco.toml``, with its nine faults) and, beside it, the own checks of 1.1. ``make signoff`` ended with status 0 after 9,223 s (``make signoff: 9223 s wall, commit e858bad, status 0``). No ``--record`` was given, so the record check compared each run with the committed ``runs/signoff.csv``. The release run was not repeated.
 
 =====================  ==========================================  ==========================================
                        1.0, ``signoff/dcc_chip.toml``              1.1, ``signoff/dcc_chip_eco.toml``

@@ -44,7 +44,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 ## Test command
 
-`make ci` is the test command that `.ci/run` calls. It runs the model's tests, the four unit tests, `signoff run --only lock,design,bench,mutants,coverage` for both revisions side by side (`signoff/dcc_chip.toml` and, on the patched copy, `signoff/dcc_chip_eco.toml` with the packing path unit test), the bench runs of both revisions again with `clk_core` at 9.0 ns (`make bench-period`), the flow through placement with its floorplan check (outline included), `signoff run --early` on the placed database, and the four-state reset check. On `b877fa7` it took 1,699 s, above the 20 minutes aimed at, most of it in the two mutant runs.
+`make ci` is the test command that `.ci/run` calls. It runs the model's tests, the four unit tests, `signoff run --only lock,design,bench,mutants,coverage` for both revisions side by side (`signoff/dcc_chip.toml` and, on the patched copy, `signoff/dcc_chip_eco.toml` with the packing path unit test), the bench runs of both revisions again with `clk_core` at 9.0 ns (`make bench-period`), the flow through placement with its floorplan check (outline included), `signoff run --early` on the placed database, and the four-state reset check. On `e858bad` it took 1,889 s, above the 20 minutes aimed at, most of it in the two mutant runs.
 
 | target | what it does |
 |---|---|

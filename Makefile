@@ -10,6 +10,7 @@ PYTHON ?= python3
 include mk/docs.mk
 include mk/eco.mk
 include mk/grade111.mk
+include mk/compact.mk
 
 .PHONY: ci test model-test unit bench functions flow-place places reset-x vectors signoff own-checks scan-shift clock-check \
   utilization reset-x-final layers power-ratio bench-period
@@ -68,13 +69,15 @@ bench-period: eco-src
 flow-place:
 	$(MAKE) -C flow ci THREADS=$(THREADS)
 
-# Revision 1.0 and the speed grade side by side, each on half the threads
+# Revision 1.0, the speed grade and the compact part side by side, each on a third of the threads
 places:
 	@status=0; \
-	$(MAKE) flow-place THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/place_1v0.log 2>&1 & released=$$!; \
-	$(MAKE) grade-flow-ci THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/place_111.log 2>&1 || status=1; \
+	$(MAKE) flow-place THREADS=$$(( ($(THREADS) + 2) / 3 )) > build/place_1v0.log 2>&1 & released=$$!; \
+	$(MAKE) compact-flow-ci THREADS=$$(( ($(THREADS) + 2) / 3 )) > build/place_compact.log 2>&1 & compact=$$!; \
+	$(MAKE) grade-flow-ci THREADS=$$(( ($(THREADS) + 2) / 3 )) > build/place_111.log 2>&1 || status=1; \
 	wait $$released || status=1; \
-	cat build/place_1v0.log build/place_111.log; \
+	wait $$compact || status=1; \
+	cat build/place_1v0.log build/place_111.log build/place_compact.log; \
 	exit $$status
 
 # FOUR-STATE RESET CHECK
@@ -110,9 +113,13 @@ clock-check:
 	  > $(FINAL)/logs/clock_slew.log 2>&1 || { tail -5 $(FINAL)/logs/clock_slew.log; exit 1; }
 	grep -A1 '^clock pin slew' $(FINAL)/logs/clock_slew.log
 
+UTILIZATION_TARGET ?= 53
+
 utilization:
-	CHECK_DB=$(FINAL)/2_floorplan.odb UTILIZATION_TARGET=53 $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
-	CHECK_DB=$(FINAL)/6_final.odb $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
+	CHECK_DB=$(FINAL)/2_floorplan.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET) UTILIZATION_FIGURE=$(UTILIZATION_TARGET) \
+	  $(OPENROAD) flow/scripts/utilization.tcl | grep -i utilization
+	CHECK_DB=$(FINAL)/6_final.odb UTILIZATION_FIGURE=$(UTILIZATION_TARGET) $(OPENROAD) flow/scripts/utilization.tcl \
+	  | grep -i utilization
 
 # Standard-cell power of the bench's idle run against its workload run on the final netlist (20% at most)
 POWER_BUILD ?= build/power
@@ -131,10 +138,11 @@ reset-x-final:
 
 # FULL SIGN-OFF
 # Everything from the sources to the GDS and the hand-off views, the sign-off command in both modes and the
-# own checks, for revision 1.0, for the ECO of revision 1.1 on its database and for speed grade 111. The
-# grade is built beside 1.0 from the start. Once 1.0 is built, its sign-off and own checks run while the ECO
-# is built and signed off. The own checks of the three share build folders, so they run one after the other.
-# Every step runs even after a miss; the target fails if any did. Wall time goes to the log.
+# own checks, for revision 1.0, for the ECO of revision 1.1 on its database, for speed grade 111 and for the
+# compact part. The grade and the compact part are built beside 1.0 from the start. Once 1.0 is built, its
+# sign-off and own checks run while the ECO is built and signed off. The own checks share build folders, so
+# they run one after the other. Every step runs even after a miss; the target fails if any did. Wall time
+# goes to the log.
 SIGNOFF_OUT := build/signoff/dcc_chip
 SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 GRADE_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
@@ -142,6 +150,7 @@ GRADE_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) grade-handoff THREADS=$(GRADE_THREADS) > build/grade_flow.log 2>&1 & grade=$$!; \
+	$(MAKE) compact-handoff THREADS=$(GRADE_THREADS) > build/compact_flow.log 2>&1 & compact=$$!; \
 	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(RECORD) > build/signoff.log 2>&1 & released=$$!; \
 	$(MAKE) -k own-checks power-ratio THREADS=2 > build/own_checks.log 2>&1 & released_checks=$$!; \
@@ -152,11 +161,16 @@ signoff:
 	wait $$grade || status=1; \
 	$(MAKE) grade-signoff THREADS=$(SIGNOFF_THREADS) > build/grade_signoff_make.log 2>&1 & graded=$$!; \
 	$(MAKE) grade-own-checks THREADS=2 || status=1; \
+	wait $$compact || status=1; \
+	$(MAKE) compact-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_signoff_make.log 2>&1 & compacted=$$!; \
+	$(MAKE) compact-own-checks THREADS=2 || status=1; \
 	wait $$graded || status=1; \
 	$(MAKE) grade-reset-seeds || status=1; \
+	wait $$compacted || status=1; \
+	$(MAKE) compact-reset-seeds || status=1; \
 	wait $$eco || status=1; \
 	wait $$released || status=1; \
 	cat build/signoff.log build/own_checks.log build/eco_signoff_make.log build/grade_flow.log \
-	  build/grade_signoff_make.log; \
+	  build/grade_signoff_make.log build/compact_flow.log build/compact_signoff_make.log; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s wall, commit $$(git rev-parse --short HEAD), status $$status"; \
 	exit $$status

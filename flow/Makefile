@@ -27,8 +27,10 @@ CORE_PERIOD_PS := $(shell python3 -c 'import json, sys; \
 
 export FLOW_SCRIPTS := $(FLOW_DIR)/scripts
 export RESULTS_DIR REPORTS_DIR RTL_FILES HANDOFF_DIR CORE_PERIOD_PS
-export SDC_FUNC := $(ROOT)/constraints/$(LEVEL).func.sdc
-export SDC_SHIFT := $(ROOT)/constraints/$(LEVEL).shift.sdc
+# A level without constraints of its own names the level whose SDC it keeps
+SDC_LEVEL ?= $(LEVEL)
+export SDC_FUNC := $(ROOT)/constraints/$(SDC_LEVEL).func.sdc
+export SDC_SHIFT := $(ROOT)/constraints/$(SDC_LEVEL).shift.sdc
 export SPEC := $(ROOT)/doc/interface.rst
 export TMPDIR := /tmp
 export OMP_NUM_THREADS := $(THREADS)
@@ -68,7 +70,7 @@ unit_cells: $(RTL_FILES) $(FLOW_DIR)/scripts/unit_cells.tcl $(FLOW_DIR)/scripts/
 	$(call stage,1_unit_cells,yosys -c $(FLOW_DIR)/scripts/unit_cells.tcl)
 
 $(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/1_synth.v $(SDC_FUNC) $(FLOW_DIR)/scripts/floorplan.tcl \
-  $(FLOW_DIR)/scripts/scan_swap.tcl
+  $(FLOW_DIR)/scripts/scan_swap.tcl $(LEVEL_SETTINGS)
 	$(call stage,2_floorplan,$(OPENROAD) $(FLOW_DIR)/scripts/floorplan.tcl)
 
 $(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/2_floorplan.odb $(FLOW_DIR)/scripts/pdn.tcl
@@ -78,7 +80,7 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb $(FLOW_DIR)/scripts/place.t
   $(FLOW_DIR)/scripts/sram_pin_buffers.tcl $(FLOW_DIR)/scripts/cell_edit.tcl
 	$(call stage,3_place,$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl)
 
-$(RESULTS_DIR)/3_scan.odb: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/scripts/scan.tcl
+$(RESULTS_DIR)/3_scan.odb: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/scripts/scan.tcl $(FLOW_DIR)/scripts/spares.tcl $(LEVEL_SETTINGS)
 	$(call stage,3_scan,$(OPENROAD) $(FLOW_DIR)/scripts/scan.tcl)
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_scan.odb $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/cts_shift.tcl $(LEVEL_SETTINGS) \
@@ -200,3 +202,24 @@ ci: place check_floorplan early
 
 clean:
 	rm -rf $(RESULTS_DIR) $(EARLY_DIR)
+
+# BANDS AND PATH CLASSES
+# Density of each band of the floorplan, and the worst setup path of each class at the slow corner in both
+# modes, at placement and at global route
+bands_place: $(RESULTS_DIR)/3_place.odb
+	$(call stage,3_bands,CHECK_DB=$(RESULTS_DIR)/3_place.odb $(OPENROAD) $(FLOW_DIR)/scripts/band_density.tcl)
+	@sed -n '1,14p' $(LOGS_DIR)/3_bands.log
+
+classes_place: $(RESULTS_DIR)/3_place.odb
+	$(call stage,3_classes_func,STAGE=3_place CORNER=slow $(OPENROAD) $(FLOW_DIR)/scripts/path_classes.tcl)
+	$(call stage,3_classes_shift,STAGE=3_place CORNER=slow MODE=shift $(OPENROAD) $(FLOW_DIR)/scripts/path_classes.tcl)
+
+bands_grt: $(RESULTS_DIR)/5_grt.odb
+	$(call stage,5_bands,CHECK_DB=$(RESULTS_DIR)/5_grt.odb $(OPENROAD) $(FLOW_DIR)/scripts/band_density.tcl)
+	@sed -n '1,14p' $(LOGS_DIR)/5_bands.log
+
+classes_grt: $(RESULTS_DIR)/5_grt.odb
+	$(call stage,5_classes_func,STAGE=5_grt CORNER=slow SPEF=$(RESULTS_DIR)/5_grt_slow.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/path_classes.tcl)
+	$(call stage,5_classes_shift,STAGE=5_grt CORNER=slow MODE=shift SPEF=$(RESULTS_DIR)/5_grt_slow.spef \
+	  $(OPENROAD) $(FLOW_DIR)/scripts/path_classes.tcl)

@@ -16,7 +16,11 @@ proc microns {value} {
 
 # UTILIZATION
 # The core was sized for 53% of standard cells and macros, within a point for whole sites and rows.
-# Placement repair may add a few points more.
+# Placement repair may add a few points more. A level with another outline gives its starting figure and
+# its sides in its settings.
+set target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 53.0}]
+set frozen_die [expr {[info exists ::env(FLOORPLAN_DIE_SIDE)] ? $::env(FLOORPLAN_DIE_SIDE) : 2963.52}]
+set frozen_core [expr {[info exists ::env(FLOORPLAN_CORE_SIDE)] ? $::env(FLOORPLAN_CORE_SIDE) : 2237.76}]
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
@@ -28,8 +32,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 puts [format "utilization %.1f%%" $utilization]
-if {$utilization < 51.0 || $utilization > 57.0} {
-  miss [format "utilization %.1f%% lies outside 51 to 57%%" $utilization]
+if {$utilization < $target - 2.0 || $utilization > $target + 4.0} {
+  miss [format "utilization %.1f%% lies outside %.1f to %.1f%%" $utilization [expr {$target - 2.0}] \
+    [expr {$target + 4.0}]]
 }
 if {abs([microns [$core dx]] - [microns [$core dy]]) > 0.01} {
   miss "the core is not square"
@@ -38,8 +43,8 @@ if {abs([microns [$core dx]] - [microns [$core dy]]) > 0.01} {
 # OUTLINE
 # Frozen at RTL freeze (specification, Floorplan)
 set die [$block getDieArea]
-foreach {name measured frozen} [list die [microns [$die dx]] 2963.52 die [microns [$die dy]] 2963.52 \
-                                     core [microns [$core dx]] 2237.76 core [microns [$core dy]] 2237.76] {
+foreach {name measured frozen} [list die [microns [$die dx]] $frozen_die die [microns [$die dy]] $frozen_die \
+                                     core [microns [$core dx]] $frozen_core core [microns [$core dy]] $frozen_core] {
   if {abs($measured - $frozen) > 0.001} {
     miss [format "%s side %.3f um, frozen at %.2f um" $name $measured $frozen]
   }
@@ -248,12 +253,12 @@ if {$grid_wires == 0} {
 }
 
 # SCAN
-# Every flip-flop is a scan flop; clock gates are the only other sequential cells.
+# Every flip-flop is a scan flop; clock gates and the spare cells' flops are the only other sequential cells.
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isCore] && [$master isSequential] && ![string match sg13g2_sdf* [$master getName]]
-      && ![string match sg13g2_slgcp* [$master getName]]} {
+      && ![string match sg13g2_slgcp* [$master getName]] && ![string match spare_* [$inst getName]]} {
     if {$plain < 5} {
       miss "[$inst getName] is a [$master getName], not a scan flop"
     }

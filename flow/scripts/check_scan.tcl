@@ -143,7 +143,7 @@ close $table
 # Every flop of the layout is in a chain
 set flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flops
     if {![dict exists $seen [$inst getName]]} {
       if {$failures < 20} {

@@ -31,9 +31,16 @@ foreach inst [$block getInsts] {
 
 # The outline was frozen at RTL freeze (specification, Floorplan): the core held 53% of the standard cells
 # and macros of that netlist, as a whole number of sites (0.48 um) and rows (3.78 um). The offset covers the
-# seal ring, bond pad and pad cell (70 + 70 + 180 um) and at least 30 um for the core ring.
-set core_side 2237.76
-set die_side 2963.52
+# seal ring, bond pad and pad cell (70 + 70 + 180 um) and at least 30 um for the core ring. A level with
+# another outline gives its own sides and bands in its settings.
+proc level_setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set core_side [level_setting FLOORPLAN_CORE_SIDE 2237.76]
+set die_side [level_setting FLOORPLAN_DIE_SIDE 2963.52]
 set core_offset [expr {($die_side - $core_side) / 2}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \
@@ -181,11 +188,11 @@ if {[dict size $srams] != 8} {
 }
 
 set halo 20.0
-set west_strip 200.0
-set spine 320.0
-set top_strip 160.0
-set channel 170.0
-set back_gap 50.0
+set west_strip [level_setting FLOORPLAN_WEST_STRIP 200.0]
+set spine [level_setting FLOORPLAN_SPINE 320.0]
+set top_strip [level_setting FLOORPLAN_NORTH_STRIP 160.0]
+set channel [level_setting FLOORPLAN_CHANNEL 170.0]
+set back_gap [level_setting FLOORPLAN_BACK_GAP 50.0]
 
 set sram_master [[dict get $srams 0] getMaster]
 set sram_width [expr {double([$sram_master getWidth]) / $dbu}]

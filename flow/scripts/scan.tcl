@@ -78,7 +78,7 @@ proc clock_root {iterm} {
 set flops {}
 set falling_flops {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]
@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 set first_stages {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {[string match {*u_reset_sync*.chain*} $name]} {
@@ -400,6 +400,13 @@ while {$again} {
   }
 }
 puts "unloaded buffers removed: [llength $removed] $removed"
+
+# SPARE CELLS
+# Where the level asks for them
+if {[info exists ::env(SPARE_CELLS)]} {
+  source $::env(FLOW_SCRIPTS)/cell_edit.tcl
+  source $::env(FLOW_SCRIPTS)/spares.tcl
+}
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -24,10 +24,10 @@ if {$scan_enable eq "" || $scan_enable eq "NULL"} {
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![dict exists $scan_twins $master_name]} {
+  set name [$inst getName]
+  if {![dict exists $scan_twins $master_name] || [string match spare_* $name]} {
     continue
   }
-  set name [$inst getName]
   set connections {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isCore] && [$master isSequential] && ![string match sg13g2_sdf* [$master getName]]
-      && ![string match sg13g2_slgcp* [$master getName]]} {
+      && ![string match sg13g2_slgcp* [$master getName]] && ![string match spare_* [$inst getName]]} {
     error "[$inst getName] ([[$inst getMaster] getName]) has no scan twin"
   }
 }

@@ -28,7 +28,7 @@ Sources and corners
 
 The slow corner is the kit's ``slow_1p08V_125C`` Liberty (pads at 3.0 V) with the nominal extraction's capacitance scaled by 1.12, the fast corner ``fast_1p32V_m40C`` (pads at 3.6 V) with 0.88, the same convention as the sign-off. ``make datasheet`` reads ``6_final_slow.spef`` and ``6_final_fast.spef`` beside ``6_final.spef``.
 
-Figures marked as estimates rest on views that do not cover them well. Power is computed at the typical corner only. The SRAM's Liberty books the energy of each access to its clock pins under conditions on its enables (58.9 pJ for a write and 48.3 pJ for a read at the typical corner), and the timer's figure for the eight macros under the workload lies well below what these energies give at the workload's rate, about 4.6 mW for 42.7 M hits/s, each written and read once. The difference was not traced. The SRAM power, the totals that contain it, the supply currents and the IR drop are therefore estimates. The SRAM's fast view is at -55 C against -40 C for the other cells, which bears on none of the pad figures, since no pad path passes an SRAM.
+Figures marked as estimates rest on views that do not cover them well. Power is computed at the typical corner only. The SRAM's Liberty books the energy of each access on the rising edge of the port's clock, under the condition that the port's enables are asserted at that edge (58.9 pJ for a write with ``MEN & WEN & !REN``, 48.3 pJ for a read with ``MEN & !WEN & REN``, at the typical corner). ``dcc_sram_2p`` drives ``A_MEN`` and ``A_WEN`` from one net and ``B_MEN`` and ``B_REN`` from another. The timer takes the probability of a condition as the product of its pins' own duties, so it books each access at the square of the enable's duty: 0.133 squared on the write port and 0.048 squared on the read port under the workload. The timer's figure for the eight macros, about 0.4 to 0.6 mW, is therefore too low. ``tests/power/sram_activity.py`` counts the asserted edges in the workload's dump instead: 42.7 M writes and 42.7 M reads a second, each word written and read once, which the Liberty prices at 4.72 mW (4.57 mW of it on the clock edges) and 0.005 mW of leakage (grade 111, run r22; the bench keeps the hit rate per second at either period). The sign-off's SRAM power, the totals that contain it, the supply currents and the IR drop are therefore estimates below the true figures, and the larger figures are given beside them where a section states them. The SRAM's fast view is at -55 C against -40 C for the other cells, which bears on none of the pad figures, since no pad path passes an SRAM.
 
 Input lanes
 -----------
@@ -487,14 +487,14 @@ In r15 at ``b877fa7``, the 11487 endpoints are 5719 ``RESET_B`` pins, 5762 ``SCE
 111 MHz grade
 -------------
 
-Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.0 ns (specification, Speed grade 111). The tables give every figure of this sheet that depends on the core clock, for revision 1.1 at 100 MHz (r15 at ``b877fa7``, the tables above) and for the grade at 111 MHz (r21 at ``d065ff2``, its final layout built from a clean checkout). The input lanes, the output edges, the scan chains and the ``scan_en`` figures do not depend on the core clock, and the grade's match the tables above within their build. The grade's SDC counts 0.95 ns of setup and 0.5 ns of hold uncertainty between ``clk_core`` and the forwarded clocks (the duty-cycle term at 9.0 ns), and bounds ``rst_n`` and the crossings to 4.5 ns. ``cmd_in`` has an 18 ns window, and ``cmd_phase`` must change by 8.0 ns after the edge (interface note, Speed grade 111). The grade's figures come from ``make datasheet RUN=r21 DOCS_FLOW=build/grade111/flow DOCS_SIGNOFF=build/signoff/dcc_chip_111 DOCS_POWER=build/grade111/power DOCS_SDC=constraints/dcc_chip_111.func.sdc``.
+Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.0 ns (specification, Speed grade 111). The tables give every figure of this sheet that depends on the core clock, for revision 1.1 at 100 MHz (r15 at ``b877fa7``, the tables above) and for the grade at 111 MHz (r22 at ``862a96c``, its final layout built from a clean checkout). The input lanes, the output edges, the scan chains and the ``scan_en`` figures do not depend on the core clock, but the grade's layout is its own, so its figures differ from the tables above: by up to 0.26 ns on the input lanes (lane B, falling edge, before, slow: 0.260 ns against 0.517 ns), by 0.002 ns or less on the output edges, by one flop on chains 9, 11 and 12, and by 1.6 ns on the latest ``scan_en`` arrival (37.905 ns against 39.521 ns at the slow corner) in r22 (``make datasheet``). The grade's SDC counts 0.95 ns of setup and 0.5 ns of hold uncertainty between ``clk_core`` and the forwarded clocks (the duty-cycle term at 9.0 ns), and bounds ``rst_n`` and the crossings to 4.5 ns. ``cmd_in`` has an 18 ns window, and ``cmd_phase`` must change by 8.0 ns after the edge (interface note, Speed grade 111). The grade's figures come from ``make datasheet RUN=r22 DOCS_FLOW=build/grade111/flow DOCS_SIGNOFF=build/signoff/dcc_chip_111 DOCS_POWER=build/grade111/power DOCS_SDC=constraints/dcc_chip_111.func.sdc``.
 
 .. list-table:: Output lanes, data valid at the pads before and after each rising ``tx_fclk`` edge, 8 pF (ns)
    :header-rows: 1
 
    * - lane, side, corner
      - 100 MHz, r15
-     - 111 MHz, r21
+     - 111 MHz, r22
    * - lane 0, before, slow
      - 3.379
      - 3.176
@@ -525,7 +525,7 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
 
    * - figure
      - 100 MHz, r15
-     - 111 MHz, r21
+     - 111 MHz, r22
    * - ``cmd_in`` may change from, slow
      - 1.353
      - 1.124
@@ -556,7 +556,7 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
 
    * - figure
      - 100 MHz, r15
-     - 111 MHz, r21
+     - 111 MHz, r22
    * - latest arrival, slow
      - 1.231
      - 1.250
@@ -575,7 +575,7 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
 
    * - figure
      - 100 MHz, r15
-     - 111 MHz, r21
+     - 111 MHz, r22
    * - ``clk_core``, insertion, slow
      - 3.220
      - 2.930
@@ -636,10 +636,10 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
 
    * - figure
      - 100 MHz, r15
-     - 111 MHz, r21
+     - 111 MHz, r22
    * - idle, ``test=idle``, standard cells
      - 6.669
-     - 6.728
+     - 6.725
    * - idle, ``test=idle``, of it clock network
      - 3.608
      - 3.564
@@ -651,13 +651,13 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
      - 38.673
    * - idle, ``test=idle``, total
      - 41.489
-     - 45.406
+     - 45.403
    * - idle, ``test=idle``, pads' share
      - 83.9%
      - 85.2%
    * - workload, ``test=workload``, standard cells
      - 36.870
-     - 38.021
+     - 38.017
    * - workload, ``test=workload``, of it clock network
      - 18.941
      - 19.366
@@ -669,7 +669,7 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
      - 79.726
    * - workload, ``test=workload``, total
      - 113.792
-     - 118.369
+     - 118.365
    * - workload, ``test=workload``, pads' share
      - 67.0%
      - 67.4%
@@ -679,7 +679,7 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
 
    * - figure
      - 100 MHz, r15
-     - 111 MHz, r21
+     - 111 MHz, r22
    * - idle, ``VDD``, cells and SRAMs
      - 5.6
      - 5.6
@@ -710,7 +710,7 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
 
    * - rail
      - 100 MHz, r15
-     - 111 MHz, r21
+     - 111 MHz, r22
    * - ``VDD``, drop (%)
      - 0.40
      - 0.39
@@ -723,7 +723,7 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
 
    * - figure
      - 100 MHz, r15
-     - 111 MHz, r21
+     - 111 MHz, r22
    * - RTL, sign-off bench, with records waiting
      - 18
      - 18
@@ -756,9 +756,9 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
      - 0
 
 
-In r21 at ``d065ff2``, the sign-off's recovery check reads a worst slack of 2.869 ns (slow), 3.500 ns (typical), 3.852 ns (fast).
+In r22 at ``862a96c``, the sign-off's recovery check reads a worst slack of 2.869 ns (slow), 3.500 ns (typical), 3.852 ns (fast).
 
-In r21 at ``d065ff2``, the idle-to-full standard-cell power is 6.728 mW / 38.021 mW = 17.70%. The sign-off's power check reads 107.2 mW over the whole ``test=workload`` run of 76,882 ns, 73.8 mW (68.9%) of it in the pads and 0.39 mW in the SRAM macros (estimate).
+In r22 at ``862a96c``, the idle-to-full standard-cell power is 6.725 mW / 38.017 mW = 17.69%. The sign-off's power check reads 107.2 mW over the whole ``test=workload`` run of 76,882 ns, 73.8 mW (68.9%) of it in the pads and 0.39 mW in the SRAM macros (estimate). The timer's SRAM figure is too low because it books each access at the square of the enable's duty, and the Liberty energies give 4.72 mW for the eight macros under ``test=workload`` (r22, ``tests/power/sram_activity.py``).
 
 Under ``test=workload`` the bench keeps the hit rate per second of the 100 MHz runs, so at 9.0 ns the same hits take more cycles: the mean record interval rises to 20.857 cycles while a waiting record still leaves every 18 cycles, 49.4 M words/s at most.
 

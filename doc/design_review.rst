@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any RTL was written, by working concrete cases through it against the kit's Liberty and LEF figures. A second review of the plan added cases 12 to 15. Each row names the fix that the design carries and the test or run that covers it. Bench runs are named by their plusargs (``signoff help function``), unit tests by their script in ``tests/unit/``.
+The plan was reviewed before any RTL was written, by working concrete cases through it against the kit's Liberty and LEF figures. A second review of the plan added cases 12 to 15, and the review of the compact outline cases 16 to 19. Each row names the fix that the design carries and the test or run that covers it. Bench runs are named by their plusargs (``signoff help function``), unit tests by their script in ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,38 @@ The plan of the 111 MHz grade (specification, Speed grade 111) was reviewed in t
      - medium
      - The budget is taken from the extracted ``B_DOUT`` load and ``B_CLK`` slew. It leaves 0.51 to 0.56 ns for wire and skew, which covers both without borrowing, so no leaf leaves the balancing and ``B_CLK`` keeps its own leaf.
      - ``flow/scripts/sram_read.tcl`` on the final layout: loads of 7 to 24 fF, ``B_CLK`` slew 38 to 40 ps, budget 0.511 to 0.561 ns, wire 0.120 to 0.248 ns, skew 0.039 to 0.175 ns, slack +0.176 ns or more on all eight macros; the SRAM read class in every trial (``runs/r17_grade_trials.rst``)
+
+Compact outline
+---------------
+
+The plan of the compact part (specification, Compact outline) was reviewed in the same way against the requirements, the architecture and the released design's documents and scripts, and fixed before the part was built. The cases keep the numbers 16 to 19 of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - The core leaves 1965.6 - 4 x 385.37 = 424.1 um beside the macros. An 85 um south band, the 40 um back gap and a 30 um north strip leave 249 um for two channels, 84.5 um of rows each, 0.102 mm2 over the 1,211 um that the mouth blockages leave. A lane's four FIFOs are 1,156 flops and about 2,560 gates, 0.112 mm2, over 100% before pin buffers or hold cells.
+     - high
+     - The vertical stack is set with figures (north strip, channels of 140 um, back gap, south strip), and the channels are to hold only the cells at the macro pins, with each FIFO's pointer, synchronizer and credit logic, lane B's receivers beyond their capture flops and the command decoder in the spine. A band over about 65% or overflowing at global routing is fixed by moving units before any outline change.
+     - run r23 (``runs/r23_compact_trial.rst``): every band at 55% or less at placement, no overflow on any layer at global routing, the lane B and decoder flops mostly in the spine
+   * - 17
+     - Spare cells made after global placement reach the scan stage, whose unloaded-buffer loop removes every buffer without a load: the spare ``buf_4`` cells go silently, or, as ``dont_touch``, stop the stage. A spare scan flop stops it too (no clock root), and one added after stitching is reported in no chain by the scan check.
+     - high
+     - Spares are created after scan stitching and ahead of the clock tree, the spare flop is a plain ``sg13g2_dfrbp_1``, and every scan and floorplan script skips names that start with ``spare_``.
+     - the scan stage and ``check_scan`` with the spares in (16 chains, every scan flop stitched), and ``make compact-spares`` in CI (62 groups, no spare in a chain, fails on a chain order that names one)
+   * - 18
+     - Spare flops with their clock pins tied low are about 45 unclocked register pins, which the sign-off's constraint check reports as unconstrained. A tied flop also needs a free pin on a clock net in ECO use, but every leaf of the packing tree already drives eight pins.
+     - high
+     - Each spare flop, with its data input tied, hangs on the nearest gated ``clk_core`` branch or lane clock net before the tree is built, so it is clocked, timed and balanced, and idle behind its gate.
+     - ``signoff run --early`` on the compact part's placement in CI and the sign-off's ``constrained`` and ``clocks`` checks on its final layout
+   * - 19
+     - The requirements give utilization as a target (53% starting figure), while the plan sets 69.3%. The own checks held 53%: the utilization check fails beyond one point and the floorplan check outside 51 to 57%, with the 1.0 die and core written in.
+     - medium
+     - The compact part's starting utilization of 70% (69.3% at the floorplan) is the change that defines it. The own checks take the outline and the starting figure from the level, and 1.0, 1.1 and the grade keep theirs.
+     - the floorplan check of 1.0, of the grade and of the compact part in CI (69.3% at the floorplan, 70.8% placed for the compact part), and ``make utilization`` of each level

@@ -3,7 +3,7 @@ Hand-off views
 
 The hand-off views are what leaves the project with the chip: the layout, an abstract and a timing model for the board and package work, the netlists, the parasitics and the constraints. ``make -C flow handoff`` builds all of them from the final database ``6_final.odb`` and the files the flow writes beside it (``6_final.gds`` and the SPEF of each corner) into ``build/handoff`` (``HANDOFF_DIR``). The views are generated and none is committed. Scratch files go to ``handoff_work`` in the results folder.
 
-The same recipe writes the views of revision 1.1 into ``build/eco/handoff`` (``make eco-handoff``) and those of speed grade 111 into ``build/grade111/handoff`` (``make grade-handoff``), each with its own SDC by mode. The grade's views carry its 9.0 ns clocks.
+The same recipe writes the views of revision 1.1 into ``build/eco/handoff`` (``make eco-handoff``) and those of speed grade 111 into ``build/grade111/handoff`` (``make grade-handoff``), each with its own SDC by mode. The grade's views carry its 9.0 ns clocks. The compact part's views go into ``build/compact/handoff`` (``make compact-handoff``), with the SDC of 1.0 and the abstract of its 2691.36 um die.
 
 Figures in this note come from the hand-off run on the r06 final database, with the slow and fast SPEF made from its nominal extraction as ``flow/scripts/extract.tcl`` now writes them.
 

@@ -159,3 +159,9 @@ The chip is routed, filled and sealed but not signed off: the sign-off command g
    * - SRAM power and supply currents
      - estimates from typical-only and timing-only views
      - decoupling to be sized with margin
+
+The compact part
+----------------
+
+The compact part (release 1.3) is revision 1.1 at 100 MHz in a 2691.36 um die instead of 2963.52 um, with the same registers, ``ID`` (``0xDCC2``), clocks and windows at the pads. The FPGA and the clock source need no change. The package and the board need the compact part's bond diagram: every pad keeps its edge, its order and its cell, at a pitch of 92 um on the north edge and 118 um on the others (interface note, Compact outline, and ``doc/pad_list_compact.rst``). The output lanes' pads lie closer together, so their bond wires and traces can be matched over a shorter span.
+

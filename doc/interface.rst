@@ -356,6 +356,32 @@ The 111 MHz grade of revision 1.1 has the same registers, ``ID`` and behaviour a
 
 Times given in core cycles (``FLUSH_CYCLES``, the record interval, the reset release) stay in cycles and so take 10% less time. The minimum ``rst_n`` length stays 250 ns.
 
+Compact outline
+---------------
+
+The compact part (release 1.3) is revision 1.1 at 100 MHz in a smaller die. Its registers, its ``ID`` (``0xDCC2``), its clocks and every window at the pads are those of revision 1.1, and every pad keeps its edge, its order and its pad cell. Only the die and the pad positions differ, so the board needs its own bond diagram.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0, 1.1 and the 111 MHz grade
+     - compact part
+   * - die
+     - 2963.52 um square, 8,782,451 um2
+     - 2691.36 um square, 7,243,419 um2
+   * - pad row on each edge
+     - 2323.52 um
+     - 2051 um
+   * - pad pitch, north edge (22 pads)
+     - 104 um
+     - 92 um
+   * - pad pitch, other edges (17 pads)
+     - 133 um
+     - 118 um
+
+The bond pad of every pad, with its coordinates, is in ``doc/pad_list_compact.rst``, generated from the compact part's final database in the same way as ``doc/pad_list.rst``. The output lanes' pads lie closer together (the north lane spans about 736 um against 832 um), and each lane's nine pads stay contiguous with the forwarded clock in the middle.
+
 Resets
 ------
 

@@ -208,7 +208,7 @@ Floorplan
 
 The core is square and was sized at RTL freeze for 53% utilization, counting standard cells and macros over the core area. Each SRAM is 685.49 um by 385.37 um (0.2642 mm2), 2.113 mm2 for all eight. The frozen netlist had A = 0.5635 mm2 of standard cells, so the core side is sqrt((A + 2.113 mm2) / 0.53) = 2247.6 um, taken to the nearest multiple of 30.24 um (a whole number of 0.48 um sites and 3.78 um rows): 74 x 30.24 = 2237.76 um. The pad ring needs 320 um on each side (70 um seal-ring offset, 70 um bond pad, 180 um pad cell) and at least 30 um more for the core ring, which is 362.88 um (12 x 30.24 um) on each side. The die is therefore 2963.52 um square, 8,782,451 um2.
 
-This outline is fixed. ``flow/scripts/floorplan.tcl`` writes the two sides as given here instead of deriving them from each netlist, and the floorplan check (``flow/scripts/check_floorplan.tcl``, run in CI) fails when the die or the core differs. The utilization of each later netlist is reported beside it.
+This outline is fixed. ``flow/scripts/floorplan.tcl`` writes the two sides as given here instead of deriving them from each netlist, and the floorplan check (``flow/scripts/check_floorplan.tcl``, run in CI) fails when the die or the core differs. The compact part gives its own sides, bands and starting figure in its level settings (see Compact outline). The utilization of each later netlist is reported beside it.
 
 ::
 
@@ -531,3 +531,80 @@ The SDC of the grade is that of 1.0 with ``clk_core`` at 9.0 ns. The board clock
      - 2.0 to 9.0 ns input delay on an 18 ns window, multicycle 2 for setup and 1 for hold as in 1.0
    * - crossings
      - the two-flop synchronizers resolve in one 9.0 ns cycle less clock-to-output and setup
+
+Compact outline
+---------------
+
+The compact part is revision 1.1 at 100 MHz built in full in a smaller die. Its core is sized for 70% utilization instead of the 53% of 1.0, which cuts the die area by 17.5%. The clocks, the SDC of 1.0 by mode, the board's windows at the pads, the pads with their edge and order, and every other target stay as in 1.0. The die, the core, the pad coordinates, the macro placement, the strips and channels and the clock trees are new, and the part carries spare cell groups for later metal-only changes. Its registers, its ``ID`` (``0xDCC2``) and its behaviour at the ports are those of 1.1, and only the part marking and the bond diagram tell it apart. It is the sign-off level ``dcc_chip_compact`` (top module ``dcc_chip``) with ``signoff/dcc_chip_compact.toml`` and ``compact/design.json``, and release 1.3.
+
+Sources and flow
+^^^^^^^^^^^^^^^^
+
+``make compact-src`` copies ``rtl/``, applies ``eco/rtl.patch`` and ``eco/bench.patch`` into ``build/compact/src`` and writes the nine planted faults of 1.1 for that copy into ``build/compact/faults``. The flow of 1.0 builds it into ``build/compact/flow`` with the level settings ``flow/levels/dcc_chip_compact.mk``, which hold the outline and the bands, keep the SDC of 1.0 (``SDC_LEVEL``) and switch on the spare cells, the routed ECO's clock-slew leaves and the electrical ECO round of the grade. With no level settings the floorplan script keeps the outline and bands of 1.0, so 1.0, 1.1 and the grade build as released.
+
+Outline
+^^^^^^^
+
+The rule of 1.0 at 70%: A = 0.5635 mm2 of standard cells in the frozen netlist and 2.1133 mm2 of SRAMs give (A + 2.1133) / 0.70 = 3.824 mm2, a side of 1955.5 um, taken to the nearest multiple of 30.24 um: 65 x 30.24 = 1965.6 um. With the 362.88 um ring on each side the die is 2691.36 um square, 7,243,419 um2 (8,782,451 um2 for 1.0). The utilization at the floorplan is 69.3%, and the floorplan and utilization checks hold the compact part to it (within a point at the floorplan, and within -2 and +4 points at placement), where 1.0, 1.1 and the grade keep their 53%.
+
+The IO sites start 140 um from the die edge and the corner cells take 180 um, so each edge has 2691.36 - 2 x 320 = 2051 um of pad row. The pads are spread evenly along it, as in 1.0: 92 um apart on the north edge (22 pads) and 118 um on the other edges (17 pads each), against 104 and 133 um in 1.0. Each pad keeps its edge, its order and its cell.
+
+Bands
+^^^^^
+
+The data flow and the topology are those of 1.0 (see Floorplan). The vertical room beside the four macro rows is 1965.6 - 4 x 385.37 = 424.1 um, against 696.3 um in 1.0, and binds the plan. Each macro row snaps down to the 3.78 um row grid, which sets the bands as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, north to south
+     - height
+     - holds
+   * - north strip
+     - 49.33 um (29.3 um of rows beside the row-0 halo)
+     - lane 1's output flops and forwarded-clock inverter, the pad flops of ``cmd_in``, ``cmd_phase``, ``rst_n`` and ``scan_en``
+   * - channel A
+     - 140.05 um macro to macro (100.05 um of rows)
+     - lane A's write data and address registers, the read address and the ``B_DOUT`` capture flops, with their pin buffers and tie cells
+   * - back gap
+     - 41.77 um
+     - the two 20 um halos of rows 1 and 2, no rows
+   * - channel B
+     - 140.05 um
+     - the same for lane B
+   * - south strip
+     - 52.92 um
+     - lane B's capture flops and matched delays, within 50 um of their pads
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, west to east
+     - width
+     - holds
+   * - west strip
+     - 100.8 um (80.8 um of rows)
+     - lane A's receivers and deframers
+   * - spine
+     - 394.1 um (354.1 um of rows)
+     - the packing network, the framer, the command decoder, lane B's receivers beyond their capture flops and the FIFOs' pointer, synchronizer and credit logic
+   * - east strip
+     - 99.8 um (79.8 um of rows)
+     - the record buffer and lane 0's output flops
+
+The west strip and the spine are 101 and 394 um in the settings instead of about 105 and 390 um, so that no pair of TopMetal1 straps (pitch 211.68 um) crosses a macro edge. Where one did, the SRAM grid's Metal5 straps reached 1.9 um out of the macro under it, and the floorplan check, which keeps Metal5 to the macros, failed. The macros stay unrotated, R0 above a channel and MX below it, with 20 um halos and hard blockages over the channels' 40 um mouths.
+
+The placer puts the units by their connections, and the bands are checked by density at placement and global routing (``make -C flow bands_place bands_grt`` with ``flow/scripts/band_density.tcl``). A band over about 65% or a channel that overflows at global routing is to be fixed by moving units into the spine before any change of outline. In run r23 every band was at 55% or less at placement and no layer overflowed, so no unit is constrained.
+
+Spare cells
+^^^^^^^^^^^
+
+A spare group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_buf_4`` and one ``sg13g2_dfrbp_1``, with a ``sg13g2_tielo`` and a ``sg13g2_tiehi`` of its own. Cells are named ``spare_<group>_<cell>``.
+
+- ``flow/scripts/spares.tcl`` adds them at the end of the scan stage, after stitching, so that the stage neither takes the flop for a chain nor removes the unloaded buffer. Every scan and floorplan script skips names that start with ``spare_``, and no spare is on a chain.
+- Abutting rows of one span form rectangles, and each rectangle gets the fewest groups on a regular lattice whose cells lie within 145 um of their centre. This leaves 5 um of the 150 um reach for legalization. The compact part has 62 groups. The thin north and south strips and the four channel segments each need their own, so the count is above the 45 to 50 that the row area alone suggests.
+- Gate inputs and the flop's data input are tied low and the flop's reset high, each group from its own tie cells. Gates and tie cells are ``dont_touch``, with their supplies connected first, because global connection skips ``dont_touch`` cells.
+- The spare flop is a plain flop with reset, not a scan flop, and not ``dont_touch``, because the tree builder stops on a ``dont_touch`` sink. It hangs on the clock net of the nearest register on a gated branch or on a lane clock's own net before the tree is built, so it is clocked, timed and balanced, and stops with its gate in idle. A metal-only change can use it without loading a leaf further.
+- ``flow/scripts/check_spares.tcl`` (``make compact-spares``) holds the count, the contents, the ties, the reach of every row point sampled every 10 um, and the absence of every spare from the chain order and from any net with a scan pin. It runs in CI on the scan stage's database and fails on the placed database, which has no spares, and on a chain order that names a spare flop. It writes the list of groups with their place, the clock of their flop and the nearest unit (``doc/spare_cells.txt``).
+
+Utilization is reported with and without the spare cells (``flow/scripts/utilization.tcl``).

@@ -184,3 +184,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0
      - router 0; DRC and LVS passed; electrical 19 of 19
      - 37,080 placed, 56.5%
+   * - r23
+     - working tree after ``6a667a3``, compact part
+     - global route (trial)
+     - every class positive at the slow corner at global route: register +0.290, SRAM read +1.092, read credits +0.676, output lanes +0.316, ``cmd_phase`` +0.865 (``runs/r23_compact_trial.rst``)
+     - +0.082 in the flow's session
+     - 0 on every layer (Metal2 30.6% used)
+     - not reached
+     - 69.3% at the floorplan, 70.8% placed; every band at 55% or less at placement

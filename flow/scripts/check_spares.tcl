@@ -241,6 +241,8 @@ if {[info exists ::env(SPARE_LIST)]} {
     }
   }
   set list [open $::env(SPARE_LIST) w]
+  puts $list "# Spare cell groups of [file tail $::env(CHECK_DB)], written by flow/scripts/check_spares.tcl (make compact-spares"
+  puts $list "# with SPARE_LIST). Place is the centre of the group's cells in um; clock is the domain of its flop."
   puts $list [format "%-6s %9s %9s  %-9s %-34s %s" group x_um y_um clock flop_clock_net nearest_unit]
   foreach centre [lsort -integer -index 0 $centres] {
     lassign $centre group x y

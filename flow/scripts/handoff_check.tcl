@@ -173,9 +173,11 @@ switch $check {
     set open 0
     foreach driver [split [string trim $driver_list] \n] {
       set driver [string trim $driver]
-      set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
-      if {[llength $net] == 1 && [llength [get_pins -of_objects $net]] == 1
-          && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      set pin [get_pins -quiet $driver]
+      set net [get_nets -quiet -of_objects $pin]
+      # A cell's output pin on no net (a spare cell's) or alone on its net has no wire to extract
+      if {([llength $pin] == 1 && $net in {{} NULL}) || ([llength $net] == 1 && $net ne "NULL"
+          && [llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
         incr open
       } elseif {[string map {\\ {}} $driver] ni $unrouted} {
         error "$spef: no parasitics for $driver, a driver on a routed net"

@@ -608,3 +608,32 @@ A spare group holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_
 - ``flow/scripts/check_spares.tcl`` (``make compact-spares``) holds the count, the contents, the ties, the reach of every row point sampled every 10 um, and the absence of every spare from the chain order and from any net with a scan pin. It runs in CI on the scan stage's database and fails on the placed database, which has no spares, and on a chain order that names a spare flop. It writes the list of groups with their place, the clock of their flop and the nearest unit (``doc/spare_cells.txt``).
 
 Utilization is reported with and without the spare cells (``flow/scripts/utilization.tcl``).
+
+Scan chains
+^^^^^^^^^^^
+
+The compact part has the sixteen chains of 1.1 with the same scan inputs and outputs. Stitching by location in the new floorplan numbers the ``clk_core`` chains in another order and moves one flop between chains 9 and 11 against the table of 1.1. The spare flops are in no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - scan inputs
+     - scan outputs
+     - flops per chain
+   * - 0 to 2
+     - ``rx_clk_a``
+     - ``rx_a_data[0]``, ``[2]``, ``[1]``
+     - ``tx1_data[5]``, ``[7]``, ``[6]``
+     - 386
+   * - 3 to 5
+     - ``rx_clk_b``
+     - ``rx_b_data[0]``, ``[2]``, ``[1]``
+     - ``tx0_data[0]``, ``[2]``, ``[1]``
+     - 386, 386, 387
+   * - 6 to 15
+     - ``clk_core``
+     - ``rx_a_data[3]``, ``rx_b_data[3]``, ``[4]``, ``[5]``, ``[6]``, ``rx_a_data[4]``, ``[5]``, ``[7]``, ``[6]``, ``rx_b_data[7]``
+     - ``tx0_data[3]``, ``tx1_data[0]``, ``[1]``, ``[2]``, ``[3]``, ``tx0_data[4]``, ``[5]``, ``[7]``, ``[6]``, ``tx1_data[4]``
+     - 340, 341, 341, 341, 341, 340, 341, 341, 341, 341

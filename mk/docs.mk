@@ -11,13 +11,21 @@ COMMIT ?= $(shell git rev-parse --short HEAD)
 SPEF_SLOW ?= $(DOCS_FLOW)/6_final_slow.spef
 SPEF_FAST ?= $(DOCS_FLOW)/6_final_fast.spef
 
-.PHONY: pad-list datasheet
+.PHONY: pad-list pad-list-compact datasheet
 
-# Rewrites doc/pad_list.rst, and fails where the pads differ from the interface note or the scan plan
+# Rewrites doc/pad_list.rst (PAD_LIST), and fails where the pads differ from the interface note or the scan plan
+PAD_LIST ?= doc/pad_list.rst
+
 pad-list:
 	$(if $(RUN),,$(error RUN is not set (the run's name, for example RUN=r07)))
 	$(PYTHON) flow/scripts/pad_list.py $(DOCS_FLOW)/6_final.odb --run $(RUN) --commit $(COMMIT) \
-	  --build build/pad_list
+	  --build build/pad_list --output $(PAD_LIST) $(PAD_LIST_OPTIONS)
+
+# The compact part's pad list, checked against its own scan table
+pad-list-compact:
+	$(MAKE) pad-list DOCS_FLOW=build/compact/flow PAD_LIST=doc/pad_list_compact.rst PAD_LIST_OPTIONS="--title \
+	  'Pad list of the compact part' --scan-section 'Scan chains' --scan-citation 'Compact outline, Scan chains' \
+	  --command 'make pad-list-compact'"
 
 # Prints every figure of doc/datasheet.rst and leaves them in $(DOCS_BUILD)/figures.rst
 datasheet:

@@ -53,7 +53,7 @@ compact-signoff:
 # utilization
 compact-own-checks:
 	$(MAKE) -k own-checks power-ratio compact-spares compact-sram-power THREADS=$(THREADS) FINAL=$(COMPACT_RESULTS) \
-	  POWER_BUILD=$(COMPACT_DIR)/power DESIGN_FILE=$(COMPACT_DESIGN) UTILIZATION_TARGET=69.3 \
+	  POWER_BUILD=$(COMPACT_DIR)/power DESIGN_FILE=$(COMPACT_DESIGN) STARTING_UTILIZATION=69.3 \
 	  SPARE_DB=$(COMPACT_RESULTS)/6_final.odb SPARE_LIST=$(COMPACT_RESULTS)/reports/spare_groups.txt
 
 # SRAM accesses of the power check's workload dump, priced with the Liberty's energies, and the count seen to

@@ -498,8 +498,9 @@ def main():
         return 1
 
     failures = []
-    standard_outputs = {pin.replace("\\", "") for pin, _net, direction, _cell, kind in pins
-                        if kind == "standard" and direction == "OUTPUT"}
+    # An output on no net (a spare cell's) has no wire to annotate
+    standard_outputs = {pin.replace("\\", "") for pin, net, direction, _cell, kind in pins
+                        if kind == "standard" and direction == "OUTPUT" and net}
     print(f"database {Path(args.database).resolve()}, parasitics {powers['idle']['parasitics']}")
     print(f"typical corner (typ_1p20V_25C); standard cells are the {powers['idle']['cells']} instances of LEF class "
           f"CORE, clock tree buffers and clock gates included, SRAM macros and pad cells left out")

@@ -158,7 +158,7 @@ def write_start_state(instances, path):
     for name, (master, pins) in sorted(instances.items()):
         if SCAN_FLOPS.fullmatch(master):
             flops.append(name)
-        elif SEQUENTIAL.fullmatch(master):
+        elif SEQUENTIAL.fullmatch(master) and not name.startswith("spare_"):
             raise PlanError(f"{name} ({master}) is a storage cell with no start state")
     if not flops:
         raise PlanError("the netlist has no scan flops")

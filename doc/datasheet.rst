@@ -3,7 +3,7 @@ Shieldbug-DCC data sheet
 
 ``dcc_chip`` takes the sixteen 8b10b links of two front-end hybrids on two DDR input lanes at 40 MHz and sends their hits to the board FPGA as 32-bit words on two 8-bit output lanes with forwarded clocks, at a 100 MHz core clock. This sheet gives the figures of the final layout as the board sees them. The pads, registers and stream formats are in the interface note, the pad positions in the pad list, and the board's side of each interface in the integration note.
 
-Every table and figure names the run and commit it comes from. The 111 MHz grade has a section of its own near the end. The current figures are those of revision 1.1, from run r15: the ECO's final database built by ``make eco-handoff`` at ``b877fa7``, with the sign-off of its release run. The power-ratio simulation ran on the same database (byte for byte) from ``a465894``. The figures of revision 1.0 (run r14 at ``cc25409``) are in the data sheet of ``e33694f``. ``make datasheet RUN=<run>`` prints every figure of this sheet in one go, in blocks that open with the same comment (``.. datasheet: <name>``) as the blocks below, so a later run is taken over by replacing each block with the printed one.
+Every table and figure names the run and commit it comes from. The 111 MHz grade and the compact part have sections of their own near the end. The current figures are those of revision 1.1, from run r15: the ECO's final database built by ``make eco-handoff`` at ``b877fa7``, with the sign-off of its release run. The power-ratio simulation ran on the same database (byte for byte) from ``a465894``. The figures of revision 1.0 (run r14 at ``cc25409``) are in the data sheet of ``e33694f``. ``make datasheet RUN=<run>`` prints every figure of this sheet in one go, in blocks that open with the same comment (``.. datasheet: <name>``) as the blocks below, so a later run is taken over by replacing each block with the printed one.
 
 Sources and corners
 -------------------
@@ -761,6 +761,415 @@ In r22 at ``862a96c``, the sign-off's recovery check reads a worst slack of 2.86
 In r22 at ``862a96c``, the idle-to-full standard-cell power is 6.725 mW / 38.017 mW = 17.69%. The sign-off's power check reads 107.2 mW over the whole ``test=workload`` run of 76,882 ns, 73.8 mW (68.9%) of it in the pads and 0.39 mW in the SRAM macros (estimate). The timer's SRAM figure is too low because it books each access at the square of the enable's duty, and the Liberty energies give 4.72 mW for the eight macros under ``test=workload`` (r22, ``tests/power/sram_activity.py``).
 
 Under ``test=workload`` the bench keeps the hit rate per second of the 100 MHz runs, so at 9.0 ns the same hits take more cycles: the mean record interval rises to 20.857 cycles while a waiting record still leaves every 18 cycles, 49.4 M words/s at most.
+
+Compact part
+------------
+
+The compact part (release 1.3) is revision 1.1 at 100 MHz in a 2691.36 um die with a new macro placement, new clock trees and spare cells (specification, Compact outline). Every figure of this sheet depends on the layout, so the section gives all of them for the compact part, from r24 at ``bf511d1``, with the constraints of 1.0 and the same sources as the tables above. Its pads are in ``doc/pad_list_compact.rst``. The blocks open with ``.. datasheet compact: <name>`` and are printed by ``make datasheet RUN=r24 DOCS_FLOW=build/compact/flow DOCS_SIGNOFF=build/signoff/dcc_chip_compact DOCS_POWER=build/compact/power``.
+
+.. datasheet compact: input lanes
+
+.. list-table:: Input lanes, data stable at the pads before and after each lane clock edge (ns), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - lane, edge
+     - before, slow
+     - after, slow
+     - before, fast
+     - after, fast
+   * - A, rising
+     - 1.188
+     - 1.838
+     - 0.669
+     - 0.815
+   * - A, falling
+     - 0.589
+     - 1.767
+     - 0.468
+     - 0.763
+   * - B, rising
+     - 0.776
+     - 1.865
+     - 0.479
+     - 0.837
+   * - B, falling
+     - 0.929
+     - 1.689
+     - 0.556
+     - 0.750
+
+.. datasheet compact: output lanes
+
+.. list-table:: Output lanes, data valid at the pads before and after each rising ``tx_fclk`` edge, 8 pF (ns), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - lane
+     - before, slow
+     - after, slow
+     - before, fast
+     - after, fast
+   * - 0
+     - 3.389
+     - 3.517
+     - 3.770
+     - 3.780
+   * - 1
+     - 3.360
+     - 3.600
+     - 3.757
+     - 3.812
+
+.. datasheet compact: output edges
+
+.. list-table:: Output edges at the pads, 10 to 90%, 8 pF (ns), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - pads
+     - rise, slow
+     - fall, slow
+     - rise, fast
+     - fall, fast
+   * - ``tx0_data``, ``tx_fclk0``
+     - 2.090
+     - 2.261
+     - 1.020
+     - 1.096
+   * - ``tx1_data``, ``tx_fclk1``
+     - 2.090
+     - 2.261
+     - 1.020
+     - 1.096
+   * - ``cmd_phase``
+     - 2.090
+     - 2.262
+     - 1.020
+     - 1.097
+
+.. datasheet compact: command
+
+.. list-table:: Command interface, times after the rising ``clk_core`` edge at its pad (ns), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - ``cmd_in`` may change from
+     - 1.533
+     - 0.689
+   * - ``cmd_in`` may change until
+     - 19.934
+     - 19.844
+   * - ``cmd_phase`` changes from
+     - 6.645
+     - 2.596
+   * - ``cmd_phase`` changes until
+     - 8.043
+     - 3.401
+
+.. datasheet compact: reset
+
+.. list-table:: Reset, ``rst_n`` pad to the clear pins of the reset synchronizers (ns), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - latest arrival
+     - 1.097
+     - 0.446
+   * - slack against the SDC's 5 ns bound
+     - 3.541
+     - 4.425
+
+In r24 at ``bf511d1``, the sign-off's recovery check reads a worst slack of 3.541 ns (slow), 4.108 ns (typical), 4.425 ns (fast).
+
+.. datasheet compact: clocks
+
+.. list-table:: Clock insertion from the pad, latest arrival and late-arrival spread (ns), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - clock
+     - insertion, slow
+     - spread, slow
+     - insertion, fast
+     - spread, fast
+   * - ``clk_core``
+     - 2.778
+     - 0.311
+     - 1.219
+     - 0.185
+   * - ``rx_clk_a``
+     - 2.637
+     - 0.516
+     - 1.112
+     - 0.176
+   * - ``rx_clk_b``
+     - 2.460
+     - 0.706
+     - 1.047
+     - 0.309
+   * - ``tx_fclk0``, at its pad
+     - 7.414
+     - one pad
+     - 3.193
+     - one pad
+   * - ``tx_fclk1``, at its pad
+     - 7.557
+     - one pad
+     - 3.263
+     - one pad
+   * - ``clk_core`` skew, worst derated pair less CRPR
+     -
+     - 0.416
+     -
+     - 0.231
+
+.. datasheet compact: lane skew
+
+.. list-table:: Per-lane skew, ``make clock-check`` (ns), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - lane
+     - measure
+     - slow
+     - fast
+     - limit
+   * - A, input
+     - rx_clk_a at capture flops
+     - 0.206
+     - 0.093
+     - 0.5
+   * - B, input
+     - rx_clk_b at capture flops
+     - 0.194
+     - 0.098
+     - 0.5
+   * - 0, output
+     - data and forwarded clock at pads
+     - 0.449
+     - 0.160
+     - 1.0
+   * - 1, output
+     - data and forwarded clock at pads
+     - 0.368
+     - 0.131
+     - 1.0
+
+.. datasheet compact: power
+
+.. list-table:: Power at the typical corner, final netlist (mW); SRAM macros and totals are estimates; r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - run
+     - window (ns)
+     - standard cells
+     - of it clock network
+     - SRAM macros
+     - pads
+     - total
+     - pads' share
+   * - idle, ``test=idle``
+     - 6105 to 36105
+     - 6.293
+     - 3.229
+     - 0.005
+     - 34.831
+     - 41.129
+     - 84.7%
+   * - workload, ``test=workload``
+     - 48855 to 73855
+     - 35.797
+     - 17.801
+     - 0.637
+     - 76.305
+     - 112.739
+     - 67.7%
+
+In r24 at ``bf511d1``, the idle-to-full standard-cell power is 6.293 mW / 35.797 mW = 17.58%. The sign-off's power check reads 101.4 mW over the whole ``test=workload`` run of 85,355 ns, 69.8 mW (68.8%) of it in the pads and 0.40 mW in the SRAM macros (estimate).
+
+.. datasheet compact: supply currents
+
+.. list-table:: Mean supply currents, estimate (mA), 8 ``VDD`` pads at 1.2 V and 8 ``IOVDD`` pads at 3.3 V, r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - run
+     - ``VDD``, cells and SRAMs
+     - per ``VDD`` pad
+     - ``IOVDD``, all pad power
+     - per ``IOVDD`` pad
+   * - idle
+     - 5.2
+     - 0.7
+     - 10.6
+     - 1.3
+   * - workload
+     - 30.4
+     - 3.8
+     - 23.1
+     - 2.9
+
+.. datasheet compact: ir drop
+
+.. list-table:: Static IR drop, sign-off, estimate, r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - rail
+     - drop (%)
+     - drop (mV)
+     - limit (%)
+     - worst point
+     - pads
+   * - ``VDD``
+     - 0.54
+     - 6.46
+     - 3
+     - ``eco_balance_241`` (1507.65, 1153.07)
+     - 8
+   * - ``VSS``
+     - 0.66
+     - 7.89
+     - 3
+     - ``u_core.u_pack_path.u_record_buffer.entry_word[351]$_DFFE_PN0P_`` (1512.9, 1451.22)
+     - 8
+
+.. datasheet compact: throughput
+
+.. list-table:: Record interval under ``test=workload`` (core cycles), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - simulation
+     - with records waiting
+     - longest, backlog phase
+     - mean
+     - records
+     - words lost
+   * - RTL, sign-off bench
+     - 18
+     - 18
+     - 18.742
+     - 133
+     - 0
+   * - final netlist, power-ratio simulation
+     - 18
+     - 18
+     - 18.742
+     - 133
+     - 0
+
+In r24 at ``bf511d1``, the sign-off's figure ``bench_record_cycles`` is 18.
+
+.. datasheet compact: scan chains
+
+.. list-table:: Scan chains, r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - scan in
+     - scan out
+     - flops
+   * - 0
+     - ``rx_clk_a``
+     - ``rx_a_data[0]``
+     - ``tx1_data[5]``
+     - 386
+   * - 1
+     - ``rx_clk_a``
+     - ``rx_a_data[2]``
+     - ``tx1_data[7]``
+     - 386
+   * - 2
+     - ``rx_clk_a``
+     - ``rx_a_data[1]``
+     - ``tx1_data[6]``
+     - 386
+   * - 3
+     - ``rx_clk_b``
+     - ``rx_b_data[0]``
+     - ``tx0_data[0]``
+     - 386
+   * - 4
+     - ``rx_clk_b``
+     - ``rx_b_data[2]``
+     - ``tx0_data[2]``
+     - 386
+   * - 5
+     - ``rx_clk_b``
+     - ``rx_b_data[1]``
+     - ``tx0_data[1]``
+     - 387
+   * - 6
+     - ``clk_core``
+     - ``rx_a_data[3]``
+     - ``tx0_data[3]``
+     - 340
+   * - 7
+     - ``clk_core``
+     - ``rx_b_data[3]``
+     - ``tx1_data[0]``
+     - 341
+   * - 8
+     - ``clk_core``
+     - ``rx_b_data[4]``
+     - ``tx1_data[1]``
+     - 341
+   * - 9
+     - ``clk_core``
+     - ``rx_b_data[5]``
+     - ``tx1_data[2]``
+     - 341
+   * - 10
+     - ``clk_core``
+     - ``rx_b_data[6]``
+     - ``tx1_data[3]``
+     - 341
+   * - 11
+     - ``clk_core``
+     - ``rx_a_data[4]``
+     - ``tx0_data[4]``
+     - 340
+   * - 12
+     - ``clk_core``
+     - ``rx_a_data[5]``
+     - ``tx0_data[5]``
+     - 341
+   * - 13
+     - ``clk_core``
+     - ``rx_a_data[7]``
+     - ``tx0_data[7]``
+     - 341
+   * - 14
+     - ``clk_core``
+     - ``rx_a_data[6]``
+     - ``tx0_data[6]``
+     - 341
+   * - 15
+     - ``clk_core``
+     - ``rx_b_data[7]``
+     - ``tx1_data[4]``
+     - 341
+
+.. datasheet compact: scan enable
+
+.. list-table:: ``scan_en`` from its pad to its endpoints (ns), r24 at ``bf511d1``
+   :header-rows: 1
+
+   * - arrival
+     - ns
+     - pin
+   * - latest, slow
+     - 30.978
+     - ``u_core.g_fifo[5].u_fifo.u_read_pointer_sync.stage[36]$_DFF_PN0_/RESET_B``
+   * - latest, fast
+     - 12.506
+     - ``u_core.u_lane_b.g_link[7].u_rx.phase[2]$_DFF_PN0_/SCE``
+   * - earliest, fast
+     - 0.316
+     - ``u_core.u_cmd_decoder.command_sample$_DFF_PN0_/SCE``
+
+In r24 at ``bf511d1``, the 11487 endpoints are 5719 ``RESET_B`` pins, 5762 ``SCE`` pins, 6 output ports, and 70 cells lie between the pad and the latest.
+
+The timer's SRAM figure in the power table is too low, because it books each access at the square of the enable's duty (see Sources and corners). ``make compact-sram-power`` counts the accesses in the same workload dump: the Liberty's energies give 4.744 mW for the eight macros where the timer gives 0.632 mW, so the ``VDD`` current and the static drop above are low by about the difference, about 4.1 mW or 3.4 mA at 1.2 V (estimate).
 
 Not measured
 ------------

@@ -192,3 +192,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0 on every layer (Metal2 30.6% used)
      - not reached
      - 69.3% at the floorplan, 70.8% placed; every band at 55% or less at placement
+   * - r24
+     - working tree with the stage scripts, configuration and own checks of ``bf511d1``, compact part
+     - GDS and hand-off views, sign-off without ``--record``, own checks, 48 reset seeds
+     - sign-off: func slow +0.360, typical +0.634, fast +0.757, shift slow +2.896 (TNS 0); 29 passed, routing ``tool:`` row open, record not written (``runs/r24_compact.rst``)
+     - +0.055 (fast)
+     - 0
+     - router 0; DRC and LVS passed; electrical 19 of 19
+     - 37,271 placed with 744 spare cells, 73.3% (69.3% at the floorplan)

@@ -146,12 +146,12 @@ The plan of the compact part (specification, Compact outline) was reviewed in th
      - Spare cells made after global placement reach the scan stage, whose unloaded-buffer loop removes every buffer without a load: the spare ``buf_4`` cells go silently, or, as ``dont_touch``, stop the stage. A spare scan flop stops it too (no clock root), and one added after stitching is reported in no chain by the scan check.
      - high
      - Spares are created after scan stitching and ahead of the clock tree, the spare flop is a plain ``sg13g2_dfrbp_1``, and every scan and floorplan script skips names that start with ``spare_``.
-     - the scan stage and ``check_scan`` with the spares in (16 chains, every scan flop stitched), and ``make compact-spares`` in CI (62 groups, no spare in a chain, fails on a chain order that names one)
+     - the scan stage and ``check_scan`` with the spares in (16 chains, every scan flop stitched), ``make compact-spares`` in CI (62 groups, no spare in a chain, fails on a chain order that names one), and the scan shift through all 16 chains on the final layout of run r24
    * - 18
      - Spare flops with their clock pins tied low are about 45 unclocked register pins, which the sign-off's constraint check reports as unconstrained. A tied flop also needs a free pin on a clock net in ECO use, but every leaf of the packing tree already drives eight pins.
      - high
      - Each spare flop, with its data input tied, hangs on the nearest gated ``clk_core`` branch or lane clock net before the tree is built, so it is clocked, timed and balanced, and idle behind its gate.
-     - ``signoff run --early`` on the compact part's placement in CI and the sign-off's ``constrained`` and ``clocks`` checks on its final layout
+     - ``signoff run --early`` on the compact part's placement in CI, and on its final layout in run r24 the sign-off's ``constrained`` (19 of 19) and ``clocks`` checks (22 of 22, 5,803 clock pins with the 62 spare flops)
    * - 19
      - The requirements give utilization as a target (53% starting figure), while the plan sets 69.3%. The own checks held 53%: the utilization check fails beyond one point and the floorplan check outside 51 to 57%, with the 1.0 die and core written in.
      - medium

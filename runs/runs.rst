@@ -200,3 +200,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0
      - router 0; DRC and LVS passed; electrical 19 of 19
      - 37,271 placed with 744 spare cells, 73.3% (69.3% at the floorplan)
+   * - r25
+     - clean clone of ``70a7b2e`` moved to ``bf511d1`` before any own check, ``make signoff`` of the four levels with ``--record``
+     - every level to its hand-off views, sign-off, own checks; reset seeds of the grade and the compact part
+     - as r16 (1.0, 1.1), r22 (grade) and r24 (compact part); SIGNOFF OPEN on the routing ``tool:`` row alone for each of the four levels (``runs/r25_signoff.rst``)
+     - as those runs
+     - 0
+     - databases byte for byte those of r16, r22 and r24
+     - as those runs

@@ -29,6 +29,21 @@ dcc_chip_111,setup_slack_ns,0.175754
 dcc_chip_111,synth_cells,26377
 dcc_chip_111,timed_endpoints,29610
 dcc_chip_111,wire_length_um,2.47223e+06
+dcc_chip_compact,bench_record_cycles,18
+dcc_chip_compact,cell_area_um2,717243
+dcc_chip_compact,core_area_um2,3.86358e+06
+dcc_chip_compact,die_area_um2,7.24342e+06
+dcc_chip_compact,excepted_endpoints,1610
+dcc_chip_compact,exceptions,14
+dcc_chip_compact,hold_slack_ns,0.055432
+dcc_chip_compact,max_delays_ns,19
+dcc_chip_compact,multicycles,3
+dcc_chip_compact,period_ns,10
+dcc_chip_compact,power_mw,101.382
+dcc_chip_compact,setup_slack_ns,0.359873
+dcc_chip_compact,synth_cells,26448
+dcc_chip_compact,timed_endpoints,29605
+dcc_chip_compact,wire_length_um,2.47468e+06
 dcc_chip_eco,bench_record_cycles,18
 dcc_chip_eco,cell_area_um2,726867
 dcc_chip_eco,core_area_um2,5.00757e+06

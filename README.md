@@ -12,13 +12,13 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 **Status of the grade (release 1.2): closed except the same tool row, not signed off until SIGNOFF PASS.** Run r22, a clean checkout of `862a96c`, built the grade from its sources to the hand-off views with `make grade-handoff` and ran the sign-off with `--record`, the own checks at 9.0 ns and 48 reset seeds (`runs/r22_grade.rst`). The sign-off gave **SIGNOFF OPEN**: 28 checks passed, among them equiv, crossings, clocks, electrical, slack at every corner in both modes, bench, coverage, mutants, the nine planted faults, gatesim, power, IR drop, DRC and LVS, and only the routing check's top-layer item is open on its `tool:` row, as for 1.0. Every own check passed. Run r21, the same build from `d065ff2` without the electrical ECO round, had failed on one capacitance pin (304.9 fF against 300), which that round fixed (`runs/r21_grade.rst`). Run r20, `make signoff` on a clean checkout of `d54369e`, rebuilt the databases of 1.0 and 1.1 byte for byte as r16 before it was stopped, so the grade's changes to the shared flow leave both as released (`runs/r20_signoff.rst`). The trials that led to the grade's flow are runs r17 to r19 (`runs/r17_grade_trials.rst`).
 
-**Status of the compact part (release 1.3): closed except the same tool row, not signed off until SIGNOFF PASS.** Run r24 built it in the working tree with the stage scripts, configuration and own checks of `bf511d1`, from its sources to the hand-off views, and ran the sign-off, every own check and 48 reset seeds (`runs/r24_compact.rst`). The sign-off passed 29 checks, among them slack at every corner in both modes, clocks, electrical, equiv, rtl, gatesim, crossings, the nine planted faults, mutants, power, IR drop, DRC and LVS; the routing check's top-layer item is open on its `tool:` row as for the other levels, and the record check failed because that run wrote no record (run r25 writes it). Every own check passed. The die is 7,243,419 um2, the locked goal. Run r23 was the trial through global routing, with no overflow and every band at 55% or less at placement (`runs/r23_compact_trial.rst`). Run r25, `make signoff` of all four levels with `--record` from a clean clone, was running when these figures were taken.
+**Status of the compact part (release 1.3): closed except the same tool row, not signed off until SIGNOFF PASS.** Run r24 built it in the working tree with the stage scripts, configuration and own checks of `bf511d1`, from its sources to the hand-off views, and ran the sign-off, every own check and 48 reset seeds (`runs/r24_compact.rst`). The sign-off passed 29 checks, among them slack at every corner in both modes, clocks, electrical, equiv, rtl, gatesim, crossings, the nine planted faults, mutants, power, IR drop, DRC and LVS; the routing check's top-layer item is open on its `tool:` row as for the other levels, and the record check failed because that run wrote no record (run r25 writes it). Every own check passed. The die is 7,243,419 um2, the locked goal. Run r23 was the trial through global routing, with no overflow and every band at 55% or less at placement (`runs/r23_compact_trial.rst`). Run r25, `make signoff` of all four levels with `--record` from a clean clone at `bf511d1`, rebuilt the compact part's databases byte for byte as r24 and gave SIGNOFF OPEN on the routing row alone, with the same figures; it wrote the part's record rows (`runs/r25_signoff.rst`).
 
 ## Targets
 
-The figures of 1.0 and 1.1 are from run r16, `make signoff` on a clean checkout of `e858bad` (`runs/r16_signoff.rst`). It rebuilt the final databases of 1.0 and 1.1 byte for byte as runs r14 (`runs/r14_closure.rst`) and r15 (`runs/r15_eco.rst`) made them, and every figure below equals theirs; run r20 rebuilt them byte for byte again from `d54369e`. The grade's figures are from run r22 at `862a96c` (`runs/r22_grade.rst`), at its 9.0 ns period against the same limits; the data sheet's 111 MHz section is from r21, whose layout differs from r22's by one buffer. The compact part's figures are from run r24, built in the working tree with the stage scripts, configuration and own checks of `bf511d1` (`runs/r24_compact.rst`). Each power ratio ran the bench of its own revision, 1.0, 1.1 and the compact part at 10 ns and the grade at 9.0 ns.
+The figures of 1.0 and 1.1 are from run r16, `make signoff` on a clean checkout of `e858bad` (`runs/r16_signoff.rst`). It rebuilt the final databases of 1.0 and 1.1 byte for byte as runs r14 (`runs/r14_closure.rst`) and r15 (`runs/r15_eco.rst`) made them, and every figure below equals theirs; run r20 rebuilt them byte for byte again from `d54369e`. The grade's figures are from run r22 at `862a96c` (`runs/r22_grade.rst`), at its 9.0 ns period against the same limits; the data sheet's 111 MHz section is from r21, whose layout differs from r22's by one buffer. The compact part's figures are from run r24, built in the working tree with the stage scripts, configuration and own checks of `bf511d1` (`runs/r24_compact.rst`); run r25, `make signoff` on a clean clone at `bf511d1`, rebuilt every level's databases byte for byte as r16, r22 and r24 and read the same figures (`runs/r25_signoff.rst`). Each power ratio ran the bench of its own revision, 1.0, 1.1 and the compact part at 10 ns and the grade at 9.0 ns.
 
-| target | limit | 1.0, r16 (as r14) | 1.1, r16 (as r15) | grade 111, r22 | compact, r24 | state |
+| target | limit | 1.0, r16 (as r14) | 1.1, r16 (as r15) | grade 111, r22 | compact, r24 (as r25) | state |
 |---|---|---|---|---|---|---|
 | record interval with records waiting | 18 core cycles | 18 (mean 18.74, no word lost), bench `test=workload` | 18, bench `test=workload` of 1.1 | 18 at 9.0 ns, bench `test=workload` of 1.1 on the grade's RTL | 18, bench `test=workload` of 1.1 on the compact part's sources | met |
 | synthesized cells | about 26,500 planned (first estimate 31,000), size ceiling 53,000 | 26,511 (25,237 logic and flops), 37,586 placed | 26,448 in the resynthesized netlist (25,159 logic and flops); 37,923 placed, 571 added to the 37,586 of 1.0 and 234 removed | 26,377 (25,096 logic and flops), 37,080 placed | 26,448 (25,159 logic and flops) as 1.1, 37,271 placed with 744 spare cells | met |
@@ -110,7 +110,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - `scan_en` is constant in both timing modes; the integration note asks the tester to stop the clocks while it changes.
 - Speed grade 111: the routing check's top-layer item is open on its `tool:` row as for 1.0 (41 bond-pad ports), so the grade is not signed off; `signoff run --release` on r22's build gave SIGNOFF FAIL on that row and on the record check, since it ran beside the sign-off that wrote the grade's record rows.
 - The grade's margins are thin in places at the slow corner: output lanes +0.081 ns after the strobe (lane 0), `clk_core` skew over derated pairs 0.553 ns against 0.6 ns, hold +0.060 ns.
-- `make signoff` with all three levels has not run to its end on one commit: r20 was stopped after the 1.0 and 1.1 databases were compared, and the grade's sign-off ran from its own targets in r21.
+- Run r25 ran `make signoff` of the four levels to its end from one clean clone, but the clone was made at `70a7b2e` and moved to `bf511d1` while the flows were at global routing, before any own check ran; the difference touches documents and own checks only (`runs/r25_signoff.rst`). The release runs (`--release`) of r25 were started by hand once each level's record was written, and cannot pass while the routing row is open.
 - The port-trace comparison covers the RTL over the bench's twelve runs with one seed each and one sample per cycle. The grade's `sample_phase` starts from its own random value before the first `rst_n`, which no run exercises. The bench sees a `cmd_phase` shifted by one cycle in `test=directed` alone; the trace comparison sees it in every run.
 - The grade's data sheet section was refreshed from r22 (`make datasheet` on r22's build): only the power figures moved, by 0.004 mW or less.
 - Compact part: the routing check's top-layer item is open on its `tool:` row, as for the other levels (41 bond-pad ports; 0 segments above Metal5). It has 62 spare groups, above the 45 to 50 that the row area alone suggests, because the thin north and south strips and the four channel segments each need their own to keep every row within 150 um of a group. The west segment of channel A reaches 67.2% density on the final layout, over the plan's 65% for a band, against 62.9% for the same segment of 1.1, and it routed with 0 violations; no unit was moved for it. Its register-to-register class has 0.10 ns less slack than 1.1 (+0.409 against +0.510 ns at the slow corner), and its static drop is 0.66% on `VSS` against 0.37% in 1.1.
@@ -122,6 +122,6 @@ Release 1.0 (commit `e33694f`, tag `v1.0`, which was not carried with the reposi
 
 Release 1.2 is speed grade 111, with the figures of run r22 from commit `862a96c`; its documents are in the commits that follow. It hands over revision 1.1's function at 111.1 MHz in the package and pad ring of the 100 MHz part: the GDS and hand-off views from `make grade-handoff` in `build/grade111/handoff`, the data sheet's 111 MHz section, the integration note's section on the 111 MHz grade and the interface note's table of what differs. What changed against 1.1: `clk_core` and the forwarded clocks at 9.0 ns, `cmd_phase` changing by 8.0 ns after its edge, and the `cmd_in` window of 18 ns; registers, `ID` and behaviour at the ports are those of 1.1. The sign-off of r22 gave SIGNOFF OPEN on the routing `tool:` row alone, so release 1.2 is not signed off either. Open at release: the routing `tool:` row, the mutants that survive as in 1.1 (27 of 30 and 16 of 20 caught), and the estimates listed above.
 
-Release 1.3 is the compact part, with the figures of run r24 (the stage scripts, configuration and own checks of `bf511d1`); its documents are in the commits that follow. It hands over revision 1.1's function at 100 MHz in a 2691.36 um die: the GDS and hand-off views from `make compact-handoff` in `build/compact/handoff`, the specification's and the interface note's sections on the compact outline, the integration note's section on its bond diagram, the data sheet's section on the compact part, its pad list (`doc/pad_list_compact.rst`) and the list of its 62 spare groups (`doc/spare_cells.txt`). What changed against 1.1: the die, the core, the pad coordinates (same edges, order and cells), the macro placement, the clock trees and the spare cells; registers, `ID`, clocks and every window at the pads are those of 1.1. The sign-off of r24 left the routing `tool:` row open and had no record yet, so release 1.3 is not signed off either. Open at release: the routing `tool:` row, the mutants that survive as in 1.1 (26 of 30 and 16 of 20 caught), the density of channel A's west segment, and the estimates listed above.
+Release 1.3 is the compact part, with the figures of run r24 (the stage scripts, configuration and own checks of `bf511d1`), rebuilt byte for byte and signed off with its record by run r25 at `bf511d1`; its documents are in the commits that follow. It hands over revision 1.1's function at 100 MHz in a 2691.36 um die: the GDS and hand-off views from `make compact-handoff` in `build/compact/handoff`, the specification's and the interface note's sections on the compact outline, the integration note's section on its bond diagram, the data sheet's section on the compact part, its pad list (`doc/pad_list_compact.rst`) and the list of its 62 spare groups (`doc/spare_cells.txt`). What changed against 1.1: the die, the core, the pad coordinates (same edges, order and cells), the macro placement, the clock trees and the spare cells; registers, `ID`, clocks and every window at the pads are those of 1.1. The sign-off of r25 gave SIGNOFF OPEN on the routing `tool:` row alone, so release 1.3 is not signed off either. Open at release: the routing `tool:` row, the mutants that survive as in 1.1 (26 of 30 and 16 of 20 caught), the density of channel A's west segment, and the estimates listed above.
 
 Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 gave SIGNOFF OPEN and `signoff run --release` on the same build SIGNOFF FAIL on the one open row, so revision 1.1 is not signed off either. Open at release, each with its figure: the routing `tool:` row (the same 41 bond-pad ports), eight surviving mutants (26 of 30, 16 of 20, the read-credit adder among them), and the estimates listed above. Run r16 rebuilt its database byte for byte from `e858bad`, with the bench that runs at any core period, and signed off both revisions at that one commit: SIGNOFF OPEN on the routing row, nine of nine faults caught, and the power ratio of each revision from its own bench.

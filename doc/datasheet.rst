@@ -765,7 +765,7 @@ Under ``test=workload`` the bench keeps the hit rate per second of the 100 MHz r
 Compact part
 ------------
 
-The compact part (release 1.3) is revision 1.1 at 100 MHz in a 2691.36 um die with a new macro placement, new clock trees and spare cells (specification, Compact outline). Every figure of this sheet depends on the layout, so the section gives all of them for the compact part, from r24 at ``bf511d1``, with the constraints of 1.0 and the same sources as the tables above. Its pads are in ``doc/pad_list_compact.rst``. The blocks open with ``.. datasheet compact: <name>`` and are printed by ``make datasheet RUN=r24 DOCS_FLOW=build/compact/flow DOCS_SIGNOFF=build/signoff/dcc_chip_compact DOCS_POWER=build/compact/power``.
+The compact part (release 1.3) is revision 1.1 at 100 MHz in a 2691.36 um die with a new macro placement, new clock trees and spare cells (specification, Compact outline). Every figure of this sheet depends on the layout, so the section gives all of them for the compact part, from r24 at ``bf511d1``, which run r25 rebuilt byte for byte from a clean clone, with the constraints of 1.0 and the same sources as the tables above. Its pads are in ``doc/pad_list_compact.rst``. The blocks open with ``.. datasheet compact: <name>`` and are printed by ``make datasheet RUN=r24 DOCS_FLOW=build/compact/flow DOCS_SIGNOFF=build/signoff/dcc_chip_compact DOCS_POWER=build/compact/power``.
 
 .. datasheet compact: input lanes
 

@@ -1,7 +1,7 @@
 Run r25: ``make signoff`` of the four levels from a clean clone
 ===============================================================
 
-Run r25 is a clean clone with an empty build folder, ``make signoff THREADS=4 RECORD=--record``: 1.0 on 4 threads with the grade and the compact part built beside it on 3 threads each, then the ECO of 1.1, the sign-off of each level on 3 threads with ``--record``, every own check, and 48 reset seeds for the grade and the compact part. Two earlier starts were stopped within minutes, at synthesis: the first at ``246983b``, which had no pending row for the compact part's routing item, and the second at ``c0bf022``, whose hand-off check stopped on the spare cells' outputs in r24. The clone that ran was made at ``70a7b2e`` at 12:09 and moved to ``bf511d1`` at 12:28, while the flows were at global routing and before any own check ran. The difference touches only documents, the pad list script and three own checks (the scan shift plan, the power ratio and the utilization recipe), none of which feeds a stage, so every database is what ``bf511d1`` builds.
+Run r25 is a clean clone with an empty build folder, ``make signoff THREADS=4 RECORD=--record``: 1.0 on 4 threads with the grade and the compact part built beside it on 3 threads each, then the ECO of 1.1, the sign-off of each level on 3 threads with ``--record``, every own check, and 48 reset seeds for the grade and the compact part. Two earlier starts were stopped in their flows: the first at ``246983b`` after two minutes, since that commit had no pending row for the compact part's routing item, and the second at ``c0bf022`` after 38 minutes, since its hand-off check stopped on the spare cells' outputs in r24. The clone that ran was made at ``70a7b2e`` at 12:09 and moved to ``bf511d1`` at 12:28, while the flows were at global routing and before any own check ran. The difference touches only documents, the pad list script and three own checks (the scan shift plan, the power ratio and the utilization recipe), none of which feeds a stage, so every database is what ``bf511d1`` builds.
 
 Databases against their releases
 --------------------------------

@@ -62,5 +62,12 @@ Every own check of every level passed, with the figures of r16 (1.0 and 1.1), r2
 Release runs
 ------------
 
-``signoff run --release`` was started by hand on each level once its record was written (1.0 at 15:12, 1.1 at 15:58, the compact part at 16:05 and the grade at 16:10, each on 2 threads), beside the rest of the run. The release bars allow nothing open, so none can pass while the routing row is open. They had not finished when this record was written, and their verdicts are not recorded here.
+``signoff run --release`` was started by hand on each level once its record was written (1.0 at 15:12, 1.1 at 15:58, the compact part at 16:05 and the grade at 16:10, each on 2 threads), beside the rest of the run. The release bars allow nothing open, so none can pass while the routing row is open. All four ended in SIGNOFF FAIL on the routing row alone, with the record check passing on each:
+
+::
+
+   SIGNOFF FAIL dcc_chip (not signed off): 28 passed; failed: routing
+   SIGNOFF FAIL dcc_chip_eco (not signed off): 30 passed; failed: routing
+   SIGNOFF FAIL dcc_chip_111 (not signed off): 29 passed; failed: routing
+   SIGNOFF FAIL dcc_chip_compact (not signed off): 29 passed; failed: routing
 

@@ -105,12 +105,12 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - The scan shift simulation has no delays except 100 ps on flop outputs; the packing path gate with its test enable tied low is caught only from the X start.
 - SRAM power, total power and the supply currents in the data sheet are estimates (typical-only and timing-only views). The timer's SRAM figure is too low: the Liberty books each access on the clock edge under its enable condition, `dcc_sram_2p` drives `MEN` with `WEN` (port A) and with `REN` (port B) from one net, and the timer multiplies the pins' duties, so it books each access at the square of the enable's duty. The accesses counted in the workload's dump give 4.72 to 4.74 mW for the eight macros from the Liberty's energies, against the timer's 0.6 mW (`tests/power/sram_activity.py`, r22 and r24); the sign-off's power, supply current and static drop are low by about 4.1 mW, which the data sheet gives beside them as an estimate. The item stays open until the timer weighs the enables as one net.
 - The bench takes the `clk_core` period from `+period_ns` and passes every run at 10 and 9.0 ns. Below 10 ns three stimuli send more status requests back to back, because the one-at-a-time overflow fill stalls at exactly 9.0 ns for a reason not found, and only 10 and 9.0 ns were run (`tests/README.rst`, Core clock period). The FLUSH stress gates stand just below what the stimulus reaches (180 hits waiting and 24 short records at 10 ns), and the short-record gate was seen to fail on a weakened stimulus; the new bench checks were otherwise seen to fail only through the planted RTL faults. Two outcomes of the interface note cannot be told apart at the pins (a write that meets a hit in P1, and a waiting status record, which no packet can reach in time).
-- The release run (`signoff run --release`) was not repeated in r16; in r14 and r15 it failed on the routing row alone.
+- The release run (`signoff run --release`) failed on the routing row alone in r14, r15 and, for all four levels, r25.
 - `flow/scripts/datasheet.py`, a document generator that feeds no flow stage, was changed for 1.1 to name the start of the worst recovery path.
 - `scan_en` is constant in both timing modes; the integration note asks the tester to stop the clocks while it changes.
 - Speed grade 111: the routing check's top-layer item is open on its `tool:` row as for 1.0 (41 bond-pad ports), so the grade is not signed off; `signoff run --release` on r22's build gave SIGNOFF FAIL on that row and on the record check, since it ran beside the sign-off that wrote the grade's record rows.
 - The grade's margins are thin in places at the slow corner: output lanes +0.081 ns after the strobe (lane 0), `clk_core` skew over derated pairs 0.553 ns against 0.6 ns, hold +0.060 ns.
-- Run r25 ran `make signoff` of the four levels to its end from one clean clone, but the clone was made at `70a7b2e` and moved to `bf511d1` while the flows were at global routing, before any own check ran; the difference touches documents and own checks only (`runs/r25_signoff.rst`). The release runs (`--release`) of r25 were started by hand once each level's record was written, and cannot pass while the routing row is open.
+- Run r25 ran `make signoff` of the four levels to its end from one clean clone, but the clone was made at `70a7b2e` and moved to `bf511d1` while the flows were at global routing, before any own check ran; the difference touches documents and own checks only (`runs/r25_signoff.rst`). The release runs (`--release`) of r25, started by hand once each level's record was written, gave SIGNOFF FAIL on the routing row alone for all four levels, the record check passing on each.
 - The port-trace comparison covers the RTL over the bench's twelve runs with one seed each and one sample per cycle. The grade's `sample_phase` starts from its own random value before the first `rst_n`, which no run exercises. The bench sees a `cmd_phase` shifted by one cycle in `test=directed` alone; the trace comparison sees it in every run.
 - The grade's data sheet section was refreshed from r22 (`make datasheet` on r22's build): only the power figures moved, by 0.004 mW or less.
 - Compact part: the routing check's top-layer item is open on its `tool:` row, as for the other levels (41 bond-pad ports; 0 segments above Metal5). It has 62 spare groups, above the 45 to 50 that the row area alone suggests, because the thin north and south strips and the four channel segments each need their own to keep every row within 150 um of a group. The west segment of channel A reaches 67.2% density on the final layout, over the plan's 65% for a band, against 62.9% for the same segment of 1.1, and it routed with 0 violations; no unit was moved for it. Its register-to-register class has 0.10 ns less slack than 1.1 (+0.409 against +0.510 ns at the slow corner), and its static drop is 0.66% on `VSS` against 0.37% in 1.1.

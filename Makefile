@@ -11,6 +11,7 @@ include mk/docs.mk
 include mk/eco.mk
 include mk/grade111.mk
 include mk/compact.mk
+include mk/compact_eco.mk
 
 .PHONY: ci test model-test unit bench functions flow-place places reset-x vectors signoff own-checks scan-shift clock-check \
   utilization reset-x-final layers power-ratio bench-period

@@ -78,6 +78,9 @@ if {[dict size $groups] != $::env(SPARE_GROUPS)} {
   miss "[dict size $groups] spare groups, planned $::env(SPARE_GROUPS)"
 }
 
+# A metal-only change (SPARE_ECO) may use spare logic cells: a cell whose output drives a net is used, and
+# its pins are not checked against the ties. The reach is then that of the groups with a logic cell left.
+set used {}
 set centres {}
 dict for {group cells} $groups {
   if {[lsort [dict keys $cells]] ne [lsort [dict keys $contents]]} {
@@ -110,6 +113,18 @@ dict for {group cells} $groups {
     continue
   }
   dict for {name inst} $cells {
+    if {[info exists ::env(SPARE_ECO)] && $name ni {tielo tiehi flop}} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"
+            && [llength [[$iterm getNet] getITerms]] > 1} {
+          dict lappend used $group $name
+          break
+        }
+      }
+      if {[dict exists $used $group] && $name in [dict get $used $group]} {
+        continue
+      }
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} {
@@ -143,6 +158,21 @@ dict for {group cells} $groups {
 
 # REACH
 # Every row, sampled every 10 um outside the hard blockages, lies within the reach of a group's centre.
+set logic_cells 9
+set reach_centres {}
+foreach centre $centres {
+  set group [lindex $centre 0]
+  if {![dict exists $used $group] || [llength [dict get $used $group]] < $logic_cells} {
+    lappend reach_centres $centre
+  }
+}
+set total_used 0
+dict for {group names} $used {
+  incr total_used [llength $names]
+}
+if {[info exists ::env(SPARE_ECO)]} {
+  puts "used spare cells: $total_used in [dict size $used] groups, [llength $reach_centres] groups with a logic cell left"
+}
 set blocked {}
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft]} {
@@ -170,7 +200,7 @@ foreach row [$block getRows] {
     }
     incr samples
     set nearest 1e9
-    foreach centre $centres {
+    foreach centre $reach_centres {
       set nearest [expr {min($nearest, hypot($x - [lindex $centre 1], $y - [lindex $centre 2]))}]
     }
     if {$nearest > $worst} {
@@ -243,7 +273,7 @@ if {[info exists ::env(SPARE_LIST)]} {
   set list [open $::env(SPARE_LIST) w]
   puts $list "# Spare cell groups of [file tail $::env(CHECK_DB)], written by flow/scripts/check_spares.tcl (make compact-spares"
   puts $list "# with SPARE_LIST). Place is the centre of the group's cells in um; clock is the domain of its flop."
-  puts $list [format "%-6s %9s %9s  %-9s %-34s %s" group x_um y_um clock flop_clock_net nearest_unit]
+  puts $list [format "%-6s %9s %9s  %-9s %-34s %-40s %s" group x_um y_um clock flop_clock_net nearest_unit used]
   foreach centre [lsort -integer -index 0 $centres] {
     lassign $centre group x y
     set unit "-"
@@ -256,7 +286,8 @@ if {[info exists ::env(SPARE_LIST)]} {
       }
     }
     lassign [expr {[dict exists $clock_of $group] ? [dict get $clock_of $group] : {- -}}] net domain
-    puts $list [format "%-6s %9.1f %9.1f  %-9s %-34s %s" spare_$group $x $y $domain $net $unit]
+    set names [expr {[dict exists $used $group] ? [join [lsort [dict get $used $group]] ,] : "-"}]
+    puts $list [format "%-6s %9.1f %9.1f  %-9s %-34s %-40s %s" spare_$group $x $y $domain $net $unit $names]
   }
   close $list
 }

@@ -1,0 +1,139 @@
+# METAL-ONLY CHANGE: REVISION 1.2 ON THE COMPACT PART
+# Revision 1.2 (ID 0xDCC3, misaddressed writes counted in CMD_ERRORS) made on the compact part's routed and
+# filled database with spare cells only: no cell is added, removed, moved or resized, and only Metal1 to
+# Metal3 with Via1 and Via2 are redrawn. The sources are rtl/ with the patches of revision 1.1 and 1.2,
+# applied to a copy.
+CECO_DIR := build/compact_eco
+CECO_SRC := $(CECO_DIR)/src
+CECO_RESULTS := $(CECO_DIR)/flow
+CECO_CONFIG := signoff/dcc_chip_compact_eco.toml
+CECO_DESIGN := compact_eco/design.json
+CECO_SIGNOFF_OUT := build/signoff/dcc_chip_compact_eco
+CECO_PATCHES := eco/rtl.patch eco/bench.patch compact_eco/rtl_1v2.patch compact_eco/bench_1v2.patch
+
+.PHONY: compact-eco-src
+
+# PATCHED SOURCES
+compact-eco-src: $(CECO_SRC)/patched
+
+$(CECO_SRC)/patched: $(CECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh tests/unit/* model/*.py tests/cases/model/*) \
+  $(CECO_DESIGN)
+	rm -rf $(CECO_SRC)
+	mkdir -p $(CECO_SRC)
+	cp -r rtl tb tests model $(CECO_SRC)/
+	for patch in $(CECO_PATCHES); do patch -d $(CECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+CECO_RELEASED := build/compact/flow
+CECO_MAP := $(CECO_RESULTS)/map
+CECO_ENV := FLOW_SCRIPTS=$(CURDIR)/flow/scripts
+CECO_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: compact-eco-synth compact-eco-map compact-eco-mapping-equiv compact-eco
+
+# REVISION 1.2 SYNTHESIZED
+# As the compact part is synthesized, into a folder of its own. Sign-off's equiv compares the layout with it.
+compact-eco-synth: $(CECO_DIR)/synth/1_synth.v
+
+$(CECO_DIR)/synth/1_synth.v: $(CECO_SRC)/patched flow/scripts/synth.tcl flow/scripts/libraries.tcl
+	$(MAKE) -C flow LEVEL=dcc_chip_compact DESIGN_FILE=$(CURDIR)/$(CECO_DESIGN) RESULTS_DIR=$(CURDIR)/$(CECO_DIR)/synth \
+	  synth THREADS=$(THREADS)
+
+# GATE-LEVEL PATCH ON SPARE CELLS
+# The patch, mapped group by group on the compact part's final layout, then applied to its DEF with the pieces
+# of wiring that led only to the moved pins cut, as a database for the equivalence check before routing.
+compact-eco-map: $(CECO_MAP)/patched.odb
+
+$(CECO_MAP)/spare_map.json: compact_eco/patch_1v2.txt compact_eco/route_avoid.txt compact_eco/scripts/spare_map.py \
+  $(CECO_RELEASED)/6_final.def
+	mkdir -p $(CECO_MAP)
+	$(PYTHON) compact_eco/scripts/spare_map.py compact_eco/patch_1v2.txt $(CECO_RELEASED)/6_final.def $(STDCELL_LEF) \
+	  compact_eco/route_avoid.txt $(CECO_MAP) > /dev/null
+	cp $(CECO_MAP)/spare_map.txt $(CECO_RESULTS)/reports/ 2>/dev/null || { mkdir -p $(CECO_RESULTS)/reports; cp $(CECO_MAP)/spare_map.txt $(CECO_RESULTS)/reports/; }
+
+$(CECO_MAP)/patched.def: $(CECO_MAP)/spare_map.json compact_eco/route_avoid.txt compact_eco/scripts/metal_eco.py \
+  compact_eco/scripts/pin_boxes.tcl \
+  $(CECO_RELEASED)/6_final.odb
+	$(PYTHON) -c 'import json, sys; sys.path.insert(0, "compact_eco/scripts"); import metal_eco; \
+	  metal_eco.cut_net_names("$(CECO_RELEASED)/6_final.def", "$(CECO_MAP)/spare_map.json", "$(CECO_MAP)/cut_nets.txt")'
+	RELEASED_ODB=$(CECO_RELEASED)/6_final.odb NETS_FILE=$(CECO_MAP)/cut_nets.txt BOXES_FILE=$(CECO_MAP)/pin_boxes.txt \
+	  DONT_TOUCH_FILE=$(CECO_MAP)/dont_touch.txt \
+	  $(CECO_OPENROAD) compact_eco/scripts/pin_boxes.tcl > $(CECO_MAP)/pin_boxes.log 2>&1 || { tail -5 $(CECO_MAP)/pin_boxes.log; exit 1; }
+	$(PYTHON) compact_eco/scripts/metal_eco.py patch $(CECO_RELEASED)/6_final.def $(CECO_MAP)/spare_map.json \
+	  $(CECO_MAP)/pin_boxes.txt compact_eco/route_avoid.txt $@ $(CECO_MAP)/scratch.def $(CECO_MAP)/branches.json | tee $(CECO_MAP)/patch.log
+
+$(CECO_MAP)/patched.odb: $(CECO_MAP)/patched.def compact_eco/scripts/metal_db.tcl
+	$(CECO_ENV) DEF_IN=$< ODB_OUT=$@ DONT_TOUCH_FILE=$(CECO_MAP)/dont_touch.txt $(CECO_OPENROAD) compact_eco/scripts/metal_db.tcl > $(CECO_MAP)/patched_db.log 2>&1 \
+	  || { tail -5 $(CECO_MAP)/patched_db.log; exit 1; }
+
+# The patched netlist against revision 1.2 resynthesized, before any wire is drawn: sign-off's equiv on the
+# patched database, from a copy of the configuration that names it
+compact-eco-mapping-equiv: $(CECO_MAP)/patched.odb compact-eco-synth
+	$(PYTHON) compact_eco/scripts/mapping_config.py $(CECO_CONFIG) $(CECO_MAP)/patched.odb $(CECO_MAP)/mapping.toml
+	signoff run $(CECO_MAP)/mapping.toml --only design,equiv -j $(THREADS) --out $(CECO_DIR)/mapping_equiv \
+	  | tee $(CECO_DIR)/mapping_equiv.log
+	grep -q '^PASS  equiv' $(CECO_DIR)/mapping_equiv.log
+
+# METAL-ONLY STAGE
+# The routing problem holds the released wiring as it is, with each new load on a branch net from the
+# nearest released pin of its net. The router takes only Metal1 to Metal3, and three incremental iterations
+# that never rip up a released net. The branches then join their nets in the patched DEF, which is read
+# into the final database. The floorplan, scan and spare reports of the compact part serve the own checks.
+$(CECO_MAP)/routed.def: $(CECO_MAP)/patched.def compact_eco/scripts/metal_route.tcl
+	mkdir -p $(CECO_RESULTS)/reports $(CECO_RESULTS)/logs
+	$(CECO_ENV) SCRATCH_DEF=$(CECO_MAP)/scratch.def ROUTED_DEF=$@ REPORTS=$(CURDIR)/$(CECO_RESULTS)/reports \
+	  $(CECO_OPENROAD) compact_eco/scripts/metal_route.tcl > $(CECO_RESULTS)/logs/6_metal_route.log 2>&1 \
+	  || { tail -20 $(CECO_RESULTS)/logs/6_metal_route.log; exit 1; }
+
+$(CECO_RESULTS)/6_final.odb: $(CECO_MAP)/routed.def compact_eco/scripts/metal_eco.py compact_eco/scripts/metal_db.tcl \
+  flow/scripts/extract.tcl
+	$(PYTHON) compact_eco/scripts/metal_eco.py splice $(CECO_MAP)/patched.def $< $(CECO_MAP)/branches.json \
+	  $(CECO_MAP)/final.def | tee $(CECO_RESULTS)/logs/6_splice.log
+	$(CECO_ENV) DEF_IN=$(CECO_MAP)/final.def ODB_OUT=$@ FINAL_DIR=$(CECO_RESULTS) DONT_TOUCH_FILE=$(CECO_MAP)/dont_touch.txt \
+	  $(CECO_OPENROAD) compact_eco/scripts/metal_db.tcl > $(CECO_RESULTS)/logs/6_metal_db.log 2>&1 \
+	  || { tail -20 $(CECO_RESULTS)/logs/6_metal_db.log; exit 1; }
+	$(CECO_ENV) EXTRACT_DB=$(CURDIR)/$@ EXTRACT_SPEF=$(CURDIR)/$(CECO_RESULTS)/6_final.spef \
+	  $(CECO_OPENROAD) flow/scripts/extract.tcl > $(CECO_RESULTS)/logs/6_extract_final.log 2>&1 \
+	  || { tail -20 $(CECO_RESULTS)/logs/6_extract_final.log; exit 1; }
+	for file in 2_floorplan.odb 3_place.odb reports/scan_chains.txt reports/scan_chain_order.txt; do \
+	  ln -sfn $(CURDIR)/$(CECO_RELEASED)/$$file $(CECO_RESULTS)/$$file; done
+
+compact-eco: $(CECO_RESULTS)/6_final.odb
+	$(MAKE) -C flow gds THREADS=$(THREADS) RESULTS_DIR=$(CURDIR)/$(CECO_RESULTS) -o $(CURDIR)/$(CECO_RESULTS)/6_final.odb
+
+# HAND-OFF, SIGN-OFF AND OWN CHECKS
+.PHONY: compact-eco-handoff compact-eco-signoff compact-eco-own-checks compact-eco-spares compact-eco-reset-seeds
+
+compact-eco-handoff: compact-eco
+	$(MAKE) -C flow handoff THREADS=$(THREADS) RESULTS_DIR=$(CURDIR)/$(CECO_RESULTS) \
+	  HANDOFF_DIR=$(CURDIR)/$(CECO_DIR)/handoff \
+	  -o $(CURDIR)/$(CECO_RESULTS)/6_final.odb -o $(CURDIR)/$(CECO_RESULTS)/6_final.gds
+
+compact-eco-signoff:
+	signoff run $(CECO_CONFIG) -j $(THREADS) --out $(CECO_SIGNOFF_OUT) $(RECORD) | tee build/signoff_compact_eco.log
+
+# The own checks of the compact part on the changed layout. The spare list marks the used cells and gives the
+# reach of the groups with a logic cell left.
+compact-eco-own-checks:
+	$(MAKE) -k own-checks power-ratio compact-eco-spares THREADS=$(THREADS) FINAL=$(CECO_RESULTS) \
+	  POWER_BUILD=$(CECO_DIR)/power DESIGN_FILE=$(CECO_DESIGN) STARTING_UTILIZATION=69.3
+
+compact-eco-spares:
+	SPARE_ECO=1 $(call SPARE_CHECK,$(CECO_RESULTS)/6_final.odb,$(CECO_RESULTS)/reports/scan_chain_order.txt,$(CECO_RESULTS)/reports/spare_groups.txt)
+
+compact-eco-reset-seeds:
+	bash tests/unit/run_reset_seeds.sh $(CECO_SIGNOFF_OUT)/bench 48 $(CECO_DESIGN)
+
+# PATCH LOGIC
+# Every gate of the patch for every value of the released signals that it reads, against revision 1.2's
+# event and ID bits; seen to fail on a patch with one slot's decode wrong and on one whose event takes the
+# abort only outside the end of a packet.
+.PHONY: compact-eco-patch-logic
+compact-eco-patch-logic:
+	$(PYTHON) compact_eco/scripts/patch_logic.py compact_eco/patch_1v2.txt
+	for bad in tests/cases/compact_eco/patch_wrong_slot.txt tests/cases/compact_eco/patch_event_mux.txt; do \
+	  ! $(PYTHON) compact_eco/scripts/patch_logic.py $$bad > $(CECO_DIR)/patch_logic_bad.log 2>&1 \
+	    || { echo "the patch check passed $$bad"; exit 1; }; \
+	  grep -m1 '^MISS' $(CECO_DIR)/patch_logic_bad.log; \
+	done

@@ -37,13 +37,15 @@ vectors:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
-# Both revisions' function checks side by side, each on half the threads
+# The function checks of revisions 1.0 and 1.1 side by side, each on half the threads, then revision 1.2's
+# bench and the check of its gate-level patch
 functions:
 	@status=0; \
 	$(MAKE) bench THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/functions_1v0.log 2>&1 & released=$$!; \
 	$(MAKE) eco-bench THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/functions_1v1.log 2>&1 || status=1; \
 	wait $$released || status=1; \
-	cat build/functions_1v0.log build/functions_1v1.log; \
+	$(MAKE) compact-eco-bench compact-eco-patch-logic THREADS=$(THREADS) > build/functions_1v2.log 2>&1 || status=1; \
+	cat build/functions_1v0.log build/functions_1v1.log build/functions_1v2.log; \
 	exit $$status
 
 # Both revisions' bench runs at another core period, each from a copy of its configuration and design file

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any RTL was written, by working concrete cases through it against the kit's Liberty and LEF figures. A second review of the plan added cases 12 to 15, and the review of the compact outline cases 16 to 19. Each row names the fix that the design carries and the test or run that covers it. Bench runs are named by their plusargs (``signoff help function``), unit tests by their script in ``tests/unit/``.
+The plan was reviewed before any RTL was written, by working concrete cases through it against the kit's Liberty and LEF figures. A second review of the plan added cases 12 to 15, the review of the compact outline cases 16 to 19, and the review of the metal-only change cases 20 to 24. Each row names the fix that the design carries and the test or run that covers it. Bench runs are named by their plusargs (``signoff help function``), unit tests by their script in ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,44 @@ The plan of the compact part (specification, Compact outline) was reviewed in th
      - medium
      - The compact part's starting utilization of 70% (69.3% at the floorplan) is the change that defines it. The own checks take the outline and the starting figure from the level, and 1.0, 1.1 and the grade keep theirs.
      - the floorplan check of 1.0, of the grade and of the compact part in CI (69.3% at the floorplan, 70.8% placed for the compact part), and ``make utilization`` of each level
+
+Metal-only change
+-----------------
+
+The plan of revision 1.2 on the compact part (specification, Revision 1.2 as a metal-only change) was reviewed in the same way against the requirements, the compact part's plan and the released repository, and fixed before the patch was mapped. The cases keep the numbers 20 to 24 of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - ``ID`` bit 0 added behind the ``status_value`` flops: revision 1.2's RTL folds the bit into the window, so after an accepted write to ``0x05`` with data ``0x0000`` the RTL's ``status_value[0][0]`` loads 1 and the patched netlist's 0. From reset, while word 1 of a status record is sent, the netlist drives 1 into ``tx_half[0]`` where the RTL drives 0. ``equiv`` and ``rtl`` fail on all eight registers and on ``tx_half[0]``.
+     - high
+     - The OR goes in front of each slot's bit 0 D input, decoded from ``write_data[7:0] + i == 0`` on the ``payload[7:0]`` flops, so every register matches 1.2 one for one. The flops' outputs, loads and scan wiring stay.
+     - ``make compact-eco-mapping-equiv`` (sign-off ``equiv`` on the patched database before routing), ``equiv`` and ``rtl`` of ``dcc_chip_compact_eco``, and the bench's ``ID`` reads at ``0x00`` and ``0xF9`` to ``0xFF``
+   * - 21
+     - Touched released nets (``write_address``, ``packet_accept``, the window bits at the ``status_value`` D pins, nine tie nets) are rerouted whole by the tool's ECO procedure. In run r23 Metal4 carried 11.5% of the wiring and Metal5 6.2%, so any such net with a Via3 or Metal4 piece loses it, and the ``[frozen]`` layers and the five-mask order fail. The planned fallback to Metal4 breaks the same table.
+     - medium
+     - Every released net keeps its wiring. New pins are routed as branches off it, and a piece to a moved pin is cut only where the DEF shows it in Metal1 to Metal3. A net that cannot be joined so stops the run, and Metal4 is a new plan with its own ``[frozen]`` layers.
+     - the stage's own check that every released net's wiring comes back from the router unchanged, the ``[frozen]`` layers item of ``dcc_chip_compact_eco`` and the GDS XOR mask list
+   * - 22
+     - Buffering only on slew or capacitance: a net at 8 pins (the Liberty's fanout limit) that gains one decode input stays within slew and capacitance, gets no buffer and fails fanout at 9. A ``buf_4`` added on it is itself the ninth pin. The address bits, which feed the status adders and scan inputs, are the likely cases.
+     - medium
+     - Every net that gains pins is counted against fanout too. A full net gives new loads from the flop's ``Q_N`` or moves old loads behind a spare ``buf_4``.
+     - the mapping report's pin count per net (``spare_map.py`` fails above 8), and the sign-off's ``electrical`` check
+   * - 23
+     - The planted ``ID`` fault of 1.1 removes the line ``DEVICE_ID = 16'hDCC2;``, which reads ``16'hDCC3`` in the 1.2 copy, so the hunk is rejected and the faults item fails. The ``FLUSH`` address fault applies only with fuzz.
+     - medium
+     - The faults of 1.1 are remade for the 1.2 sources where a patch no longer applies, and the ``ID`` fault becomes ``0xDCC3`` back to ``0xDCC2``.
+     - the ``faults`` item of ``dcc_chip_compact_eco`` (17 faults in ``compact_eco/faults``, every one applied with no fuzz)
+   * - 24
+     - The nine groups named as nearest were not: ``spare_44`` and ``spare_56`` are 1,053 um apart, and ``spare_56`` is 637 um from the patch's centroid (1293, 1936) while ``spare_50`` (264 um), ``spare_52``, ``spare_41`` and ``spare_58`` were left out. Longer wires on 1x cells.
+     - low
+     - Groups are ranked by distance from the patch's own pins: ``spare_30``, ``34``, ``41``, ``42``, ``43``, ``49``, ``50``, ``51``, ``52``, ``58``, about 90 logic cells within 400 um.
+     - the mapping report (``spare_map.txt``), group by group with distances
+

@@ -258,7 +258,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``ID``
      - read
      - ``0xDCC2``
-     - device identifier, ``0xDCC1`` in revision 1.0
+     - device identifier, ``0xDCC1`` in revision 1.0 and ``0xDCC3`` in revision 1.2
    * - ``0x01``
      - ``CONTROL``
      - read, write
@@ -293,7 +293,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``CMD_ERRORS``
      - read, write clears
      - ``0x0000``
-     - bits 7:0 CRC errors, bits 15:8 aborted packets
+     - bits 7:0 CRC errors, bits 15:8 aborted packets (revision 1.2: and misaddressed writes)
    * - ``0x08``
      - ``HIGH_WATER``
      - read, write clears
@@ -315,7 +315,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``0x0000``
      - bits 7:0 line errors, bits 15:8 dropped hits, of link ``n`` at ``0x10+n``
 
-The two revisions differ only in ``ID`` and ``FLUSH``. In revision 1.0 address ``0x0A`` is unmapped, so a write to it is ignored.
+Revisions 1.0 and 1.1 differ only in ``ID`` and ``FLUSH``. In revision 1.0 address ``0x0A`` is unmapped, so a write to it is ignored. Revision 1.2 is described below.
 
 A write to ``FLUSH`` closes the open data record at once, exactly as if the flush timer had run out, when that record holds at least one hit. The data written is ignored. The write takes effect in the cycle after it is carried out, which is the cycle in which a configuration register written by the same packet would first hold its new value. When the write meets other events in that cycle, the outcome is as follows.
 
@@ -381,6 +381,46 @@ The compact part (release 1.3) is revision 1.1 at 100 MHz in a smaller die. Its 
      - 118 um
 
 The bond pad of every pad, with its coordinates, is in ``doc/pad_list_compact.rst``, generated from the compact part's final database in the same way as ``doc/pad_list.rst``. The output lanes' pads lie closer together (the north lane spans about 736 um against 832 um), and each lane's nine pads stay contiguous with the forwarded clock in the middle.
+
+Revision 1.2
+------------
+
+Revision 1.2 is revision 1.1 with two changes, made on the compact part's layout in the metal layers alone (release 1.4). The dies of 1.3 and 1.4 are the same size and have the same pads, so 1.4 uses the bond diagram of the compact part.
+
+- ``ID`` reads ``0xDCC3``. A status record gives the register at ``A+i`` in slot ``i``, wrapping from ``0xFF`` to ``0x00``, so ``ID`` is returned in slot 0 of a request at ``0x00`` and in slot ``0x100-A`` of a request at ``0xF9`` to ``0xFF``.
+- ``CMD_ERRORS`` bits 15:8 count aborted packets and also accepted packets whose address is read-only or unmapped (``0x00``, ``0x06``, ``0x09``, ``0x0B`` to ``0x0F`` and ``0x20`` to ``0xFF``). Such a write still changes no register. A write to any other address is not counted. A packet is either aborted or accepted, so it is counted once at most. The field saturates at 255, and a write to ``CMD_ERRORS`` clears the register as before.
+
+The board's register driver thus learns of a write to a wrong address, which no earlier revision reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - part
+     - revision
+     - ``ID``
+   * - 1.0
+     - full size, 100 MHz
+     - 1.0
+     - ``0xDCC1``
+   * - 1.1
+     - full size, 100 MHz
+     - 1.1
+     - ``0xDCC2``
+   * - 1.2
+     - full size, 111 MHz grade
+     - 1.1
+     - ``0xDCC2``
+   * - 1.3
+     - compact
+     - 1.1
+     - ``0xDCC2``
+   * - 1.4
+     - compact
+     - 1.2
+     - ``0xDCC3``
+
+Software tells the revisions apart by ``ID``. The 111 MHz grade and the compact part of revision 1.1 read the same ``ID`` as the full-size 1.1 part and behave alike at the registers. Where the board must know which of them it holds, it does so from its own assembly data, since no register differs.
 
 Resets
 ------

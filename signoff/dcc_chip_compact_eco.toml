@@ -91,9 +91,14 @@ fails = "bench"
 patch = "compact_eco/faults/status_wrap_lost.patch"
 fails = "bench"
 
+# The bench cannot see a clear lose to an event: from the pins that looks like an event one cycle later, and
+# a CMD_ERRORS clear and event never meet, since packets are at least 33 samples apart. The decoder's unit test
+# clears a link counter in the same cycle as an error.
 [[fault]]
+name = "clear_loses_to_event"
 patch = "compact_eco/faults/clear_loses_to_event.patch"
-fails = "bench"
+command = "bash build/compact_eco/src/tests/unit/run_cmd_decoder.sh"
+says = "after clear and event"
 
 [[fault]]
 name = "credit_no_reserve"

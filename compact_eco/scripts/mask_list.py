@@ -82,8 +82,11 @@ def purpose_name(key):
 
 allowed = [name for name in arguments.allowed.split(",") if name]
 unknown = [name for name in allowed if name not in layer_names.values()]
-if unknown or not allowed:
-    fail(f"allowed list {arguments.allowed!r} names no kit layer or unknown layers {', '.join(unknown)}")
+if not allowed:
+    fail("the allowed list is empty")
+if unknown:
+    fail(f"the allowed list names layers that the kit's layer table does not have: {', '.join(unknown)}")
+if failures:
     finish()
 
 # LAYOUTS
@@ -119,27 +122,25 @@ report(f"allowed: {' '.join(allowed)}; {sum(len(keys) for keys in layer_keys.val
        f"on {len(layer_keys)} layers; {arguments.threads} workers")
 
 
-# XOR BY LAYER
-# One worker takes every datatype of a layer, so that its fill check has the drawing difference at hand.
-# Regions are deep, so cells that are the same in both files are compared once and not per instance.
-def flat_texts(layout, key):
-    index = layout.find_layer(*key)
-    texts = collections.Counter()
-    if index is None:
-        return texts
-    iterator = layout.top_cell().begin_shapes_rec(index)
-    iterator.shape_flags = db.Shapes.STexts
-    while not iterator.at_end():
-        text = iterator.shape().text.transformed(iterator.trans())
-        texts[(text.string, text.x, text.y)] += 1
-        iterator.next()
-    return texts
+# TEXTS
+# Texts are compared as 2 nm squares that carry their string, so a label that moved or was renamed counts,
+# while a second copy of a label on the same spot does not.
+def changed_texts(released, changed):
+    if released.is_empty() and changed.is_empty():
+        return 0
+    boxes = [texts.polygons(1, 1) for texts in (released, changed)]
+    same = db.Region.SamePropertiesConstraint
+    return boxes[0].not_(boxes[1], same).count() + boxes[1].not_(boxes[0], same).count()
 
 
+# FILL DISTANCE
+# Exact distances between polygons, in database units, searched outwards from each fill difference.
 def point_distance(point, edge):
     dx, dy = edge.dx(), edge.dy()
     length = dx * dx + dy * dy
-    share = 0.0 if length == 0 else max(0.0, min(1.0, ((point.x - edge.p1.x) * dx + (point.y - edge.p1.y) * dy) / length))
+    share = 0.0
+    if length:
+        share = max(0.0, min(1.0, ((point.x - edge.p1.x) * dx + (point.y - edge.p1.y) * dy) / length))
     return math.hypot(point.x - edge.p1.x - share * dx, point.y - edge.p1.y - share * dy)
 
 
@@ -158,7 +159,6 @@ def polygon_distance(first, second):
 
 
 def farthest_fill(fill, drawing, die):
-    """Largest distance of a fill polygon from its nearest drawing polygon, in database units."""
     shapes = db.Shapes()
     shapes.insert(drawing)
     worst = (0.0, None)
@@ -175,10 +175,15 @@ def farthest_fill(fill, drawing, die):
             for shape in shapes.each_overlapping(box.enlarged(reach, reach)):
                 nearest = min(nearest, polygon_distance(polygon, shape.polygon))
         if nearest > worst[0] or worst[1] is None:
-            worst = (nearest, polygon.bbox().center())
+            worst = (nearest, box.center())
     return worst
 
 
+# XOR BY LAYER
+# One worker takes every datatype of a layer, so that its fill check has the drawing difference at hand.
+# Regions are deep, so cells that are the same in both files are compared once and not per instance. The
+# store keeps every cell, as strmxor's deep mode does, because pruning them per layer costs a new cell
+# mapping between the two files for each layer.
 store = None
 
 
@@ -192,28 +197,27 @@ def compare_layer(number):
     die = released.top_cell().bbox() + changed.top_cell().bbox()
     results = {}
     xors = {}
-    layer_start = time.time()
     for key in sorted(layer_keys[number]):
         regions = []
+        texts = []
         for layout in (released, changed):
             index = layout.find_layer(*key)
-            regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store) if index is not None
-                           else db.Region())
-        begin = time.time()
+            if index is None:
+                regions.append(db.Region())
+                texts.append(db.Texts())
+            else:
+                regions.append(db.Region(layout.top_cell().begin_shapes_rec(index), store))
+                texts.append(db.Texts(layout.top_cell().begin_shapes_rec(index), store))
         xor = regions[0] ^ regions[1]
-        print(f"debug {key} xor {time.time() - begin:.1f} s pid {os.getpid()}", file=sys.stderr, flush=True)
         area = xor.area() * dbu * dbu
-        count = xor.count()
-        texts_released, texts_changed = flat_texts(released, key), flat_texts(changed, key)
-        text_changes = sum(((texts_released - texts_changed) + (texts_changed - texts_released)).values())
-        print(f"debug {key} area+texts {time.time() - begin:.1f} s pid {os.getpid()} {sum(texts_released.values())}", file=sys.stderr, flush=True)
+        count = xor.merged().count() if not xor.is_empty() else 0
+        text_changes = changed_texts(texts[0], texts[1])
         box = xor.bbox()
         results[key] = (area, count, text_changes, (box.left * dbu, box.bottom * dbu, box.right * dbu,
                                                     box.top * dbu) if count else None)
         if key[1] in (0, FILL_DATATYPE) and count:
             xors[key[1]] = xor.dup().flatten()
 
-    print(f"debug {number} datatypes done {time.time() - layer_start:.1f} s", file=sys.stderr, flush=True)
     fill = None
     if FILL_DATATYPE in xors:
         drawing = xors.get(0, db.Region()).merged()
@@ -221,20 +225,13 @@ def compare_layer(number):
         distance, where = farthest_fill(fill_polygons, drawing, die)
         fill = (fill_polygons.count(), distance * dbu,
                 (where.x * dbu, where.y * dbu) if where is not None else None)
-    print(f"debug {number} all done {time.time() - layer_start:.1f} s", file=sys.stderr, flush=True)
     return number, results, fill
-
-
-def worker_start():
-    # A worker runs one job at a time.
-    os.environ["OMP_NUM_THREADS"] = "1"
 
 
 differing = {}
 fill_checks = {}
 context = multiprocessing.get_context("fork")
-with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, arguments.threads), mp_context=context,
-                                            initializer=worker_start) as pool:
+with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, arguments.threads), mp_context=context) as pool:
     jobs = {pool.submit(compare_layer, number): number for number in sorted(layer_keys)}
     for job in concurrent.futures.as_completed(jobs):
         number = jobs[job]

@@ -637,3 +637,43 @@ The compact part has the sixteen chains of 1.1 with the same scan inputs and out
      - ``rx_a_data[3]``, ``rx_b_data[3]``, ``[4]``, ``[5]``, ``[6]``, ``rx_a_data[4]``, ``[5]``, ``[7]``, ``[6]``, ``rx_b_data[7]``
      - ``tx0_data[3]``, ``tx1_data[0]``, ``[1]``, ``[2]``, ``[3]``, ``tx0_data[4]``, ``[5]``, ``[7]``, ``[6]``, ``tx1_data[4]``
      - 340, 341, 341, 341, 341, 340, 341, 341, 341, 341
+
+Revision 1.2 as a metal-only change
+-----------------------------------
+
+Revision 1.2 reads ``ID`` as ``0xDCC3`` and counts misaddressed writes with the aborted packets in ``CMD_ERRORS`` bits 15:8 (interface note, Revision 1.2). It is made on the compact part's routed and filled database with spare cells alone: no cell is added, removed, moved or resized, every base layer and its fill stay, and only Metal1, Via1, Metal2, Via2 and Metal3 are redrawn. It is the sign-off level ``dcc_chip_compact_eco`` (top module ``dcc_chip``) with ``signoff/dcc_chip_compact_eco.toml``, which includes the compact part's locked limits, and ``compact_eco/design.json``, and release 1.4. The full-size parts have no spares and stay as released.
+
+The RTL change is ``compact_eco/rtl_1v2.patch``, applied after ``eco/rtl.patch`` to a copy in ``build/compact_eco/src`` (``make compact-eco-src``):
+
+- ``DEVICE_ID`` is ``0xDCC3``.
+- The command decoder decodes the writable addresses (``0x01`` to ``0x05``, ``0x07``, ``0x08``, ``0x0A``, ``0x10`` to ``0x1F``). An accepted packet to any other address is ``misaddressed_write``, which joins ``packet_abort`` at the event input of the upper counter of ``u_cmd_errors``. That counter's saturation and clear, which wins over an event, are unchanged.
+
+Gate-level patch
+^^^^^^^^^^^^^^^^
+
+No tool computes the patch. Revision 1.2 is synthesized as the compact part is (``make compact-eco-synth``), and comparing its registers' next-state functions with the compact part's netlist gives the 16 changed registers: the eight bits of ``CMD_ERRORS[15:8]``, with the enable of their clock gate, and bit 0 of the eight ``status_value`` slots. The patch, ``compact_eco/patch_1v2.txt``, is written by hand in the compact part's final netlist, 49 gates from the spare cell kinds:
+
+- Misaddressed write, 13 gates. The write address is ``payload[23:16]``. In the released netlist ``_18869_`` is high at the end of a packet, ``net10480`` when its CRC check fails, and ``net10405`` is the inverted abort, which reaches the upper counter's increment (``_38392_``) and its clock gate's enable (``_39539_``). The patch decodes the unwritable addresses as ``a7 | a6 | a5 | ~a4 & f(a3..a0)``, where ``f`` is 1 for 0, 6, 9 and 11 to 15 (two ``mux2``, one of them an XNOR), and drives those two pins with ``~(abort | end & ~crc_failed & unwritable)`` from an ``a21oi``. The OR is exact for every state of the packet decoder, reachable or not, so the counter matches revision 1.2 register by register. A first version that took the abort only outside the end of a packet (a ``mux2`` on ``_18869_``) was correct for every reachable state and failed sign-off ``equiv`` on all eight counter bits.
+- ``ID`` bit 0, 36 gates. Slot ``i`` holds ``ID`` when the window address ``A`` (``payload[7:0]``) plus ``i`` wraps to zero, so slot 0 at ``A = 0x00`` and slot ``i`` at ``A = 0x100-i``. A shared decoder gives ``A[7:3]`` all ones and ``A[7:2]`` all zeros with ``A[2]``, and the four values of ``A[1:0]``. Each slot's ``status_value`` D input moves from its window bit to ``window | (high & low)``, an ``a21oi`` and an ``inv``, so the flops, their outputs, loads and scan wiring stay (design review, case 20).
+
+Address bits 1 and 3 (``payload[1]``, ``first_block[0]``) already drive six and seven pins, with buffered copies at eight, so the patch reads them through spare ``buf_4`` cells, which add one pin each. Every released net that gains pins stays at eight or fewer (design review, case 22).
+
+``compact_eco/scripts/patch_logic.py`` (``make compact-eco-patch-logic``, in CI) evaluates the patch for every value of the signals that it reads against revision 1.2's event and ``ID`` bits, 2,048 and 4,096 cases. It fails on a patch with one slot's decode wrong and on the ``mux2`` version above. What the released nets stand for is proved only by the equivalence check of the patched database.
+
+Mapping
+^^^^^^^
+
+``compact_eco/scripts/spare_map.py`` ranks the groups by their mean distance from the patch's 38 released pins (the drivers of the nets that it reads and the pins that it moves) and gives each gate the free spare cell of its kind nearest the centre of what it connects to, repeating until no gate moves. The ten nearest groups are ``spare_49``, ``42``, ``51``, ``43``, ``30``, ``50``, ``34``, ``52``, ``58`` and ``41`` (design review, case 24). A cell's distance is charged 60 um for each Via1 or Metal2 shape of another net over it, because the router cannot move released wiring away from a pin. Cells and released pins that the first routings found blocked in that way are left out by name (``compact_eco/route_avoid.txt``, with the wire over each). The mapping report ``spare_map.txt`` lists each group with the cells used, their distance to the pins they drive and the cells left, and each released net that gains pins with its count against the fanout limit of 8.
+
+``make compact-eco-mapping-equiv`` applies the mapping to the compact part's DEF and runs the sign-off's ``equiv`` on that database against revision 1.2 resynthesized, before any wire is drawn.
+
+Metal-only stage
+^^^^^^^^^^^^^^^^
+
+The stage works on the DEF, so every released wire stays exactly as drawn (design review, case 21):
+
+#. ``compact_eco/scripts/metal_eco.py patch`` moves the ten released pins, connects the spare pins (each spare input leaves its group's tie net) and cuts the wiring that led only to a pin that left its net. Every piece below Metal3 with an end over such a pin goes, then every piece that this leaves dangling, back to a branch point, a pin that stays or a piece on Via3 or above, which stops the cut. Where a cut leaves kept pins off the driver's wiring, one pin of each such piece is joined again as a new load.
+#. A spare group's tie net runs through the inputs that it ties, often with a junction over one of them. Cut there, it left pieces over the used inputs or cut off the group's other tied inputs, and the router could not reach the used inputs past them. A tie net that lies in Metal1 to Metal3 alone is therefore redrawn whole, from its tie cell to the inputs that stay tied. This is the one exception to keeping the released wiring, and it changes no layer that is held. A tie net with a piece on Via3 or above is cut as any other net.
+#. The routing problem holds every released net's wiring ``FIXED``. Each released net with new loads gets a branch net of its own, which joins the new loads to the released pin of the net nearest them, and the new nets are unrouted. ``compact_eco/scripts/metal_route.tcl`` routes it on Metal2 and Metal3 (Metal1 for pin access) with 12 detailed-routing iterations, which can rip up only the new wiring.
+#. ``metal_eco.py splice`` fails if the router left a marker between two nets (a branch taken as its released net) and checks that every released net's wiring comes back unchanged. It adds the new nets' and redrawn tie nets' wiring and appends each branch to its released net. The router lands a branch on its anchor pin with a Via1 of its own beside the released one, which it does not see as the same net, so that via is dropped and the branch's Metal2 runs on to the released via.
+#. The DEF is read into the final database, with the released database's ``dont_touch`` marks, and extracted as the flow extracts. GDS, fill, seal ring and hand-off views come from the flow's own recipes (``make compact-eco-handoff``). The fill script draws fill on a fixed grid from the die corner, so on every layer but the redrawn ones it comes out as in 1.3, and on those it differs only round the changed wires.

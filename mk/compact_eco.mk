@@ -11,7 +11,7 @@ CECO_DESIGN := compact_eco/design.json
 CECO_SIGNOFF_OUT := build/signoff/dcc_chip_compact_eco
 CECO_PATCHES := eco/rtl.patch eco/bench.patch compact_eco/rtl_1v2.patch compact_eco/bench_1v2.patch
 
-.PHONY: compact-eco-src
+.PHONY: compact-eco-src compact-eco-bench
 
 # PATCHED SOURCES
 compact-eco-src: $(CECO_SRC)/patched
@@ -29,6 +29,8 @@ CECO_MAP := $(CECO_RESULTS)/map
 CECO_ENV := FLOW_SCRIPTS=$(CURDIR)/flow/scripts
 CECO_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+# The mapping's cost of other nets' wiring over a spare cell, in um of distance for each Via1 or Metal2 shape
+CECO_CROWDING_UM := 150
 
 .PHONY: compact-eco-synth compact-eco-map compact-eco-mapping-equiv compact-eco
 
@@ -40,16 +42,21 @@ $(CECO_DIR)/synth/1_synth.v: $(CECO_SRC)/patched flow/scripts/synth.tcl flow/scr
 	$(MAKE) -C flow LEVEL=dcc_chip_compact DESIGN_FILE=$(CURDIR)/$(CECO_DESIGN) RESULTS_DIR=$(CURDIR)/$(CECO_DIR)/synth \
 	  synth THREADS=$(THREADS)
 
+# Revision 1.2's bench on its RTL. Mutants and coverage of revision 1.2 run in the level's sign-off.
+compact-eco-bench: compact-eco-src
+	mkdir -p build/signoff
+	signoff run $(CECO_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci_function_compact_eco
+
 # GATE-LEVEL PATCH ON SPARE CELLS
 # The patch, mapped group by group on the compact part's final layout, then applied to its DEF with the pieces
 # of wiring that led only to the moved pins cut, as a database for the equivalence check before routing.
 compact-eco-map: $(CECO_MAP)/patched.odb
 
 $(CECO_MAP)/spare_map.json: compact_eco/patch_1v2.txt compact_eco/route_avoid.txt compact_eco/scripts/spare_map.py \
-  $(CECO_RELEASED)/6_final.def
+  compact_eco/scripts/metal_eco.py $(CECO_RELEASED)/6_final.def
 	mkdir -p $(CECO_MAP)
 	$(PYTHON) compact_eco/scripts/spare_map.py compact_eco/patch_1v2.txt $(CECO_RELEASED)/6_final.def $(STDCELL_LEF) \
-	  compact_eco/route_avoid.txt $(CECO_MAP) > /dev/null
+	  compact_eco/route_avoid.txt $(CECO_CROWDING_UM) $(CECO_MAP) > /dev/null
 	cp $(CECO_MAP)/spare_map.txt $(CECO_RESULTS)/reports/ 2>/dev/null || { mkdir -p $(CECO_RESULTS)/reports; cp $(CECO_MAP)/spare_map.txt $(CECO_RESULTS)/reports/; }
 
 $(CECO_MAP)/patched.def: $(CECO_MAP)/spare_map.json compact_eco/route_avoid.txt compact_eco/scripts/metal_eco.py \
@@ -89,7 +96,7 @@ $(CECO_MAP)/routed.def: $(CECO_MAP)/patched.def compact_eco/scripts/metal_route.
 $(CECO_RESULTS)/6_final.odb: $(CECO_MAP)/routed.def compact_eco/scripts/metal_eco.py compact_eco/scripts/metal_db.tcl \
   flow/scripts/extract.tcl
 	$(PYTHON) compact_eco/scripts/metal_eco.py splice $(CECO_MAP)/patched.def $< $(CECO_MAP)/branches.json \
-	  $(CECO_MAP)/final.def | tee $(CECO_RESULTS)/logs/6_splice.log
+	  $(CECO_RESULTS)/reports/metal_route_drc.rpt $(CECO_MAP)/final.def | tee $(CECO_RESULTS)/logs/6_splice.log
 	$(CECO_ENV) DEF_IN=$(CECO_MAP)/final.def ODB_OUT=$@ FINAL_DIR=$(CECO_RESULTS) DONT_TOUCH_FILE=$(CECO_MAP)/dont_touch.txt \
 	  $(CECO_OPENROAD) compact_eco/scripts/metal_db.tcl > $(CECO_RESULTS)/logs/6_metal_db.log 2>&1 \
 	  || { tail -20 $(CECO_RESULTS)/logs/6_metal_db.log; exit 1; }
@@ -131,9 +138,92 @@ compact-eco-reset-seeds:
 # abort only outside the end of a packet.
 .PHONY: compact-eco-patch-logic
 compact-eco-patch-logic:
+	mkdir -p $(CECO_DIR)
 	$(PYTHON) compact_eco/scripts/patch_logic.py compact_eco/patch_1v2.txt
 	for bad in tests/cases/compact_eco/patch_wrong_slot.txt tests/cases/compact_eco/patch_event_mux.txt; do \
 	  ! $(PYTHON) compact_eco/scripts/patch_logic.py $$bad > $(CECO_DIR)/patch_logic_bad.log 2>&1 \
 	    || { echo "the patch check passed $$bad"; exit 1; }; \
 	  grep -m1 '^MISS' $(CECO_DIR)/patch_logic_bad.log; \
 	done
+
+# MASK LIST
+# Every GDS layer of revision 1.2 against the compact part's release 1.3, flat over the whole hierarchy.
+# Only Metal1 to Metal3 with Via1 and Via2 may differ, and their fill only within 5 um of changed wiring.
+.PHONY: compact-eco-mask-list compact-eco-image compact-eco-repeat compact-eco-mask-test compact-eco-same-test
+
+compact-eco-mask-list: $(COMPACT_RESULTS)/6_final.gds $(CECO_RESULTS)/6_final.gds
+	mkdir -p $(CECO_RESULTS)/reports
+	$(PYTHON_EXE) compact_eco/scripts/mask_list.py $(COMPACT_RESULTS)/6_final.gds $(CECO_RESULTS)/6_final.gds \
+	  --allowed Metal1,Via1,Metal2,Via2,Metal3 --threads $(THREADS) --out $(CECO_RESULTS)/reports/mask_list.txt
+
+# Picture of the changed area: cell outlines and Metal1 to Metal3, added wiring in red, removed in blue
+compact-eco-image: $(COMPACT_RESULTS)/6_final.def $(CECO_RESULTS)/6_final.def
+	mkdir -p $(CECO_RESULTS)/reports
+	klayout -b -r compact_eco/scripts/changed_area.py -rd released=$(COMPACT_RESULTS)/6_final.def \
+	  -rd changed=$(CECO_RESULTS)/6_final.def -rd lefs=$(ECO_IMAGE_LEFS) -rd threads=$(THREADS) \
+	  -rd image=$(CECO_RESULTS)/reports/changed_area.png
+
+# The whole stage a second time, from the mapping to the filled GDS, into a folder of its own on the same
+# thread count: the DEF and the GDS must be the same, time stamps apart.
+compact-eco-repeat: $(CECO_RESULTS)/6_final.def $(CECO_RESULTS)/6_final.gds
+	rm -rf $(CECO_DIR)/repeat
+	$(MAKE) compact-eco CECO_RESULTS=$(CECO_DIR)/repeat THREADS=$(THREADS)
+	$(PYTHON) compact_eco/scripts/same_layout.py $(CECO_RESULTS)/6_final.def $(CECO_DIR)/repeat/6_final.def
+	$(PYTHON) compact_eco/scripts/same_layout.py $(CECO_RESULTS)/6_final.gds $(CECO_DIR)/repeat/6_final.gds
+
+# MASK LIST TEST
+# The cases are 133 MB each, so they are made at run time in build/compact_eco/mask_test from the released
+# GDS by adding boxes (layer, datatype, corners in um) to the top cell: a Metal2 wire over a Metal2 fill bar
+# must pass, the same with a Metal4 box or with a Metal2 fill bar 600 um away must fail, and so must a copy
+# cut short.
+compact-eco-mask-test: $(COMPACT_RESULTS)/6_final.gds
+	rm -rf $(CECO_DIR)/mask_test
+	mkdir -p $(CECO_DIR)/mask_test
+	for case in "metal2 10 0 1415.6 1390 1415.8 1405" \
+	  "metal4 10 0 1415.6 1390 1415.8 1405 50 0 1500 1500 1500.2 1510" \
+	  "fill_far 10 0 1415.6 1390 1415.8 1405 10 22 800 800 801.6 805"; do \
+	  set -- $$case; name=$$1; shift; \
+	  $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    values = [float(value) for value in sys.argv[3:]]; \
+	    [layout.top_cell().shapes(layout.layer(int(values[i]), int(values[i + 1]))).insert(db.DBox(*values[i + 2:i + 6])) \
+	     for i in range(0, len(values), 6)]; \
+	    layout.write(sys.argv[2])' $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/mask_test/$$name.gds "$$@" || exit 1; \
+	done
+	head -c 1000000 $(COMPACT_RESULTS)/6_final.gds > $(CECO_DIR)/mask_test/truncated.gds
+	$(PYTHON_EXE) compact_eco/scripts/mask_list.py $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/mask_test/metal2.gds \
+	  --allowed Metal1,Via1,Metal2,Via2,Metal3 --threads $(THREADS) --out $(CECO_DIR)/mask_test/metal2.txt
+	$(PYTHON_EXE) compact_eco/scripts/mask_list.py $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/mask_test/metal4.gds \
+	  --allowed Metal1,Via1,Metal2,Via2,Metal3 --threads $(THREADS) --out $(CECO_DIR)/mask_test/metal4.txt > /dev/null; \
+	  test $$? -eq 1 && grep '^FAIL: Metal4 (50) differs' $(CECO_DIR)/mask_test/metal4.txt \
+	  || { echo "the mask list passed a Metal4 change"; exit 1; }
+	$(PYTHON_EXE) compact_eco/scripts/mask_list.py $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/mask_test/fill_far.gds \
+	  --allowed Metal1,Via1,Metal2,Via2,Metal3 --threads $(THREADS) --out $(CECO_DIR)/mask_test/fill_far.txt > /dev/null; \
+	  test $$? -eq 1 && grep '^FAIL: fill of Metal2 10/22 differs' $(CECO_DIR)/mask_test/fill_far.txt \
+	  || { echo "the mask list passed fill changed away from the wiring"; exit 1; }
+	$(PYTHON_EXE) compact_eco/scripts/mask_list.py $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/mask_test/truncated.gds \
+	  --allowed Metal1,Via1,Metal2,Via2,Metal3 --threads $(THREADS) --out $(CECO_DIR)/mask_test/truncated.txt \
+	  > /dev/null; \
+	  test $$? -eq 1 && grep '^FAIL: cannot read changed layout' $(CECO_DIR)/mask_test/truncated.txt \
+	  || { echo "the mask list passed a GDS cut short"; exit 1; }
+	klayout -b -r compact_eco/scripts/changed_area.py -rd released=$(COMPACT_RESULTS)/6_final.gds \
+	  -rd changed=$(CECO_DIR)/mask_test/metal2.gds -rd threads=$(THREADS) -rd image=$(CECO_DIR)/mask_test/metal2.png
+
+# SAME LAYOUT TEST
+# A copy of the released GDS with another year in its BGNLIB record and a DEF with a comment line added to its
+# header must compare the same. A GDS with its library renamed and a DEF with one wire end moved must not.
+compact-eco-same-test: $(COMPACT_RESULTS)/6_final.gds $(COMPACT_RESULTS)/6_final.def
+	rm -rf $(CECO_DIR)/same_test
+	mkdir -p $(CECO_DIR)/same_test
+	cp $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/same_test/year.gds
+	printf '\x07\xd0' | dd of=$(CECO_DIR)/same_test/year.gds bs=1 seek=10 conv=notrunc status=none
+	cp $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/same_test/library.gds
+	printf 'C' | dd of=$(CECO_DIR)/same_test/library.gds bs=1 seek=40 conv=notrunc status=none
+	sed '1a # header comment' $(COMPACT_RESULTS)/6_final.def > $(CECO_DIR)/same_test/comment.def
+	sed 's/^      NEW Metal2 ( 1301280 2017680 ) ( \* 2020200 )$$/      NEW Metal2 ( 1301280 2017680 ) ( * 2020680 )/' \
+	  $(COMPACT_RESULTS)/6_final.def > $(CECO_DIR)/same_test/moved.def
+	$(PYTHON) compact_eco/scripts/same_layout.py $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/same_test/year.gds
+	$(PYTHON) compact_eco/scripts/same_layout.py $(COMPACT_RESULTS)/6_final.def $(CECO_DIR)/same_test/comment.def
+	$(PYTHON) compact_eco/scripts/same_layout.py $(COMPACT_RESULTS)/6_final.gds $(CECO_DIR)/same_test/library.gds; \
+	  test $$? -eq 1 || { echo "same_layout passed a renamed library"; exit 1; }
+	$(PYTHON) compact_eco/scripts/same_layout.py $(COMPACT_RESULTS)/6_final.def $(CECO_DIR)/same_test/moved.def; \
+	  test $$? -eq 1 || { echo "same_layout passed a moved wire end"; exit 1; }

@@ -3,7 +3,7 @@
 
 Usage:
   metal_eco.py patch RELEASED.def PLAN.json PIN_BOXES.txt AVOID.txt PATCHED.def SCRATCH.def BRANCHES.json
-  metal_eco.py splice PATCHED.def ROUTED_SCRATCH.def BRANCHES.json FINAL.def
+  metal_eco.py splice PATCHED.def ROUTED_SCRATCH.def BRANCHES.json ROUTER_DRC.rpt FINAL.def
 
 patch moves the planned pins, connects the spare cells and cuts the wiring that led only to a pin that moved,
 within Metal1 to Metal3, into PATCHED.def. SCRATCH.def is the routing problem: every released net's wiring
@@ -19,6 +19,7 @@ from collections import defaultdict
 REDRAWN = {"Metal1", "Metal2", "Metal3", "Via1", "Via2"}
 PIN_LAYERS = {"Metal1", "Via1", "Metal2", "Via2"}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_LO", "L_HI"}
+TIE_NET = re.compile(r"spare_\d+_(low|high)")
 METAL = re.compile(r"Metal(\d)$")
 VIA = re.compile(r"[Vv]ia(\d)")
 
@@ -265,6 +266,42 @@ def cut_tails(net, gone_boxes, kept_boxes, driver_boxes):
     return len(removed), orphans
 
 
+# CROWDING
+class Crowding:
+    """Via1 and Metal2 shapes of the released wiring on a 5 um grid, to count those of other nets over a cell."""
+
+    STEP = 5000
+
+    def __init__(self, nets):
+        self.grid = defaultdict(list)
+        for net in nets:
+            for chunk in net.chunks:
+                for item in parse_chunk(chunk):
+                    if item[0] == "via" and item[1].startswith("Via1"):
+                        x, y = item[2]
+                        self.add(net.name, x, y, x, y)
+                    elif item[0] == "seg" and item[1] == "Metal2":
+                        (x1, y1), (x2, y2) = item[2], item[3]
+                        self.add(net.name, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+    def add(self, name, x0, y0, x1, y1):
+        shape = (name, x0, y0, x1, y1)
+        for gx in range(x0 // self.STEP, x1 // self.STEP + 1):
+            for gy in range(y0 // self.STEP, y1 // self.STEP + 1):
+                self.grid[(gx, gy)].append(shape)
+
+    def count(self, box, own=()):
+        x0, y0, x1, y1 = box
+        found = set()
+        for gx in range(x0 // self.STEP, x1 // self.STEP + 1):
+            for gy in range(y0 // self.STEP, y1 // self.STEP + 1):
+                for shape in self.grid.get((gx, gy), []):
+                    name, a, b, c, d = shape
+                    if name not in own and not name.startswith("spare_") and a <= x1 and c >= x0 and b <= y1 and d >= y0:
+                        found.add(shape)
+        return len(found)
+
+
 # PATCH
 def cut_net_names(released_path, plan_path, out_path):
     """The nets that lose a pin: those of the moved pins and the ties of the spare inputs."""
@@ -293,13 +330,22 @@ def patch(released_path, plan_path, boxes_path, avoid_path, patched_path, scratc
         if words and words[0] == "anchor":
             avoid.add((words[1], words[2]))
     head, nets, tail = split_def(released_path)
+    released_nets = [Net(net.write()) for net in nets]
     by_name = {net.name: net for net in nets}
     plan = json.load(open(plan_path))
     boxes = read_boxes(boxes_path)
     components = {}
+    cell_boxes = {}
     for match in re.finditer(r"^\s*- (\S+) (\S+) (?:\+ SOURCE \w+ )?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
                              head, re.M):
         components[unescape(match.group(1))] = (int(match.group(3)), int(match.group(4)))
+    for inst, pin in [pin for net in nets for pin in net.pins]:
+        if inst != "PIN" and inst not in cell_boxes:
+            x, y = components[inst]
+            cell_boxes[inst] = (x, y, x + 5000, y + 3780)
+    for inst, pin, *_ in plan["connections"]:
+        x, y = components[inst]
+        cell_boxes.setdefault(inst, (x, y, x + 5000, y + 3780))
     pin_net = {}
     for net in nets:
         for pin in net.pins:
@@ -323,8 +369,20 @@ def patch(released_path, plan_path, boxes_path, avoid_path, patched_path, scratc
     cuts = {}
     branch_loads = defaultdict(list)
     rejoined = {}
+    redrawn = []
     for old, pins in leaving.items():
         net = by_name[old]
+        # A spare group's tie net runs through the inputs that it ties. Where it lies in Metal1 to Metal3 alone
+        # it is redrawn whole: cut at the used inputs, it left pieces over them or cut off other tied inputs.
+        layers = {layer for chunk in net.chunks for item in parse_chunk(chunk) for layer in item_layers(item)}
+        if TIE_NET.fullmatch(old) and layers <= REDRAWN:
+            net.pins = [pin for pin in net.pins if pin not in pins]
+            net.chunks = []
+            net.changed = True
+            redrawn.append(old)
+            cuts[old] = 0
+            rejoined[old] = []
+            continue
         gone = [box for pin in pins for box in boxes.get(pin, [])]
         if len(gone) == 0:
             fail(f"no pin boxes for the pins leaving {old}")
@@ -357,7 +415,9 @@ def patch(released_path, plan_path, boxes_path, avoid_path, patched_path, scratc
             new_nets.append(name)
     patched_text = join_def(head, nets, tail)
 
-    # Routing problem: released wiring fixed, each branch anchored on the nearest released pin
+    # Routing problem: released wiring fixed, each branch anchored on the nearest released pin whose cell
+    # is clear of other nets' Via1 and Metal2
+    crowding = Crowding(released_nets)
     branches = {}
     scratch = []
     for net in nets:
@@ -367,8 +427,13 @@ def patch(released_path, plan_path, boxes_path, avoid_path, patched_path, scratc
             if not released:
                 fail(f"{net.name} has no pin on its wiring to branch from")
             centre = [sum(components[i][k] for i, _ in loads) / len(loads) for k in (0, 1)]
-            anchor = min(released, key=lambda pin: abs(components[pin[0]][0] - centre[0])
-                         + abs(components[pin[0]][1] - centre[1]))
+
+            # Nearest, with 150 um added for each Via1 or Metal2 shape of another net over the pin's cell
+            def cost(pin):
+                distance = abs(components[pin[0]][0] - centre[0]) + abs(components[pin[0]][1] - centre[1])
+                return distance + 150000 * crowding.count(cell_boxes[pin[0]], {net.name}), pin
+
+            anchor = min(released, key=cost)
             branch = f"r12_branch_{len(branches)}"
             branches[branch] = {"net": net.name, "anchor": list(anchor), "loads": [list(p) for p in loads]}
             held = Net(net.write())
@@ -384,11 +449,14 @@ def patch(released_path, plan_path, boxes_path, avoid_path, patched_path, scratc
     wire_types = {net.name: "FIXED" for net in scratch if net.chunks}
     open(scratch_path, "w").write(join_def(head, scratch, tail, wire_types))
     open(patched_path, "w").write(patched_text)
-    json.dump({"branches": branches, "new_nets": new_nets, "cuts": cuts, "rejoined": rejoined},
+    json.dump({"branches": branches, "new_nets": new_nets, "redrawn": redrawn, "cuts": cuts, "rejoined": rejoined},
               open(branches_path, "w"), indent=1)
     print(f"patch: {len(plan['moves'])} released pins moved, {len(plan['connections'])} spare pins connected")
     print(f"patch: {len(new_nets)} new nets, {len(branches)} released nets with new loads")
     for name, count in sorted(cuts.items()):
+        if name in redrawn:
+            print(f"patch: tie net {name} to be redrawn")
+            continue
         extra = f", {len(rejoined[name])} pins to join again" if rejoined[name] else ""
         print(f"patch: cut {count} wiring pieces of {name}{extra}")
 
@@ -422,7 +490,26 @@ def snap_branch(chunks, parent_chunks, reach=700):
     return [write_item(item) for item in out], moved
 
 
-def splice(patched_path, routed_path, branches_path, final_path):
+def router_markers(report_path, branches):
+    """The router's markers between different nets, once each branch is taken as its released net."""
+    text = open(report_path).read()
+    found = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?)\n", text)
+    if text.count("violation type:") != len(found):
+        fail(f"{report_path}: a marker that cannot be parsed")
+    between, within = [], 0
+    for kind, sources, box in found:
+        nets = [unescape(word.split(":", 1)[1]) for word in sources.split() if word.startswith("net:")]
+        nets = {branches.get(net, {}).get("net", net) for net in nets}
+        if len(nets) == 1 and len(sources.split()) == 2:
+            within += 1
+        elif len(nets) == 1 and all(word.startswith("net:") for word in sources.split()):
+            within += 1
+        else:
+            between.append(f"{kind} {sources} {box}")
+    return between, within
+
+
+def splice(patched_path, routed_path, branches_path, report_path, final_path):
     head, nets, tail = split_def(patched_path)
     by_name = {net.name: net for net in nets}
     _, routed, _ = split_def(routed_path)
@@ -430,15 +517,23 @@ def splice(patched_path, routed_path, branches_path, final_path):
     info = json.load(open(branches_path))
     added = 0
     snapped = 0
+    between, within = router_markers(report_path, info["branches"])
+    print(f"splice: the router left {within} markers within one net (branches on their released net) and "
+          f"{len(between)} between nets")
+    for line in between[:20]:
+        print(f"splice: {line}")
+    if between:
+        fail(f"{len(between)} router markers between nets")
 
     # The released wiring must come back from the routing problem as it went in
     def shapes(net):
         return sorted({item for chunk in net.chunks for item in parse_chunk(chunk)})
 
     for net in nets:
-        if net.name in routed and net.name not in info["new_nets"] and shapes(net) != shapes(routed[net.name]):
+        if net.name in routed and net.name not in info["new_nets"] + info["redrawn"] \
+                and shapes(net) != shapes(routed[net.name]):
             fail(f"wiring of {net.name} differs in the routed problem")
-    for name in info["new_nets"] + list(info["branches"]):
+    for name in info["new_nets"] + info["redrawn"] + list(info["branches"]):
         source = routed.get(name)
         if source is None or not source.chunks:
             fail(f"{name} was not routed")
@@ -457,14 +552,15 @@ def splice(patched_path, routed_path, branches_path, final_path):
         target.changed = True
         added += len(source.chunks)
     open(final_path, "w").write(join_def(head, nets, tail))
-    print(f"splice: {added} routing statements added to {len(info['new_nets'])} new nets and "
-          f"{len(info['branches'])} branches, {snapped} branch vias moved onto the released via of their pin")
+    print(f"splice: {added} routing statements added to {len(info['new_nets'])} new nets, "
+          f"{len(info['redrawn'])} redrawn tie nets and {len(info['branches'])} branches, {snapped} branch vias "
+          f"moved onto the released via of their pin")
 
 
 if __name__ == "__main__":
     if len(sys.argv) == 9 and sys.argv[1] == "patch":
         patch(*sys.argv[2:])
-    elif len(sys.argv) == 6 and sys.argv[1] == "splice":
+    elif len(sys.argv) == 7 and sys.argv[1] == "splice":
         splice(*sys.argv[2:])
     else:
         fail("usage: " + " | ".join(line.strip() for line in __doc__.splitlines()[2:5] if line.strip()))

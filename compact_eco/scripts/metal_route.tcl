@@ -9,7 +9,8 @@ read_def $::env(SCRATCH_DEF)
 # GLOBAL ROUTE
 # Only the branches and the new nets lack wiring. The released wiring stays as it is, and the new wiring may
 # use Metal1 to Metal3 alone.
-set_routing_layers -signal Metal2-Metal3 -clock Metal2-Metal3
+set layers [expr {[info exists ::env(ROUTE_LAYERS)] ? $::env(ROUTE_LAYERS) : "Metal2-Metal3"}]
+set_routing_layers -signal $layers -clock $layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 global_route -congestion_iterations 50 -allow_congestion -verbose

@@ -79,7 +79,7 @@ A packet takes 33 to 43 samples, 66 to 86 core cycles, and is carried out in the
 Revisions and the end-of-run flush
 ----------------------------------
 
-Two revisions exist, and the firmware tells them apart by ``ID`` (``0x00``): ``0xDCC1`` is revision 1.0 and ``0xDCC2`` revision 1.1. Revision 1.1 is revision 1.0 with one register more, ``FLUSH`` (``0x0A``), made as an ECO on the routed layout of 1.0. Pads, pad order, outline, timing and supplies are those of 1.0, and every other register behaves the same.
+Three revisions exist, and the firmware tells them apart by ``ID`` (``0x00``): ``0xDCC1`` is revision 1.0, ``0xDCC2`` revision 1.1 and ``0xDCC3`` revision 1.2 (below). Revision 1.1 is revision 1.0 with one register more, ``FLUSH`` (``0x0A``), made as an ECO on the routed layout of 1.0. Pads, pad order, outline, timing and supplies are those of 1.0, and every other register behaves the same.
 
 At the end of a spill the firmware should write ``FLUSH`` once the last hit frames have reached the pads. The open record then closes in the cycle after the packet is carried out, instead of ``FLUSH_CYCLES`` core cycles after its last hit, and leaves at the next record boundary behind any records already waiting. A hit still inside the chip when the write takes effect, for example in a link FIFO, goes into the next record, which the flush timer closes as before, so the firmware should leave at least 100 core cycles (1 us) between the last hit frame and the write. A write with nothing open does nothing, so the firmware may write ``FLUSH`` without knowing whether a record is open. Revision 1.0 ignores the write.
 
@@ -164,4 +164,15 @@ The compact part
 ----------------
 
 The compact part (release 1.3) is revision 1.1 at 100 MHz in a 2691.36 um die instead of 2963.52 um, with the same registers, ``ID`` (``0xDCC2``), clocks and windows at the pads. The FPGA and the clock source need no change. The package and the board need the compact part's bond diagram: every pad keeps its edge, its order and its cell, at a pitch of 92 um on the north edge and 118 um on the others (interface note, Compact outline, and ``doc/pad_list_compact.rst``). The output lanes' pads lie closer together, so their bond wires and traces can be matched over a shorter span.
+
+Revision 1.2
+------------
+
+Revision 1.2 (release 1.4) is made on the compact part's layout in the metal layers alone, so it has the compact part's die, pads, bond diagram (``doc/pad_list_compact.rst``), clocks, windows at the pads and supplies. Its ``ID`` is ``0xDCC3``. It counts in ``CMD_ERRORS`` bits 15:8 every accepted write to a read-only or unmapped address, beside the aborted packets, and still changes no register for such a write (interface note, Revision 1.2).
+
+For the firmware this means the following:
+
+- A driver that reads ``CMD_ERRORS`` after a burst of writes learns of a write to a wrong address. On 1.0 to 1.1 the same check sees aborted packets only, so a driver that supports every part should read ``ID`` first.
+- A driver that writes a read-only register on purpose, for example ``ID`` as a line test, now adds one to the count each time, and should clear ``CMD_ERRORS`` after such a test.
+- The field saturates at 255 and a write to ``CMD_ERRORS`` clears both bytes, as before.
 

@@ -663,7 +663,7 @@ Address bits 1 and 3 (``payload[1]``, ``first_block[0]``) already drive six and 
 Mapping
 ^^^^^^^
 
-``compact_eco/scripts/spare_map.py`` ranks the groups by their mean distance from the patch's 38 released pins (the drivers of the nets that it reads and the pins that it moves) and gives each gate the free spare cell of its kind nearest the centre of what it connects to, repeating until no gate moves. The ten nearest groups are ``spare_49``, ``42``, ``51``, ``43``, ``30``, ``50``, ``34``, ``52``, ``58`` and ``41`` (design review, case 24). A cell's distance is charged 60 um for each Via1 or Metal2 shape of another net over it, because the router cannot move released wiring away from a pin. Cells and released pins that the first routings found blocked in that way are left out by name (``compact_eco/route_avoid.txt``, with the wire over each). The mapping report ``spare_map.txt`` lists each group with the cells used, their distance to the pins they drive and the cells left, and each released net that gains pins with its count against the fanout limit of 8.
+``compact_eco/scripts/spare_map.py`` ranks the groups by their mean distance from the patch's 38 released pins (the drivers of the nets that it reads and the pins that it moves) and gives each gate the free spare cell of its kind nearest the centre of what it connects to, repeating until no gate moves. The ten nearest groups are ``spare_49``, ``42``, ``51``, ``43``, ``30``, ``50``, ``34``, ``52``, ``58`` and ``41`` (design review, case 24). A cell's distance is charged 30 um for each Via1 or Metal2 shape of another net over it, because the router cannot move released wiring away from a pin. At 150 um the patch spread over groups up to 800 um apart, and 1x gates then drove up to 277 fF at 3.5 ns slew (a setup miss of 0.17 ns in a trial sign-off); at 60 um one pin stayed blocked. Cells and released pins that the first routings found blocked in that way are left out by name (``compact_eco/route_avoid.txt``, with the wire over each). The mapping report ``spare_map.txt`` lists each group with the cells used, their distance to the pins they drive and the cells left, and each released net that gains pins with its count against the fanout limit of 8.
 
 ``make compact-eco-mapping-equiv`` applies the mapping to the compact part's DEF and runs the sign-off's ``equiv`` on that database against revision 1.2 resynthesized, before any wire is drawn.
 
@@ -672,8 +672,8 @@ Metal-only stage
 
 The stage works on the DEF, so every released wire stays exactly as drawn (design review, case 21):
 
-#. ``compact_eco/scripts/metal_eco.py patch`` moves the ten released pins, connects the spare pins (each spare input leaves its group's tie net) and cuts the wiring that led only to a pin that left its net. Every piece below Metal3 with an end over such a pin goes, then every piece that this leaves dangling, back to a branch point, a pin that stays or a piece on Via3 or above, which stops the cut. Where a cut leaves kept pins off the driver's wiring, one pin of each such piece is joined again as a new load.
+#. ``compact_eco/scripts/metal_eco.py patch`` moves the ten released pins, connects the spare pins (each spare input leaves its group's tie net) and cuts the wiring that led only to a pin that left its net. Every piece below Metal3 with an end over such a pin goes, then every piece that this leaves dangling, back to a branch point, a pin that stays or a piece on Via3 or above, which stops the cut. The Metal3 segment on such a Via3 stays, since the via's pad alone is below Metal3's minimum area. Where a cut leaves kept pins off the driver's wiring, one pin of each such piece is joined again as a new load.
 #. A spare group's tie net runs through the inputs that it ties, often with a junction over one of them. Cut there, it left pieces over the used inputs or cut off the group's other tied inputs, and the router could not reach the used inputs past them. A tie net that lies in Metal1 to Metal3 alone is therefore redrawn whole, from its tie cell to the inputs that stay tied. This is the one exception to keeping the released wiring, and it changes no layer that is held. A tie net with a piece on Via3 or above is cut as any other net.
 #. The routing problem holds every released net's wiring ``FIXED``. Each released net with new loads gets a branch net of its own, which joins the new loads to the released pin of the net nearest them, and the new nets are unrouted. ``compact_eco/scripts/metal_route.tcl`` routes it on Metal2 and Metal3 (Metal1 for pin access) with 12 detailed-routing iterations, which can rip up only the new wiring.
-#. ``metal_eco.py splice`` fails if the router left a marker between two nets (a branch taken as its released net) and checks that every released net's wiring comes back unchanged. It adds the new nets' and redrawn tie nets' wiring and appends each branch to its released net. The router lands a branch on its anchor pin with a Via1 of its own beside the released one, which it does not see as the same net, so that via is dropped and the branch's Metal2 runs on to the released via.
+#. ``metal_eco.py splice`` fails if the router left a marker between two nets (a branch taken as its released net) and checks that every released net's wiring comes back unchanged. It adds the new nets' and redrawn tie nets' wiring and appends each branch to its released net. The router lands a branch on its anchor pin with a Via1 of its own beside the released one, which it does not see as the same net, so that via is dropped and the branch's Metal2 runs on to the released via. A spacing marker between a branch and its own released wiring is a notch in the joined net and is filled with a Metal2 patch.
 #. The DEF is read into the final database, with the released database's ``dont_touch`` marks, and extracted as the flow extracts. GDS, fill, seal ring and hand-off views come from the flow's own recipes (``make compact-eco-handoff``). The fill script draws fill on a fixed grid from the die corner, so on every layer but the redrawn ones it comes out as in 1.3, and on those it differs only round the changed wires.

@@ -30,7 +30,7 @@ CECO_ENV := FLOW_SCRIPTS=$(CURDIR)/flow/scripts
 CECO_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 # The mapping's cost of other nets' wiring over a spare cell, in um of distance for each Via1 or Metal2 shape
-CECO_CROWDING_UM := 150
+CECO_CROWDING_UM := 30
 
 .PHONY: compact-eco-synth compact-eco-map compact-eco-mapping-equiv compact-eco
 

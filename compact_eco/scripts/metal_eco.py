@@ -215,6 +215,10 @@ def cut_tails(net, gone_boxes, kept_boxes, driver_boxes):
         index = live[0]
         if not item_layers(pieces[index][1]) <= REDRAWN:
             continue
+        # The Metal3 segment on a Via3 that stays is kept, or the via's pad alone breaks Metal3's minimum area
+        if pieces[index][1][0] == "seg" and pieces[index][1][1] == "Metal3" and any(
+                not item_layers(pieces[other][1]) <= REDRAWN for end in ends(pieces[index]) for other in edges[end]):
+            continue
         removed.add(index)
         work.extend(ends(pieces[index]))
     # Patches whose node lost all its wiring go too
@@ -496,17 +500,18 @@ def router_markers(report_path, branches):
     found = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?)\n", text)
     if text.count("violation type:") != len(found):
         fail(f"{report_path}: a marker that cannot be parsed")
-    between, within = [], 0
+    between, within, gaps = [], 0, []
     for kind, sources, box in found:
         nets = [unescape(word.split(":", 1)[1]) for word in sources.split() if word.startswith("net:")]
         nets = {branches.get(net, {}).get("net", net) for net in nets}
-        if len(nets) == 1 and len(sources.split()) == 2:
+        if len(nets) == 1 and all(word.startswith("net:") for word in sources.split()):
             within += 1
-        elif len(nets) == 1 and all(word.startswith("net:") for word in sources.split()):
-            within += 1
+            match = re.fullmatch(r"\((\S+), (\S+)\) - \((\S+), (\S+)\) on Layer (Metal[123])", box.strip())
+            if kind == "Metal Spacing" and match:
+                gaps.append((nets.pop(), match.group(5), *(round(float(v) * 1000) for v in match.groups()[:4])))
         else:
             between.append(f"{kind} {sources} {box}")
-    return between, within
+    return between, within, gaps
 
 
 def splice(patched_path, routed_path, branches_path, report_path, final_path):
@@ -517,7 +522,7 @@ def splice(patched_path, routed_path, branches_path, report_path, final_path):
     info = json.load(open(branches_path))
     added = 0
     snapped = 0
-    between, within = router_markers(report_path, info["branches"])
+    between, within, gaps = router_markers(report_path, info["branches"])
     print(f"splice: the router left {within} markers within one net (branches on their released net) and "
           f"{len(between)} between nets")
     for line in between[:20]:
@@ -551,6 +556,11 @@ def splice(patched_path, routed_path, branches_path, report_path, final_path):
         target.chunks += chunks
         target.changed = True
         added += len(source.chunks)
+    # A spacing marker within one net is a notch between a branch and its released wiring: filled
+    for name, layer, x0, y0, x1, y1 in gaps:
+        by_name[name].chunks.append(write_item(("rect", layer, (x0, y0), (0, 0, x1 - x0, y1 - y0))))
+        by_name[name].changed = True
+    print(f"splice: {len(gaps)} notches within one net filled")
     open(final_path, "w").write(join_def(head, nets, tail))
     print(f"splice: {added} routing statements added to {len(info['new_nets'])} new nets, "
           f"{len(info['redrawn'])} redrawn tie nets and {len(info['branches'])} branches, {snapped} branch vias "

@@ -4,7 +4,7 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 <img src="runs/r14_final.png" width="360" alt="dcc_chip, final GDS with fill and seal ring (r14)">
 
-**Revisions and grades.** Release 1.0 is the design as built by run r14 from `cc25409`, released with the documents of `e33694f`. Revision 1.1 adds one register, `FLUSH` (`0x0A`), which closes the open data record at once, and reads `ID` as `0xDCC2`. It is made as an ECO on the routed database of 1.0: the RTL, SDC and flow scripts of 1.0 are unchanged, the RTL and test changes are patches in `eco/`, and `eco/scripts/eco.tcl` carries the changed registers' logic into the released layout (specification, Revision 1.1). Speed grade 111 (release 1.2) is a second layout of 1.1, built in full with `clk_core` and the forwarded clocks at 9.0 ns (111.1 MHz) in the outline, pad ring, pin order and macro placement of 1.0. It is the sign-off level `dcc_chip_111`; its one RTL patch, `grade111/rtl.patch`, gives the `cmd_phase` pad a register of its own and changes no port's trace (specification, Speed grade 111). The compact part (release 1.3) is a third layout of 1.1 at 100 MHz, built in full in a core sized for 70% utilization instead of 53%: a 2691.36 um die (7,243,419 um2, 17.5% below 1.0) with the pads of 1.0 in their order at a closer pitch, a new macro placement and clock trees, and 62 groups of spare cells for metal-only changes. It is the sign-off level `dcc_chip_compact` with the SDC of 1.0 (specification, Compact outline).
+**Revisions and grades.** Release 1.0 is the design as built by run r14 from `cc25409`, released with the documents of `e33694f`. Revision 1.1 adds one register, `FLUSH` (`0x0A`), which closes the open data record at once, and reads `ID` as `0xDCC2`. It is made as an ECO on the routed database of 1.0: the RTL, SDC and flow scripts of 1.0 are unchanged, the RTL and test changes are patches in `eco/`, and `eco/scripts/eco.tcl` carries the changed registers' logic into the released layout (specification, Revision 1.1). Speed grade 111 (release 1.2) is a second layout of 1.1, built in full with `clk_core` and the forwarded clocks at 9.0 ns (111.1 MHz) in the outline, pad ring, pin order and macro placement of 1.0. It is the sign-off level `dcc_chip_111`; its one RTL patch, `grade111/rtl.patch`, gives the `cmd_phase` pad a register of its own and changes no port's trace (specification, Speed grade 111). The compact part (release 1.3) is a third layout of 1.1 at 100 MHz, built in full in a core sized for 70% utilization instead of 53%: a 2691.36 um die (7,243,419 um2, 17.5% below 1.0) with the pads of 1.0 in their order at a closer pitch, a new macro placement and clock trees, and 62 groups of spare cells for metal-only changes. It is the sign-off level `dcc_chip_compact` with the SDC of 1.0 (specification, Compact outline). Revision 1.2 (release 1.4) reads `ID` as `0xDCC3` and counts writes to read-only or unmapped addresses in `CMD_ERRORS[15:8]`. It is made on the compact part's routed and filled database with its spare cells alone, in Metal1 to Metal3 with Via1 and Via2: no cell is added, removed, moved or resized. It is the sign-off level `dcc_chip_compact_eco`; its RTL and test patches, gate-level patch and stage scripts are in `compact_eco/` (specification, Revision 1.2 as a metal-only change).
 
 **Status of 1.0: closed except one tool row, not signed off until SIGNOFF PASS.** `make signoff` on a clean checkout of `cc25409` (run r14, 7,411 s) built the routed, filled and sealed GDS and the hand-off views, and ran the sign-off command in both modes and every own check. The sign-off command gave **SIGNOFF OPEN**: every check passed but the routing check's top-layer item, which counts the ports, the kit's bond pads on TopMetal2; that item stays open on a `tool:` row, and `make layers` stands in for it. `signoff run --release` on the same build failed on that open row, as the release bars require (`runs/r14_closure.rst`). Run r16, `make signoff` on a clean checkout of `e858bad`, rebuilt it byte for byte and gave SIGNOFF OPEN again on that row alone (`runs/r16_signoff.rst`). The RTL changed twice after its freeze at `73aa928`, in `ab301bf`, for a setup miss and a spurious drop count (specification, RTL freeze).
 
@@ -48,7 +48,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 ## Test command
 
-`make ci` is the test command that `.ci/run` calls. It runs the model's tests, the four unit tests, `signoff run --only lock,design,bench,mutants,coverage` for both revisions side by side (`signoff/dcc_chip.toml` and, on the patched copy, `signoff/dcc_chip_eco.toml` with the packing path unit test), the bench runs of both revisions again with `clk_core` at 9.0 ns (`make bench-period`), the flow through placement of 1.0, of the grade and of the compact part side by side, each with its floorplan and scan plan check (outline and starting utilization of its level included) and `signoff run --early` on its placed database, the compact part's scan stage with the spare cell check and its two bad inputs, the four-state reset check, and the grade's port-trace comparison with its two bad inputs (`make grade-traces`). On a clean clone of `8c71988`, with empty HOME and the compact part's placement, scan stage and spare check added beside those of 1.0 and the grade (each on a third of the 8 threads), it passed in 2,228 s while run r25's flows and sign-offs shared the machine; on `2a9463b` it passed in 2,687 s beside run r24's flow. On `e858bad`, before the grade, it took 1,889 s on a quiet machine. All are above the 20 minutes aimed at, most of it in the two mutant runs.
+`make ci` is the test command that `.ci/run` calls. It runs the model's tests, the four unit tests, `signoff run --only lock,design,bench,mutants,coverage` for both revisions side by side (`signoff/dcc_chip.toml` and, on the patched copy, `signoff/dcc_chip_eco.toml` with the packing path unit test), then revision 1.2's bench (`signoff/dcc_chip_compact_eco.toml --only lock,design,bench`) and the exhaustive check of its gate-level patch with its two bad cases (`make compact-eco-patch-logic`), the bench runs of both revisions again with `clk_core` at 9.0 ns (`make bench-period`), the flow through placement of 1.0, of the grade and of the compact part side by side, each with its floorplan and scan plan check (outline and starting utilization of its level included) and `signoff run --early` on its placed database, the compact part's scan stage with the spare cell check and its two bad inputs, the four-state reset check, and the grade's port-trace comparison with its two bad inputs (`make grade-traces`). On a clean clone of `8c71988`, with empty HOME and the compact part's placement, scan stage and spare check added beside those of 1.0 and the grade (each on a third of the 8 threads), it passed in 2,228 s while run r25's flows and sign-offs shared the machine; on `2a9463b` it passed in 2,687 s beside run r24's flow. On `e858bad`, before the grade, it took 1,889 s on a quiet machine. All are above the 20 minutes aimed at, most of it in the two mutant runs.
 
 | target | what it does |
 |---|---|
@@ -71,6 +71,12 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make compact-src`, `make compact-flow-ci`, `make compact-grt` | the compact part's sources (`eco/rtl.patch` and `eco/bench.patch` on a copy in `build/compact/src`, with the nine faults of 1.1 written for it); its flow through placement with the floorplan check, `signoff --early`, the scan stage and the spare cell check; or through global routing with its reports |
 | `make compact-handoff` | the compact part from its sources to the GDS and hand-off views, by the flow of 1.0 with its level settings (`flow/levels/dcc_chip_compact.mk`: outline, bands, spare cells) |
 | `make compact-signoff compact-own-checks compact-reset-seeds` | the sign-off command with `signoff/dcc_chip_compact.toml`; the own checks of 1.0 with its starting utilization, the power ratio, the spare cell check with its list (`doc/spare_cells.txt`) and the SRAM access count; 48 reset seeds |
+| `make compact-eco-src`, `make compact-eco-bench`, `make compact-eco-patch-logic` | revision 1.2's sources (`eco/rtl.patch`, `eco/bench.patch`, `compact_eco/rtl_1v2.patch` and `compact_eco/bench_1v2.patch` on a copy in `build/compact_eco/src`); its bench; the exhaustive check of the gate-level patch, with its two bad cases |
+| `make compact-eco-map`, `make compact-eco-mapping-equiv` | the patch mapped onto spare cells (`spare_map.txt`) and applied to the compact part's DEF; the sign-off's `equiv` on that database against revision 1.2 resynthesized, before routing |
+| `make compact-eco-handoff` | the metal-only stage on the compact part's final database, then extraction, GDS with fill and the hand-off views, in `build/compact_eco/` |
+| `make compact-eco-signoff compact-eco-own-checks compact-eco-reset-seeds` | the sign-off command with `signoff/dcc_chip_compact_eco.toml`; the compact part's own checks with the spare list marking the used cells; 48 reset seeds |
+| `make compact-eco-mask-list compact-eco-image compact-eco-repeat` | the mask list from a layer-by-layer XOR of the GDS of 1.3 and 1.4; the picture of the changed area; the whole stage a second time, compared with the first (DEF and GDS) |
+| `make compact-eco-mask-test compact-eco-same-test` | the mask list and the layout comparison seen to fail on bad inputs made at run time |
 | `make -C flow bands_place bands_grt classes_place classes_grt` | density of each floorplan band (`flow/scripts/band_density.tcl`) and the worst setup path of each class in both modes (`flow/scripts/path_classes.tcl`) at placement and global routing; `LEVEL`, `DESIGN_FILE` and `RESULTS_DIR` as in `mk/compact.mk` |
 | `make own-checks power-ratio` | scan shift simulation, clock check (with clock pin slew), utilization, four-state reset check on the final netlist, signal layers, idle-to-full power ratio |
 | `make pad-list datasheet RUN=...` | rewrites `doc/pad_list.rst` (the compact part's `doc/pad_list_compact.rst` with `make pad-list-compact`) from the final database and prints every figure of `doc/datasheet.rst`; for 1.1 with `DOCS_FLOW=build/eco/flow DOCS_SIGNOFF=build/signoff/dcc_chip_eco DOCS_POWER=build/eco/power`, for the grade with `DOCS_FLOW=build/grade111/flow DOCS_SIGNOFF=build/signoff/dcc_chip_111 DOCS_POWER=build/grade111/power DOCS_SDC=constraints/dcc_chip_111.func.sdc` |
@@ -89,11 +95,12 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `tests/` | model, unit, scan shift, power ratio, four-state and port-trace tests; `tests/cases/model/` holds the model vectors |
 | `constraints/` | SDC for the `func` and `shift` modes, of 1.0 (also used by 1.1 and the compact part) and of the grade |
 | `flow/` | Yosys, OpenROAD and KLayout stage scripts and their Makefile; `flow/levels/` holds the settings that a level changes |
-| `mk/` | make rules for the pad list, the data sheet, the ECO of revision 1.1, the grade and the compact part |
+| `mk/` | make rules for the pad list, the data sheet, the ECO of revision 1.1, the grade, the compact part and revision 1.2 on it |
 | `eco/` | revision 1.1: RTL and test patches, the netlist patch and ECO scripts, planted faults |
 | `grade111/` | speed grade 111: design file at 9.0 ns, its timing-only RTL patch, the planted faults carried over from 1.1 |
 | `compact/` | the compact part's design file, whose flow entry names its level settings |
-| `signoff/` | sign-off configurations of 1.0, 1.1, the grade and the compact part, the locked limits, open items (`signoff/pending`) |
+| `compact_eco/` | revision 1.2 on the compact part: RTL and bench patches, design file, planted faults, the gate-level patch (`patch_1v2.txt`), the cells and pins that the routing must not use (`route_avoid.txt`) and the stage scripts |
+| `signoff/` | sign-off configurations of 1.0, 1.1, the grade, the compact part and its metal-only change, the locked limits, open items (`signoff/pending`) |
 | `doc/` | specification, interface note, design review, data sheet, pad lists (1.0 to 1.2, and the compact part), spare cell list, integration note, hand-off views |
 | `runs/` | run table, run records and `signoff.csv` |
 

@@ -676,4 +676,9 @@ The stage works on the DEF, so every released wire stays exactly as drawn (desig
 #. A spare group's tie net runs through the inputs that it ties, often with a junction over one of them. Cut there, it left pieces over the used inputs or cut off the group's other tied inputs, and the router could not reach the used inputs past them. A tie net that lies in Metal1 to Metal3 alone is therefore redrawn whole, from its tie cell to the inputs that stay tied. This is the one exception to keeping the released wiring, and it changes no layer that is held. A tie net with a piece on Via3 or above is cut as any other net.
 #. The routing problem holds every released net's wiring ``FIXED``. Each released net with new loads gets a branch net of its own, which joins the new loads to the released pin of the net nearest them, and the new nets are unrouted. ``compact_eco/scripts/metal_route.tcl`` routes it on Metal2 and Metal3 (Metal1 for pin access) with 12 detailed-routing iterations, which can rip up only the new wiring.
 #. ``metal_eco.py splice`` fails if the router left a marker between two nets (a branch taken as its released net) and checks that every released net's wiring comes back unchanged. It adds the new nets' and redrawn tie nets' wiring and appends each branch to its released net. The router lands a branch on its anchor pin with a Via1 of its own beside the released one, which it does not see as the same net, so that via is dropped and the branch's Metal2 runs on to the released via. A spacing marker between a branch and its own released wiring is a notch in the joined net and is filled with a Metal2 patch.
-#. The DEF is read into the final database, with the released database's ``dont_touch`` marks, and extracted as the flow extracts. GDS, fill, seal ring and hand-off views come from the flow's own recipes (``make compact-eco-handoff``). The fill script draws fill on a fixed grid from the die corner, so on every layer but the redrawn ones it comes out as in 1.3, and on those it differs only round the changed wires.
+#. The DEF is read into the final database, with the released database's ``dont_touch`` marks, and extracted as the flow extracts. GDS, fill, seal ring and hand-off views come from the flow's own recipes (``make compact-eco-handoff``). The fill script draws metal fill on a fixed grid from the die corner, so on Metal1 to Metal3 it differs only round the changed wires. Its Activ and GatPoly fill keeps off every cell box, the new vias' too, so it moved by 53 and 38 squares near new vias. ``compact_eco/scripts/eco_fill.py`` therefore takes the fill of every layer but Metal1 to Metal3 from the GDS of 1.3, shape for shape.
+
+Masks
+^^^^^
+
+``compact_eco/scripts/mask_list.py`` (``make compact-eco-mask-list``) takes the flat XOR of the GDS of 1.3 and 1.4 on every layer and datatype, and fails on a difference on a layer outside Metal1, Via1, Metal2, Via2 and Metal3, or on fill that differs more than 5 um from a changed wire. The mask list for the order is ``compact_eco/reports/mask_list.txt``: Metal1, Via1, Metal2, Via2 and Metal3, five masks, and no other layer. Metal2 fill differs within 0.71 um of a changed wire and Metal3 fill within 1.05 um (run r26).

@@ -74,6 +74,17 @@ $(CECO_MAP)/patched.odb: $(CECO_MAP)/patched.def compact_eco/scripts/metal_db.tc
 	$(CECO_ENV) DEF_IN=$< ODB_OUT=$@ DONT_TOUCH_FILE=$(CECO_MAP)/dont_touch.txt $(CECO_OPENROAD) compact_eco/scripts/metal_db.tcl > $(CECO_MAP)/patched_db.log 2>&1 \
 	  || { tail -5 $(CECO_MAP)/patched_db.log; exit 1; }
 
+# Estimated load and slew of every net that the patch touches, before routing
+$(CECO_MAP)/net_load.txt: $(CECO_MAP)/patched.odb compact_eco/scripts/net_load.tcl
+	$(PYTHON) -c 'import json; info = json.load(open("$(CECO_MAP)/branches.json")); \
+	  print("\n".join(sorted(set(info["new_nets"]) | {b["net"] for b in info["branches"].values()})))' \
+	  > $(CECO_MAP)/touched_nets.txt
+	$(CECO_ENV) PATCHED_ODB=$< SDC_FUNC=$(CURDIR)/constraints/dcc_chip.func.sdc NETS_FILE=$(CECO_MAP)/touched_nets.txt \
+	  NET_LOAD_FILE=$@ $(CECO_OPENROAD) compact_eco/scripts/net_load.tcl > $(CECO_MAP)/net_load.log 2>&1 \
+	  || { tail -5 $(CECO_MAP)/net_load.log; exit 1; }
+
+compact-eco-map: $(CECO_MAP)/net_load.txt
+
 # The patched netlist against revision 1.2 resynthesized, before any wire is drawn: sign-off's equiv on the
 # patched database, from a copy of the configuration that names it
 compact-eco-mapping-equiv: $(CECO_MAP)/patched.odb compact-eco-synth
@@ -106,8 +117,15 @@ $(CECO_RESULTS)/6_final.odb: $(CECO_MAP)/routed.def compact_eco/scripts/metal_ec
 	for file in 2_floorplan.odb 3_place.odb reports/scan_chains.txt reports/scan_chain_order.txt; do \
 	  ln -sfn $(CURDIR)/$(CECO_RELEASED)/$$file $(CECO_RESULTS)/$$file; done
 
-compact-eco: $(CECO_RESULTS)/6_final.odb
+# GDS by the flow's recipe, then the released fill put back on every layer but Metal1 to Metal3
+compact-eco: $(CECO_RESULTS)/6_final.gds
+
+$(CECO_RESULTS)/6_final.gds: $(CECO_RESULTS)/6_final.odb compact_eco/scripts/eco_fill.py
 	$(MAKE) -C flow gds THREADS=$(THREADS) RESULTS_DIR=$(CURDIR)/$(CECO_RESULTS) -o $(CURDIR)/$(CECO_RESULTS)/6_final.odb
+	klayout -b -r compact_eco/scripts/eco_fill.py -rd released=$(CECO_RELEASED)/6_final.gds \
+	  -rd changed=$@ -rd output=$(CECO_RESULTS)/6_final_filled.gds > $(CECO_RESULTS)/logs/6_eco_fill.log 2>&1 \
+	  || { tail -5 $(CECO_RESULTS)/logs/6_eco_fill.log; exit 1; }
+	mv $(CECO_RESULTS)/6_final_filled.gds $@
 
 # HAND-OFF, SIGN-OFF AND OWN CHECKS
 .PHONY: compact-eco-handoff compact-eco-signoff compact-eco-own-checks compact-eco-spares compact-eco-reset-seeds

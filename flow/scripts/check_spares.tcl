@@ -79,7 +79,8 @@ if {[dict size $groups] != $::env(SPARE_GROUPS)} {
 }
 
 # A metal-only change (SPARE_ECO) may use spare logic cells: a cell whose output drives a net is used, and
-# its pins are not checked against the ties. The reach is then that of the groups with a logic cell left.
+# its pins are checked neither against the ties nor against the scan nets, which its new inputs may share. The
+# reach is then that of the groups with a logic cell left, reported as a figure.
 set used {}
 set centres {}
 dict for {group cells} $groups {
@@ -214,8 +215,10 @@ if {$samples == 0} {
 }
 puts [format "reach: %d row samples, the farthest %.1f um from a group at %s (at most %.0f um)" $samples $worst \
   $worst_at $reach]
-if {$worst > $reach} {
+if {$worst > $reach && ![info exists ::env(SPARE_ECO)]} {
   miss [format "row point %s lies %.1f um from the nearest group" $worst_at $worst]
+} elseif {$worst > $reach} {
+  puts [format "reach of the groups left: %.1f um at %s, beyond the %.0f um of the part as built" $worst $worst_at $reach]
 }
 
 # SCAN CHAINS
@@ -246,6 +249,9 @@ if {![file readable $::env(CHAIN_ORDER)]} {
 }
 dict for {group cells} $groups {
   dict for {name inst} $cells {
+    if {[dict exists $used $group] && $name in [dict get $used $group]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -296,4 +302,8 @@ if {$failures} {
   puts "FAIL: $failures misses in the spare cells of [file tail $::env(CHECK_DB)]"
   exit 1
 }
-puts "PASS: [dict size $groups] spare groups in [file tail $::env(CHECK_DB)], within $reach um of every row and in no chain"
+if {[info exists ::env(SPARE_ECO)]} {
+  puts "PASS: [dict size $groups] spare groups in [file tail $::env(CHECK_DB)], $total_used cells used, the others tied and in no chain"
+} else {
+  puts "PASS: [dict size $groups] spare groups in [file tail $::env(CHECK_DB)], within $reach um of every row and in no chain"
+}

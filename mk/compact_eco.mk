@@ -245,3 +245,27 @@ compact-eco-same-test: $(COMPACT_RESULTS)/6_final.gds $(COMPACT_RESULTS)/6_final
 	  test $$? -eq 1 || { echo "same_layout passed a renamed library"; exit 1; }
 	$(PYTHON) compact_eco/scripts/same_layout.py $(COMPACT_RESULTS)/6_final.def $(CECO_DIR)/same_test/moved.def; \
 	  test $$? -eq 1 || { echo "same_layout passed a moved wire end"; exit 1; }
+
+# NEW PATHS AND PATH CLASSES
+# Setup at the slow corner and hold at the fast corner through the used spare cells, in both modes, and the
+# worst setup path of each class at the slow corner on the final layout
+.PHONY: compact-eco-new-paths
+compact-eco-new-paths:
+	mkdir -p $(CECO_RESULTS)/reports
+	rm -f $(CECO_RESULTS)/reports/new_paths.txt
+	for run in "func slow setup" "shift slow setup" "func fast hold" "shift fast hold"; do \
+	  set -- $$run; \
+	  $(CECO_ENV) FINAL_ODB=$(CECO_RESULTS)/6_final.odb SPEF=$(CECO_RESULTS)/6_final_$$2.spef \
+	    SDC_FUNC=$(CURDIR)/constraints/dcc_chip.func.sdc SDC_SHIFT=$(CURDIR)/constraints/dcc_chip.shift.sdc \
+	    MODE=$$1 CORNER=$$2 CHECK=$$3 $(CECO_OPENROAD) compact_eco/scripts/new_paths.tcl \
+	    > $(CECO_RESULTS)/logs/new_paths_$$1_$$2.log 2>&1 || { tail -5 $(CECO_RESULTS)/logs/new_paths_$$1_$$2.log; exit 1; }; \
+	  grep -A2 '^group' $(CECO_RESULTS)/logs/new_paths_$$1_$$2.log >> $(CECO_RESULTS)/reports/new_paths.txt; \
+	done
+	cat $(CECO_RESULTS)/reports/new_paths.txt
+	for mode in func shift; do \
+	  $(CECO_ENV) RESULTS_DIR=$(CURDIR)/$(CECO_RESULTS) REPORTS_DIR=$(CURDIR)/$(CECO_RESULTS)/reports STAGE=6_final \
+	    CORNER=slow MODE=$$mode SPEF=$(CURDIR)/$(CECO_RESULTS)/6_final_slow.spef \
+	    SDC_FUNC=$(CURDIR)/constraints/dcc_chip.func.sdc SDC_SHIFT=$(CURDIR)/constraints/dcc_chip.shift.sdc \
+	    $(CECO_OPENROAD) flow/scripts/path_classes.tcl > $(CECO_RESULTS)/logs/classes_$$mode.log 2>&1 \
+	    || { tail -5 $(CECO_RESULTS)/logs/classes_$$mode.log; exit 1; }; \
+	done

@@ -34,11 +34,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# From the patch (compact_eco/patch_1v2.txt and its mapping): 49 new nets, 28 released nets that gain a
-# branch, and 10 spare tie nets that lose the pieces to the inputs taken from them
+# From the patch (compact_eco/patch_1v2.txt and its mapping): 52 new nets, 27 released nets that gain a
+# branch or lose a moved pin, and 11 spare tie nets of the groups used (10 redrawn, one cut)
 [[goal]]
 figure = "nets_rerouted"
-max = 87
+max = 90
 
 # FAULTS
 # The nine faults of revision 1.1, remade for the sources of revision 1.2 (the ID fault now turns 0xDCC3

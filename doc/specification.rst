@@ -678,6 +678,11 @@ The stage works on the DEF, so every released wire stays exactly as drawn (desig
 #. ``metal_eco.py splice`` fails if the router left a marker between two nets (a branch taken as its released net) and checks that every released net's wiring comes back unchanged. It adds the new nets' and redrawn tie nets' wiring and appends each branch to its released net. The router lands a branch on its anchor pin with a Via1 of its own beside the released one, which it does not see as the same net, so that via is dropped and the branch's Metal2 runs on to the released via. A spacing marker between a branch and its own released wiring is a notch in the joined net and is filled with a Metal2 patch.
 #. The DEF is read into the final database, with the released database's ``dont_touch`` marks, and extracted as the flow extracts. GDS, fill, seal ring and hand-off views come from the flow's own recipes (``make compact-eco-handoff``). The fill script draws metal fill on a fixed grid from the die corner, so on Metal1 to Metal3 it differs only round the changed wires. Its Activ and GatPoly fill keeps off every cell box, the new vias' too, so it moved by 53 and 38 squares near new vias. ``compact_eco/scripts/eco_fill.py`` therefore takes the fill of every layer but Metal1 to Metal3 from the GDS of 1.3, shape for shape.
 
+New paths
+^^^^^^^^^
+
+The patch adds two groups of ``clk_core`` paths, both from ``payload`` flops, which change only while a packet is shifted in: the write address through the decode and the ``a21oi`` into the upper counter's increment and its clock gate's enable, whose clock pin is earlier than the leaves, and the window address through the shared decoder, the wrap decodes' ``buf_4`` cells and each slot's ``a21oi`` and ``inv`` into the ``status_value`` flops. Each has a full 10 ns cycle. The spare cells are 1x gates, so the budget is set by their wire loads: every touched net stays below 140 fF at 1 ns slew, with the mapping's estimates in ``compact_eco/reports/net_load.txt``. In run r26 the status slots keep +2.064 ns of setup and the counter +2.844 ns (func, slow), and hold is +0.511 and +0.771 ns at the fast corner, with no delay cell added. Released paths move by 12 ps at most.
+
 Masks
 ^^^^^
 

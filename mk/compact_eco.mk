@@ -269,3 +269,14 @@ compact-eco-new-paths:
 	    $(CECO_OPENROAD) flow/scripts/path_classes.tcl > $(CECO_RESULTS)/logs/classes_$$mode.log 2>&1 \
 	    || { tail -5 $(CECO_RESULTS)/logs/classes_$$mode.log; exit 1; }; \
 	done
+
+# PAD LIST
+# The pad list written from revision 1.2's database, with the header of the compact part's, must equal
+# doc/pad_list_compact.rst byte for byte.
+.PHONY: compact-eco-pad-list
+compact-eco-pad-list:
+	$(MAKE) pad-list DOCS_FLOW=$(CECO_RESULTS) PAD_LIST=$(CECO_DIR)/pad_list.rst RUN=r24 COMMIT=70a7b2e \
+	  PAD_LIST_OPTIONS="--title 'Pad list of the compact part' --scan-section 'Scan chains' \
+	  --scan-citation 'Compact outline, Scan chains' --command 'make pad-list-compact'"
+	cmp $(CECO_DIR)/pad_list.rst doc/pad_list_compact.rst
+	@echo "pad list of revision 1.2 equals doc/pad_list_compact.rst"

@@ -1171,6 +1171,49 @@ In r24 at ``bf511d1``, the 11487 endpoints are 5719 ``RESET_B`` pins, 5762 ``SCE
 
 The timer's SRAM figure in the power table is too low, because it books each access at the square of the enable's duty (see Sources and corners). ``make compact-sram-power`` counts the accesses in the same workload dump: the Liberty's energies give 4.744 mW for the eight macros where the timer gives 0.632 mW, so the ``VDD`` current and the static drop above are low by about the difference, about 4.1 mW or 3.4 mA at 1.2 V (estimate).
 
+Revision 1.2 on the compact part
+--------------------------------
+
+Release 1.4 is revision 1.2 made on the compact part's layout in Metal1 to Metal3 alone (interface note, Revision 1.2). Its die, pads, clock trees, supplies and every cell are those of the compact part, so the compact part's section above holds for it, with the figures below from run r26 in place of r24's where they differ. Every figure comes from the sign-off run of r26 on the final database built by ``make compact-eco-handoff``, from its own checks, or from ``make compact-eco-new-paths``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4, r26
+     - compact part, r24
+   * - ``ID``
+     - ``0xDCC3``
+     - ``0xDCC2``
+   * - ``CMD_ERRORS[15:8]``
+     - aborted packets and misaddressed writes
+     - aborted packets
+   * - worst output-lane path, func, slow (setup slack)
+     - 0.362 ns
+     - 0.360 ns
+   * - ``cmd_phase`` output, func, slow (setup slack)
+     - 0.656 ns
+     - 0.657 ns
+   * - input lanes, func, slow (setup slack)
+     - 1.950 ns
+     - 1.950 ns
+   * - new paths through the spare cells, func, slow
+     - +2.064 ns (status slots), +2.844 ns (``CMD_ERRORS`` counter)
+     - none
+   * - new paths, hold, fast
+     - +0.511 ns, +0.771 ns
+     - none
+   * - clock pin slew at typical
+     - 104.3 ps
+     - 104.3 ps
+   * - output lane data-to-clock skew, slow
+     - lane 0 0.449 ns, lane 1 0.366 ns
+     - lane 0 0.449 ns, lane 1 0.368 ns
+   * - idle and workload power, standard cells, typical
+     - 6.300 mW and 35.811 mW (17.59%)
+     - 6.293 mW and 35.797 mW (17.58%)
+The pad windows are set by the pad paths and the clock trees, which the change holds. The worst path of each class moves by 12 ps at most (``runs/r26_metal_eco.rst``), so the compact part's windows stand for 1.4 within that. The SRAM power remains the estimate described under Sources and corners.
+
 Not measured
 ------------
 

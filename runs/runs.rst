@@ -208,3 +208,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0
      - databases byte for byte those of r16, r22 and r24
      - as those runs
+   * - r26
+     - working tree with the stage scripts of ``6eef803``, the spare check of ``f3d22a6`` and the goal of ``fdfb348``
+     - metal-only change of revision 1.2 on the compact part's final database, GDS, hand-off views, sign-off with ``--record``, own checks, reset seeds
+     - func +0.362 slow, +0.634 typical, +0.758 fast; shift +2.895 slow
+     - worst +0.055 (fast); slow +0.231 func, +0.135 shift
+     - none (no global route of the released nets)
+     - router 0 between nets; DRC and LVS passed; SIGNOFF FAIL dcc_chip_compact_eco
+     - 0 cells added, removed, moved or resized; 52 spare cells used; 90 nets rerouted

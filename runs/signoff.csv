@@ -44,6 +44,21 @@ dcc_chip_compact,setup_slack_ns,0.359873
 dcc_chip_compact,synth_cells,26448
 dcc_chip_compact,timed_endpoints,29605
 dcc_chip_compact,wire_length_um,2.47468e+06
+dcc_chip_compact_eco,bench_record_cycles,18
+dcc_chip_compact_eco,cell_area_um2,717243
+dcc_chip_compact_eco,core_area_um2,3.86358e+06
+dcc_chip_compact_eco,die_area_um2,7.24342e+06
+dcc_chip_compact_eco,excepted_endpoints,1610
+dcc_chip_compact_eco,exceptions,14
+dcc_chip_compact_eco,hold_slack_ns,0.055432
+dcc_chip_compact_eco,max_delays_ns,19
+dcc_chip_compact_eco,multicycles,3
+dcc_chip_compact_eco,period_ns,10
+dcc_chip_compact_eco,power_mw,101.4
+dcc_chip_compact_eco,setup_slack_ns,0.361573
+dcc_chip_compact_eco,synth_cells,26359
+dcc_chip_compact_eco,timed_endpoints,29605
+dcc_chip_compact_eco,wire_length_um,2.49877e+06
 dcc_chip_eco,bench_record_cycles,18
 dcc_chip_eco,cell_area_um2,726867
 dcc_chip_eco,core_area_um2,5.00757e+06

@@ -14,31 +14,33 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 **Status of the compact part (release 1.3): closed except the same tool row, not signed off until SIGNOFF PASS.** Run r24 built it in the working tree with the stage scripts, configuration and own checks of `bf511d1`, from its sources to the hand-off views, and ran the sign-off, every own check and 48 reset seeds (`runs/r24_compact.rst`). The sign-off passed 29 checks, among them slack at every corner in both modes, clocks, electrical, equiv, rtl, gatesim, crossings, the nine planted faults, mutants, power, IR drop, DRC and LVS; the routing check's top-layer item is open on its `tool:` row as for the other levels, and the record check failed because that run wrote no record (run r25 writes it). Every own check passed. The die is 7,243,419 um2, the locked goal. Run r23 was the trial through global routing, with no overflow and every band at 55% or less at placement (`runs/r23_compact_trial.rst`). Run r25, `make signoff` of all four levels with `--record` from a clean clone at `bf511d1`, rebuilt the compact part's databases byte for byte as r24 and gave SIGNOFF OPEN on the routing row alone, with the same figures; it wrote the part's record rows (`runs/r25_signoff.rst`).
 
+**Status of revision 1.2 on the compact part (release 1.4): open: the sign-off's faults item could not run, not signed off.** Run r26 made the metal-only change in the working tree with the stage scripts of `6eef803` (spare check of `f3d22a6`) on the compact part's final database, which rebuilds byte for byte as r24 and r25, then ran the sign-off with `--record`, every own check of the compact part and 48 reset seeds (`runs/r26_metal_eco.rst`). The patch of 52 gates on 52 spare cells in 11 groups was shown equivalent to revision 1.2 resynthesized before any wire was drawn (sign-off `equiv` on the patched database). No cell was added, removed, moved or resized, the sign-off's `[frozen]` check passed on ports, pins, pin order, outline, placement, base layers, the clock tree and every layer from Via3 up, and the mask list from a layer-by-layer XOR of the GDS of 1.3 and 1.4 names Metal1, Via1, Metal2, Via2 and Metal3 and nothing else. The sign-off with `--record` gave **SIGNOFF FAIL** with 29 checks passed, among them frozen (15 of 15), goals (0 cells added, removed, moved or resized, 90 nets rerouted), equiv, rtl, gatesim, slack and electrical at every corner in both modes, antenna, routing rules, DRC, LVS, IR drop, power, bench, coverage and mutants, the routing check's top-layer item open on its `tool:` row as for the other levels, and the faults item in error: its copies of the project for the 17 planted faults ran the disk full (`No space left on device`), so no fault was judged. The faults were then run alone, after the disk was cleared (`runs/r26_metal_eco.rst`). The first sign-off of r26 had failed the nets_rerouted goal (90 against 87, set from an earlier patch) and was stopped; the goal was set from the final patch. The new paths keep +2.064 ns of setup (func, slow) and +0.511 ns of hold (fast). A second build of the whole stage on the same 7 threads (`make compact-eco-repeat`) gave the same DEF (743,590 lines) and the same GDS (133,458,822 bytes, time stamps aside). Every own check passed, and 48 of 48 reset seeds. `make signoff` of all five levels from one checkout was not run.
+
 ## Targets
 
 The figures of 1.0 and 1.1 are from run r16, `make signoff` on a clean checkout of `e858bad` (`runs/r16_signoff.rst`). It rebuilt the final databases of 1.0 and 1.1 byte for byte as runs r14 (`runs/r14_closure.rst`) and r15 (`runs/r15_eco.rst`) made them, and every figure below equals theirs; run r20 rebuilt them byte for byte again from `d54369e`. The grade's figures are from run r22 at `862a96c` (`runs/r22_grade.rst`), at its 9.0 ns period against the same limits; the data sheet's 111 MHz section is from r21, whose layout differs from r22's by one buffer. The compact part's figures are from run r24, built in the working tree with the stage scripts, configuration and own checks of `bf511d1` (`runs/r24_compact.rst`); run r25, `make signoff` on a clean clone at `bf511d1`, rebuilt every level's databases byte for byte as r16, r22 and r24 and read the same figures (`runs/r25_signoff.rst`). Each power ratio ran the bench of its own revision, 1.0, 1.1 and the compact part at 10 ns and the grade at 9.0 ns.
 
-| target | limit | 1.0, r16 (as r14) | 1.1, r16 (as r15) | grade 111, r22 | compact, r24 (as r25) | state |
-|---|---|---|---|---|---|---|
-| record interval with records waiting | 18 core cycles | 18 (mean 18.74, no word lost), bench `test=workload` | 18, bench `test=workload` of 1.1 | 18 at 9.0 ns, bench `test=workload` of 1.1 on the grade's RTL | 18, bench `test=workload` of 1.1 on the compact part's sources | met |
-| synthesized cells | about 26,500 planned (first estimate 31,000), size ceiling 53,000 | 26,511 (25,237 logic and flops), 37,586 placed | 26,448 in the resynthesized netlist (25,159 logic and flops); 37,923 placed, 571 added to the 37,586 of 1.0 and 234 removed | 26,377 (25,096 logic and flops), 37,080 placed | 26,448 (25,159 logic and flops) as 1.1, 37,271 placed with 744 spare cells | met |
-| die area | 8,782,451 um2, outline frozen at RTL freeze; 7,243,419 um2 for the compact part | die 2963.52 um square, core 2237.76 um square | the same (`[frozen]` outline, pins, placement) | the same outline as 1.0 (locked goal `die_area_um2`) | die 2691.36 um square (7,243,419 um2, locked goal of the compact part), core 1965.6 um square | met |
-| utilization | 53% starting figure; 69.3% at the floorplan for the compact part | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.5% final | 69.3% at the floorplan (its own starting figure), 73.3% final, 73.0% without the spare cells | met |
-| setup, both modes, every corner | 0 ns | func +0.379 slow, +0.645 typical, +0.765 fast; shift +2.393 slow | func +0.379 slow, +0.644 typical, +0.765 fast; shift +2.388 slow | func +0.176 slow, +0.348 typical, +0.412 fast; shift +2.818 slow | func +0.360 slow, +0.634 typical, +0.757 fast; shift +2.896 slow | met |
-| hold, both modes, every corner | 0 ns | worst +0.057 (fast); slow +0.130 func, +0.117 shift | worst +0.057 (fast); slow +0.123 func, +0.117 shift | worst +0.060 (fast); slow +0.081 func, +0.088 shift | worst +0.055 (fast); slow +0.231 func, +0.135 shift | met |
-| insertion delay, every clock | 3.5 ns | slow: `clk_core` 3.226, `rx_clk_a` 3.053, `rx_clk_b` 2.643; fast: 1.436, 1.330, 1.145 | slow: 3.220, 3.061, 2.638; fast: 1.432, 1.337, 1.143 | slow: 2.930, 2.778, 2.468; fast: 1.298, 1.245, 1.049 | slow: 2.778, 2.637, 2.460; fast: 1.219, 1.112, 1.047 | met |
-| `clk_core` skew, late-arrival spread | 0.6 ns | 0.366 slow, 0.176 fast | 0.375 slow, 0.170 fast | 0.530 slow, 0.301 fast | 0.311 slow, 0.185 fast | met |
-| `clk_core` skew, worst pair with derates, less CRPR | 0.6 ns | 0.474 slow, 0.230 fast | 0.468 slow, 0.232 fast | 0.553 slow, 0.311 fast | 0.416 slow, 0.231 fast | met |
-| input lane capture spread | 0.5 ns per lane | lane A 0.191 / 0.088, lane B 0.177 / 0.097 (slow / fast) | lane A 0.191 / 0.088, lane B 0.177 / 0.097 | lane A 0.182 / 0.086, lane B 0.195 / 0.101 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | met |
-| output lane data-to-clock skew | 1.0 ns per lane | lane 0 0.464 / 0.169, lane 1 0.399 / 0.153 (slow / fast) | lane 0 0.464 / 0.169, lane 1 0.399 / 0.152 | lane 0 0.265 / 0.123, lane 1 0.257 / 0.141; valid window 6.257 and 6.290 ns at the slow corner (3.176 and 3.081 ns each side on lane 0) | lane 0 0.449 / 0.160, lane 1 0.368 / 0.131 | met |
-| clock pin slew at typical | 150 ps | 129.4 ps, 0 pins over | 129.4 ps, 0 pins over | 103.1 ps, 0 pins over | 104.3 ps, 0 pins over | met |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner | 0 pins over at every corner | 0 pins over at every corner (r21: one capacitance pin at 304.9 fF, fixed by the electrical ECO round) | 0 pins over at every corner | met |
-| idle-to-full standard-cell power | 20% | 18.08% (idle 6.655 mW, workload 36.811 mW) | 18.09% (idle 6.669 mW, workload 36.870 mW) | 17.69% (idle 6.725 mW, workload 38.017 mW), bench at 9.0 ns | 17.58% (idle 6.293 mW, workload 35.797 mW) | met |
-| static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | `VDD` 0.40%, `VSS` 0.37% | `VDD` 0.39%, `VSS` 0.36% | `VDD` 0.54%, `VSS` 0.66% | met |
-| DRC, LVS | no marker | no marker (1,098 `Pad.fR` markers inside the kit's pad cells are not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | met |
-| routing layers | signal and clock wiring up to Metal5 | 0 segments above Metal5 (`make layers`); the sign-off's item counts the 41 bond-pad ports | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | open (`tool:` row) |
-| coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | lines and branches 100%; mutants 26 of 30 and 16 of 20; nine planted faults of the new logic and the read credits caught | lines and branches 100%; mutants 27 of 30 and 16 of 20 (one equivalent in each); the nine planted faults of 1.1 caught on the grade's RTL | lines and branches 100%; mutants 26 of 30 and 16 of 20; the nine planted faults of 1.1 caught on its sources | met |
-| ECO size (1.1 only) | from the patch: at most 686 added, 0 moved, 386 removed, 27 resized, 1,647 nets rerouted |  | 564 added, 0 moved, 234 removed, 1 resized, 1,297 nets rerouted |  |  | met |
+| target | limit | 1.0, r16 (as r14) | 1.1, r16 (as r15) | grade 111, r22 | compact, r24 (as r25) | 1.2 metal-only, r26 | state |
+|---|---|---|---|---|---|---|---|
+| record interval with records waiting | 18 core cycles | 18 (mean 18.74, no word lost), bench `test=workload` | 18, bench `test=workload` of 1.1 | 18 at 9.0 ns, bench `test=workload` of 1.1 on the grade's RTL | 18, bench `test=workload` of 1.1 on the compact part's sources | 18, bench `test=workload` of 1.2 | met |
+| synthesized cells | about 26,500 planned (first estimate 31,000), size ceiling 53,000 | 26,511 (25,237 logic and flops), 37,586 placed | 26,448 in the resynthesized netlist (25,159 logic and flops); 37,923 placed, 571 added to the 37,586 of 1.0 and 234 removed | 26,377 (25,096 logic and flops), 37,080 placed | 26,448 (25,159 logic and flops) as 1.1, 37,271 placed with 744 spare cells | none added: 52 spare cells of the compact part used, 37,271 placed as 1.3 | met |
+| die area | 8,782,451 um2, outline frozen at RTL freeze; 7,243,419 um2 for the compact part | die 2963.52 um square, core 2237.76 um square | the same (`[frozen]` outline, pins, placement) | the same outline as 1.0 (locked goal `die_area_um2`) | die 2691.36 um square (7,243,419 um2, locked goal of the compact part), core 1965.6 um square | the compact part's (`[frozen]` outline, pins, placement, base layers) | met |
+| utilization | 53% starting figure; 69.3% at the floorplan for the compact part | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.5% final | 69.3% at the floorplan (its own starting figure), 73.3% final, 73.0% without the spare cells | 69.3% at the floorplan, 73.3% final, as 1.3 | met |
+| setup, both modes, every corner | 0 ns | func +0.379 slow, +0.645 typical, +0.765 fast; shift +2.393 slow | func +0.379 slow, +0.644 typical, +0.765 fast; shift +2.388 slow | func +0.176 slow, +0.348 typical, +0.412 fast; shift +2.818 slow | func +0.360 slow, +0.634 typical, +0.757 fast; shift +2.896 slow | func +0.362 slow, +0.634 typical, +0.758 fast; shift +2.895 slow | met |
+| hold, both modes, every corner | 0 ns | worst +0.057 (fast); slow +0.130 func, +0.117 shift | worst +0.057 (fast); slow +0.123 func, +0.117 shift | worst +0.060 (fast); slow +0.081 func, +0.088 shift | worst +0.055 (fast); slow +0.231 func, +0.135 shift | worst +0.055 (fast); slow +0.231 func, +0.135 shift | met |
+| insertion delay, every clock | 3.5 ns | slow: `clk_core` 3.226, `rx_clk_a` 3.053, `rx_clk_b` 2.643; fast: 1.436, 1.330, 1.145 | slow: 3.220, 3.061, 2.638; fast: 1.432, 1.337, 1.143 | slow: 2.930, 2.778, 2.468; fast: 1.298, 1.245, 1.049 | slow: 2.778, 2.637, 2.460; fast: 1.219, 1.112, 1.047 | slow: 2.779, 2.637, 2.460; fast: 1.219, 1.112, 1.047 (tree held) | met |
+| `clk_core` skew, late-arrival spread | 0.6 ns | 0.366 slow, 0.176 fast | 0.375 slow, 0.170 fast | 0.530 slow, 0.301 fast | 0.311 slow, 0.185 fast | 0.311 slow, 0.185 fast | met |
+| `clk_core` skew, worst pair with derates, less CRPR | 0.6 ns | 0.474 slow, 0.230 fast | 0.468 slow, 0.232 fast | 0.553 slow, 0.311 fast | 0.416 slow, 0.231 fast | 0.416 slow, 0.238 fast | met |
+| input lane capture spread | 0.5 ns per lane | lane A 0.191 / 0.088, lane B 0.177 / 0.097 (slow / fast) | lane A 0.191 / 0.088, lane B 0.177 / 0.097 | lane A 0.182 / 0.086, lane B 0.195 / 0.101 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | met |
+| output lane data-to-clock skew | 1.0 ns per lane | lane 0 0.464 / 0.169, lane 1 0.399 / 0.153 (slow / fast) | lane 0 0.464 / 0.169, lane 1 0.399 / 0.152 | lane 0 0.265 / 0.123, lane 1 0.257 / 0.141; valid window 6.257 and 6.290 ns at the slow corner (3.176 and 3.081 ns each side on lane 0) | lane 0 0.449 / 0.160, lane 1 0.368 / 0.131 | lane 0 0.449 / 0.160, lane 1 0.366 / 0.131 | met |
+| clock pin slew at typical | 150 ps | 129.4 ps, 0 pins over | 129.4 ps, 0 pins over | 103.1 ps, 0 pins over | 104.3 ps, 0 pins over | 104.3 ps, 0 pins over | met |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over at every corner | 0 pins over at every corner | 0 pins over at every corner (r21: one capacitance pin at 304.9 fF, fixed by the electrical ECO round) | 0 pins over at every corner | 0 pins over at every corner; every touched net at 8 loads or fewer | met |
+| idle-to-full standard-cell power | 20% | 18.08% (idle 6.655 mW, workload 36.811 mW) | 18.09% (idle 6.669 mW, workload 36.870 mW) | 17.69% (idle 6.725 mW, workload 38.017 mW), bench at 9.0 ns | 17.58% (idle 6.293 mW, workload 35.797 mW) | 17.59% (idle 6.300 mW, workload 35.811 mW), bench of 1.2 | met |
+| static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | `VDD` 0.40%, `VSS` 0.37% | `VDD` 0.39%, `VSS` 0.36% | `VDD` 0.54%, `VSS` 0.66% | `VDD` / `VSS` worst 0.66% (7.891 mV) | met |
+| DRC, LVS | no marker | no marker (1,098 `Pad.fR` markers inside the kit's pad cells are not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | no marker (DRC 3 of 3, LVS 23 of 23), router 0 between nets, antennas 0 | met |
+| routing layers | signal and clock wiring up to Metal5 | 0 segments above Metal5 (`make layers`); the sign-off's item counts the 41 bond-pad ports | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted; mask list Metal1, Via1, Metal2, Via2, Metal3 only | open (`tool:` row) |
+| coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | lines and branches 100%; mutants 26 of 30 and 16 of 20; nine planted faults of the new logic and the read credits caught | lines and branches 100%; mutants 27 of 30 and 16 of 20 (one equivalent in each); the nine planted faults of 1.1 caught on the grade's RTL | lines and branches 100%; mutants 26 of 30 and 16 of 20; the nine planted faults of 1.1 caught on its sources | lines and branches 100% / 100%; mutants 86.7% and 80.0% caught (26 of 30 and 16 of 20); the 17 planted faults not judged in the record run (disk full); the faults run alone are in `runs/r26_metal_eco.rst` | met |
+| ECO size (1.1 and 1.2) | from the patch: 1.1 at most 686 added, 0 moved, 386 removed, 27 resized, 1,647 nets rerouted; 1.2 none added, moved, removed or resized, 90 nets rerouted |  | 564 added, 0 moved, 234 removed, 1 resized, 1,297 nets rerouted |  |  | 0 added, 0 moved, 0 removed, 0 resized, 90 nets rerouted (targets 0, 0, 0, 0 and 90); 52 spare cells used | met |
 
 The flow times each corner as the sign-off does (capacitance scaled by 1.12 at the slow and 0.88 at the fast corner). On r14 its own session read the worst paths exactly as the sign-off did (`runs/r14_closure.rst`).
 
@@ -76,6 +78,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make compact-eco-handoff` | the metal-only stage on the compact part's final database, then extraction, GDS with fill and the hand-off views, in `build/compact_eco/` |
 | `make compact-eco-signoff compact-eco-own-checks compact-eco-reset-seeds` | the sign-off command with `signoff/dcc_chip_compact_eco.toml`; the compact part's own checks with the spare list marking the used cells; 48 reset seeds |
 | `make compact-eco-mask-list compact-eco-image compact-eco-repeat` | the mask list from a layer-by-layer XOR of the GDS of 1.3 and 1.4; the picture of the changed area; the whole stage a second time, compared with the first (DEF and GDS) |
+| `make compact-eco-new-paths compact-eco-pad-list` | setup and hold through the used spare cells and the worst path of each class; the pad list from the 1.4 database compared with the compact part's |
 | `make compact-eco-mask-test compact-eco-same-test` | the mask list and the layout comparison seen to fail on bad inputs made at run time |
 | `make -C flow bands_place bands_grt classes_place classes_grt` | density of each floorplan band (`flow/scripts/band_density.tcl`) and the worst setup path of each class in both modes (`flow/scripts/path_classes.tcl`) at placement and global routing; `LEVEL`, `DESIGN_FILE` and `RESULTS_DIR` as in `mk/compact.mk` |
 | `make own-checks power-ratio` | scan shift simulation, clock check (with clock pin slew), utilization, four-state reset check on the final netlist, signal layers, idle-to-full power ratio |
@@ -121,7 +124,11 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - The port-trace comparison covers the RTL over the bench's twelve runs with one seed each and one sample per cycle. The grade's `sample_phase` starts from its own random value before the first `rst_n`, which no run exercises. The bench sees a `cmd_phase` shifted by one cycle in `test=directed` alone; the trace comparison sees it in every run.
 - The grade's data sheet section was refreshed from r22 (`make datasheet` on r22's build): only the power figures moved, by 0.004 mW or less.
 - Compact part: the routing check's top-layer item is open on its `tool:` row, as for the other levels (41 bond-pad ports; 0 segments above Metal5). It has 62 spare groups, above the 45 to 50 that the row area alone suggests, because the thin north and south strips and the four channel segments each need their own to keep every row within 150 um of a group. The west segment of channel A reaches 67.2% density on the final layout, over the plan's 65% for a band, against 62.9% for the same segment of 1.1, and it routed with 0 violations; no unit was moved for it. Its register-to-register class has 0.10 ns less slack than 1.1 (+0.409 against +0.510 ns at the slow corner), and its static drop is 0.66% on `VSS` against 0.37% in 1.1.
-- The compact part's 62 spare flops hang on the clock net of the nearest gated or lane branch. None is used yet, so no metal-only change has been tried on them.
+- The compact part's 62 spare flops hang on the clock net of the nearest gated or lane branch. Revision 1.2 uses none of them, so no spare flop has been wired in a metal-only change.
+- Revision 1.2 (release 1.4): the record run of r26 failed only on the faults item, which could not copy the project for its 17 faults (`No space left on device` in `/var/tmp`); a whole sign-off run with the faults judged is still to be run. The routing check's top-layer item is open on its `tool:` row as for the compact part (41 bond-pad ports, tried again with signoff 1.6d in r26). `make signoff` of all five levels from one clean checkout, with the byte-for-byte comparison of the earlier levels' databases, and the release run of the new level were not run.
+- Revision 1.2: the spare tie nets that lie in Metal1 to Metal3 alone (10 of the 11 touched) are redrawn whole, not kept with a cut as every other released net is; they hold no layer that the masks keep. Nine cells and anchor pins are left out by name (`compact_eco/route_avoid.txt`) because released wires of other nets cover their pins; they were found by trial routings, not by a rule that the mapping applies.
+- Revision 1.2: the clear-against-event fault (`clear_loses_to_event`) is caught by the command decoder's unit test, not by the bench, which cannot see it at the pins. The ordering check of the bench's clear sweep in `test=errors` was never seen to fail.
+- Revision 1.2: the spare groups with a logic cell left reach every row within 196.8 um, not 150 um: `spare_49`, next to the command decoder, has all nine logic cells used. The spare check's own changes for used cells (no scan-net rule for their new inputs, reach reported as a figure) were not seen to fail on a bad input.
 
 ## Release notes
 
@@ -130,5 +137,7 @@ Release 1.0 (commit `e33694f`, tag `v1.0`, which was not carried with the reposi
 Release 1.2 is speed grade 111, with the figures of run r22 from commit `862a96c`; its documents are in the commits that follow. It hands over revision 1.1's function at 111.1 MHz in the package and pad ring of the 100 MHz part: the GDS and hand-off views from `make grade-handoff` in `build/grade111/handoff`, the data sheet's 111 MHz section, the integration note's section on the 111 MHz grade and the interface note's table of what differs. What changed against 1.1: `clk_core` and the forwarded clocks at 9.0 ns, `cmd_phase` changing by 8.0 ns after its edge, and the `cmd_in` window of 18 ns; registers, `ID` and behaviour at the ports are those of 1.1. The sign-off of r22 gave SIGNOFF OPEN on the routing `tool:` row alone, so release 1.2 is not signed off either. Open at release: the routing `tool:` row, the mutants that survive as in 1.1 (27 of 30 and 16 of 20 caught), and the estimates listed above.
 
 Release 1.3 is the compact part, with the figures of run r24 (the stage scripts, configuration and own checks of `bf511d1`), rebuilt byte for byte and signed off with its record by run r25 at `bf511d1`; its documents are in the commits that follow. It hands over revision 1.1's function at 100 MHz in a 2691.36 um die: the GDS and hand-off views from `make compact-handoff` in `build/compact/handoff`, the specification's and the interface note's sections on the compact outline, the integration note's section on its bond diagram, the data sheet's section on the compact part, its pad list (`doc/pad_list_compact.rst`) and the list of its 62 spare groups (`doc/spare_cells.txt`). What changed against 1.1: the die, the core, the pad coordinates (same edges, order and cells), the macro placement, the clock trees and the spare cells; registers, `ID`, clocks and every window at the pads are those of 1.1. The sign-off of r25 gave SIGNOFF OPEN on the routing `tool:` row alone, so release 1.3 is not signed off either. Open at release: the routing `tool:` row, the mutants that survive as in 1.1 (26 of 30 and 16 of 20 caught), the density of channel A's west segment, and the estimates listed above.
+
+Release 1.4 is revision 1.2 on the compact part, with the figures of run r26 (stage scripts of `6eef803`, spare check of `f3d22a6`); its documents are in the commits that follow. It hands over the GDS and hand-off views from `make compact-eco-handoff` in `build/compact_eco/handoff`, the mask list for the order (`compact_eco/reports/mask_list.txt`: Metal1, Via1, Metal2, Via2 and Metal3), the spare list with the cells used (`doc/spare_cells_1v4.txt`), the interface and integration notes' sections on revision 1.2 and the data sheet's section on it. The bond diagram and pad list are those of 1.3: `make compact-eco-pad-list` writes the pad list from the 1.4 database and finds it equal to `doc/pad_list_compact.rst` byte for byte (r26). What changed against 1.3: `ID` reads `0xDCC3`, and `CMD_ERRORS[15:8]` counts writes to read-only and unmapped addresses. The sign-off of r26 gave SIGNOFF FAIL on the faults item, which could not run for lack of disk space, with the routing `tool:` row open, so release 1.4 is not signed off. Open at release: a sign-off run with the faults judged, the routing row, the five-level `make signoff` and the release run, and the items listed above.
 
 Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 gave SIGNOFF OPEN and `signoff run --release` on the same build SIGNOFF FAIL on the one open row, so revision 1.1 is not signed off either. Open at release, each with its figure: the routing `tool:` row (the same 41 bond-pad ports), eight surviving mutants (26 of 30, 16 of 20, the read-credit adder among them), and the estimates listed above. Run r16 rebuilt its database byte for byte from `e858bad`, with the bench that runs at any core period, and signed off both revisions at that one commit: SIGNOFF OPEN on the routing row, nine of nine faults caught, and the power ratio of each revision from its own bench.

@@ -180,7 +180,13 @@ Timing: func +0.362 slow, +0.634 typical, +0.758 fast; shift +2.895 slow; hold w
 
 The faults item could not run: it copies the project into ``/var/tmp`` for each fault, and with the trial folders of this run in ``build/`` the copies ran the disk full (``[Errno 28] No space left on device``), so all 17 faults errored before any simulation. The trial folders and the copies were then removed, and the faults were run alone (``signoff run ... --only faults``, below). That partial run is no sign-off, so the verdict of r26 stays SIGNOFF FAIL until a whole run judges the faults.
 
-The run of the faults alone was started once the disk was cleared; its result is added to this record when it ends.
+The faults alone, on 6 threads into ``build/signoff/dcc_chip_compact_eco_faults`` (00:34 to 00:53)::
+
+   PASS  faults       17 of 17 items passed, 1129 s
+           note: the project is over 3 GB, so its copies lack 1546 built files of over 1 MB
+   SIGNOFF PARTIAL dcc_chip_compact_eco (not signed off): 1 passed
+
+Sixteen faults are caught by the bench and ``clear_loses_to_event`` by the decoder's unit test (``tests/README.rst``).
 
 
 Own checks

@@ -14,7 +14,7 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 **Status of the compact part (release 1.3): closed except the same tool row, not signed off until SIGNOFF PASS.** Run r24 built it in the working tree with the stage scripts, configuration and own checks of `bf511d1`, from its sources to the hand-off views, and ran the sign-off, every own check and 48 reset seeds (`runs/r24_compact.rst`). The sign-off passed 29 checks, among them slack at every corner in both modes, clocks, electrical, equiv, rtl, gatesim, crossings, the nine planted faults, mutants, power, IR drop, DRC and LVS; the routing check's top-layer item is open on its `tool:` row as for the other levels, and the record check failed because that run wrote no record (run r25 writes it). Every own check passed. The die is 7,243,419 um2, the locked goal. Run r23 was the trial through global routing, with no overflow and every band at 55% or less at placement (`runs/r23_compact_trial.rst`). Run r25, `make signoff` of all four levels with `--record` from a clean clone at `bf511d1`, rebuilt the compact part's databases byte for byte as r24 and gave SIGNOFF OPEN on the routing row alone, with the same figures; it wrote the part's record rows (`runs/r25_signoff.rst`).
 
-**Status of revision 1.2 on the compact part (release 1.4): open: the sign-off's faults item could not run, not signed off.** Run r26 made the metal-only change in the working tree with the stage scripts of `6eef803` (spare check of `f3d22a6`) on the compact part's final database, which rebuilds byte for byte as r24 and r25, then ran the sign-off with `--record`, every own check of the compact part and 48 reset seeds (`runs/r26_metal_eco.rst`). The patch of 52 gates on 52 spare cells in 11 groups was shown equivalent to revision 1.2 resynthesized before any wire was drawn (sign-off `equiv` on the patched database). No cell was added, removed, moved or resized, the sign-off's `[frozen]` check passed on ports, pins, pin order, outline, placement, base layers, the clock tree and every layer from Via3 up, and the mask list from a layer-by-layer XOR of the GDS of 1.3 and 1.4 names Metal1, Via1, Metal2, Via2 and Metal3 and nothing else. The sign-off with `--record` gave **SIGNOFF FAIL** with 29 checks passed, among them frozen (15 of 15), goals (0 cells added, removed, moved or resized, 90 nets rerouted), equiv, rtl, gatesim, slack and electrical at every corner in both modes, antenna, routing rules, DRC, LVS, IR drop, power, bench, coverage and mutants, the routing check's top-layer item open on its `tool:` row as for the other levels, and the faults item in error: its copies of the project for the 17 planted faults ran the disk full (`No space left on device`), so no fault was judged. The faults were then run alone, after the disk was cleared (`runs/r26_metal_eco.rst`). The first sign-off of r26 had failed the nets_rerouted goal (90 against 87, set from an earlier patch) and was stopped; the goal was set from the final patch. The new paths keep +2.064 ns of setup (func, slow) and +0.511 ns of hold (fast). A second build of the whole stage on the same 7 threads (`make compact-eco-repeat`) gave the same DEF (743,590 lines) and the same GDS (133,458,822 bytes, time stamps aside). Every own check passed, and 48 of 48 reset seeds. `make signoff` of all five levels from one checkout was not run.
+**Status of revision 1.2 on the compact part (release 1.4): open: the sign-off's faults item could not run, not signed off.** Run r26 made the metal-only change in the working tree with the stage scripts of `6eef803` (spare check of `f3d22a6`) on the compact part's final database, which rebuilds byte for byte as r24 and r25, then ran the sign-off with `--record`, every own check of the compact part and 48 reset seeds (`runs/r26_metal_eco.rst`). The patch of 52 gates on 52 spare cells in 11 groups was shown equivalent to revision 1.2 resynthesized before any wire was drawn (sign-off `equiv` on the patched database). No cell was added, removed, moved or resized, the sign-off's `[frozen]` check passed on ports, pins, pin order, outline, placement, base layers, the clock tree and every layer from Via3 up, and the mask list from a layer-by-layer XOR of the GDS of 1.3 and 1.4 names Metal1, Via1, Metal2, Via2 and Metal3 and nothing else. The sign-off with `--record` gave **SIGNOFF FAIL** with 29 checks passed, among them frozen (15 of 15), goals (0 cells added, removed, moved or resized, 90 nets rerouted), equiv, rtl, gatesim, slack and electrical at every corner in both modes, antenna, routing rules, DRC, LVS, IR drop, power, bench, coverage and mutants, the routing check's top-layer item open on its `tool:` row as for the other levels, and the faults item in error: its copies of the project for the 17 planted faults ran the disk full (`No space left on device`), so no fault was judged. The faults run alone after the disk was cleared (`signoff run ... --only faults`) caught 17 of 17, which is no sign-off. The first sign-off of r26 had failed the nets_rerouted goal (90 against 87, set from an earlier patch) and was stopped; the goal was set from the final patch. The new paths keep +2.064 ns of setup (func, slow) and +0.511 ns of hold (fast). A second build of the whole stage on the same 7 threads (`make compact-eco-repeat`) gave the same DEF (743,590 lines) and the same GDS (133,458,822 bytes, time stamps aside). Every own check passed, and 48 of 48 reset seeds. `make signoff` of all five levels from one checkout was not run.
 
 ## Targets
 
@@ -39,7 +39,7 @@ The figures of 1.0 and 1.1 are from run r16, `make signoff` on a clean checkout 
 | static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | `VDD` 0.40%, `VSS` 0.37% | `VDD` 0.39%, `VSS` 0.36% | `VDD` 0.54%, `VSS` 0.66% | `VDD` / `VSS` worst 0.66% (7.891 mV) | met |
 | DRC, LVS | no marker | no marker (1,098 `Pad.fR` markers inside the kit's pad cells are not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | no marker (the same 1,098 `Pad.fR` markers not counted), LVS clean, router 0, antennas 0 | no marker (DRC 3 of 3, LVS 23 of 23), router 0 between nets, antennas 0 | met |
 | routing layers | signal and clock wiring up to Metal5 | 0 segments above Metal5 (`make layers`); the sign-off's item counts the 41 bond-pad ports | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted | 0 segments above Metal5 (`make layers`); the same 41 bond-pad ports counted; mask list Metal1, Via1, Metal2, Via2, Metal3 only | open (`tool:` row) |
-| coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | lines and branches 100%; mutants 26 of 30 and 16 of 20; nine planted faults of the new logic and the read credits caught | lines and branches 100%; mutants 27 of 30 and 16 of 20 (one equivalent in each); the nine planted faults of 1.1 caught on the grade's RTL | lines and branches 100%; mutants 26 of 30 and 16 of 20; the nine planted faults of 1.1 caught on its sources | lines and branches 100% / 100%; mutants 86.7% and 80.0% caught (26 of 30 and 16 of 20); the 17 planted faults not judged in the record run (disk full); the faults run alone are in `runs/r26_metal_eco.rst` | met |
+| coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | lines and branches 100%; mutants 26 of 30 and 16 of 20; nine planted faults of the new logic and the read credits caught | lines and branches 100%; mutants 27 of 30 and 16 of 20 (one equivalent in each); the nine planted faults of 1.1 caught on the grade's RTL | lines and branches 100%; mutants 26 of 30 and 16 of 20; the nine planted faults of 1.1 caught on its sources | lines and branches 100% / 100%; mutants 86.7% and 80.0% caught (26 of 30 and 16 of 20); the 17 planted faults not judged in the record run (disk full); run alone, 17 of 17 planted faults caught | met |
 | ECO size (1.1 and 1.2) | from the patch: 1.1 at most 686 added, 0 moved, 386 removed, 27 resized, 1,647 nets rerouted; 1.2 none added, moved, removed or resized, 90 nets rerouted |  | 564 added, 0 moved, 234 removed, 1 resized, 1,297 nets rerouted |  |  | 0 added, 0 moved, 0 removed, 0 resized, 90 nets rerouted (targets 0, 0, 0, 0 and 90); 52 spare cells used | met |
 
 The flow times each corner as the sign-off does (capacitance scaled by 1.12 at the slow and 0.88 at the fast corner). On r14 its own session read the worst paths exactly as the sign-off did (`runs/r14_closure.rst`).
@@ -125,7 +125,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - The grade's data sheet section was refreshed from r22 (`make datasheet` on r22's build): only the power figures moved, by 0.004 mW or less.
 - Compact part: the routing check's top-layer item is open on its `tool:` row, as for the other levels (41 bond-pad ports; 0 segments above Metal5). It has 62 spare groups, above the 45 to 50 that the row area alone suggests, because the thin north and south strips and the four channel segments each need their own to keep every row within 150 um of a group. The west segment of channel A reaches 67.2% density on the final layout, over the plan's 65% for a band, against 62.9% for the same segment of 1.1, and it routed with 0 violations; no unit was moved for it. Its register-to-register class has 0.10 ns less slack than 1.1 (+0.409 against +0.510 ns at the slow corner), and its static drop is 0.66% on `VSS` against 0.37% in 1.1.
 - The compact part's 62 spare flops hang on the clock net of the nearest gated or lane branch. Revision 1.2 uses none of them, so no spare flop has been wired in a metal-only change.
-- Revision 1.2 (release 1.4): the record run of r26 failed only on the faults item, which could not copy the project for its 17 faults (`No space left on device` in `/var/tmp`); a whole sign-off run with the faults judged is still to be run. The routing check's top-layer item is open on its `tool:` row as for the compact part (41 bond-pad ports, tried again with signoff 1.6d in r26). `make signoff` of all five levels from one clean checkout, with the byte-for-byte comparison of the earlier levels' databases, and the release run of the new level were not run.
+- Revision 1.2 (release 1.4): the record run of r26 failed only on the faults item, which could not copy the project for its 17 faults (`No space left on device` in `/var/tmp`); run alone afterwards, the faults item passed 17 of 17, but a whole sign-off run with the faults judged is still to be run. The routing check's top-layer item is open on its `tool:` row as for the compact part (41 bond-pad ports, tried again with signoff 1.6d in r26). `make signoff` of all five levels from one clean checkout, with the byte-for-byte comparison of the earlier levels' databases, and the release run of the new level were not run.
 - Revision 1.2: the spare tie nets that lie in Metal1 to Metal3 alone (10 of the 11 touched) are redrawn whole, not kept with a cut as every other released net is; they hold no layer that the masks keep. Nine cells and anchor pins are left out by name (`compact_eco/route_avoid.txt`) because released wires of other nets cover their pins; they were found by trial routings, not by a rule that the mapping applies.
 - Revision 1.2: the clear-against-event fault (`clear_loses_to_event`) is caught by the command decoder's unit test, not by the bench, which cannot see it at the pins. The ordering check of the bench's clear sweep in `test=errors` was never seen to fail.
 - Revision 1.2: the spare groups with a logic cell left reach every row within 196.8 um, not 150 um: `spare_49`, next to the command decoder, has all nine logic cells used. The spare check's own changes for used cells (no scan-net rule for their new inputs, reach reported as a figure) were not seen to fail on a bad input.

@@ -141,10 +141,12 @@ reset-x-final:
 
 # FULL SIGN-OFF
 # Everything from the sources to the GDS and the hand-off views, the sign-off command in both modes and the
-# own checks, for revision 1.0, for the ECO of revision 1.1 on its database, for speed grade 111 and for the
-# compact part. The grade and the compact part are built beside 1.0 from the start. Once 1.0 is built, its
-# sign-off and own checks run while the ECO is built and signed off. The own checks share build folders, so
-# they run one after the other. Every step runs even after a miss; the target fails if any did. Wall time
+# own checks, for revision 1.0, for the ECO of revision 1.1 on its database, for speed grade 111, for the
+# compact part and for revision 1.2 made on the compact part as a metal-only change. The grade and the
+# compact part are built beside 1.0 from the start. Once 1.0 is built, its sign-off and own checks run while
+# the ECO is built and signed off; once the compact part is built, the mapping of revision 1.2 is checked for
+# equivalence and its metal-only stage runs beside the compact part's sign-off. The own checks share build
+# folders, so they run one after the other. Every step runs even after a miss; the target fails if any did. Wall time
 # goes to the log.
 SIGNOFF_OUT := build/signoff/dcc_chip
 SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
@@ -166,14 +168,21 @@ signoff:
 	$(MAKE) grade-own-checks THREADS=2 || status=1; \
 	wait $$compact || status=1; \
 	$(MAKE) compact-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_signoff_make.log 2>&1 & compacted=$$!; \
+	$(MAKE) compact-eco-mapping-equiv compact-eco-handoff THREADS=$(THREADS) > build/compact_eco_flow.log 2>&1 & compact_eco=$$!; \
 	$(MAKE) compact-own-checks THREADS=2 || status=1; \
+	wait $$compact_eco || status=1; \
+	$(MAKE) compact-eco-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_eco_signoff_make.log 2>&1 & compact_eco_signed=$$!; \
+	$(MAKE) compact-eco-own-checks THREADS=2 || status=1; \
 	wait $$graded || status=1; \
 	$(MAKE) grade-reset-seeds || status=1; \
 	wait $$compacted || status=1; \
 	$(MAKE) compact-reset-seeds || status=1; \
+	wait $$compact_eco_signed || status=1; \
+	$(MAKE) compact-eco-reset-seeds || status=1; \
 	wait $$eco || status=1; \
 	wait $$released || status=1; \
 	cat build/signoff.log build/own_checks.log build/eco_signoff_make.log build/grade_flow.log \
-	  build/grade_signoff_make.log build/compact_flow.log build/compact_signoff_make.log; \
+	  build/grade_signoff_make.log build/compact_flow.log build/compact_signoff_make.log \
+	  build/compact_eco_flow.log build/compact_eco_signoff_make.log; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s wall, commit $$(git rev-parse --short HEAD), status $$status"; \
 	exit $$status

@@ -280,3 +280,20 @@ compact-eco-pad-list:
 	  --scan-citation 'Compact outline, Scan chains' --command 'make pad-list-compact'"
 	cmp $(CECO_DIR)/pad_list.rst doc/pad_list_compact.rst
 	@echo "pad list of revision 1.2 equals doc/pad_list_compact.rst"
+
+# The spare check's metal-only mode seen to fail: on a copy of the changed database where a used spare has
+# lost its output net (its inputs then lie on logic nets, not on its group's low tie), and on one where a
+# spare flop drives a used spare's output net
+.PHONY: compact-eco-spares-test
+compact-eco-spares-test: $(CECO_RESULTS)/6_final.odb
+	mkdir -p $(CECO_DIR)/spares_test
+	for kind in half_wired flop_drives; do \
+	  $(CECO_ENV) ECO_DB=$(CECO_RESULTS)/6_final.odb BAD_KIND=$$kind BAD_ODB=$(CECO_DIR)/spares_test/$$kind.odb \
+	    $(CECO_OPENROAD) compact_eco/scripts/bad_spares.tcl > $(CECO_DIR)/spares_test/$$kind.make.log 2>&1 \
+	    || { tail -5 $(CECO_DIR)/spares_test/$$kind.make.log; exit 1; }; \
+	  grep '^bad input' $(CECO_DIR)/spares_test/$$kind.make.log; \
+	  ! SPARE_ECO=1 $(call SPARE_CHECK,$(CECO_DIR)/spares_test/$$kind.odb,$(CECO_RESULTS)/reports/scan_chain_order.txt) \
+	    > $(CECO_DIR)/spares_test/$$kind.log 2>&1 || { echo "spare check (metal-only mode) passed the $$kind input"; exit 1; }; \
+	  grep -q '^FAIL' $(CECO_DIR)/spares_test/$$kind.log || { echo "spare check (metal-only mode) ended without a verdict on $$kind"; exit 1; }; \
+	  grep -h '^MISS' $(CECO_DIR)/spares_test/$$kind.log | head -3; \
+	done

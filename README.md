@@ -79,7 +79,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make compact-eco-signoff compact-eco-own-checks compact-eco-reset-seeds` | the sign-off command with `signoff/dcc_chip_compact_eco.toml`; the compact part's own checks with the spare list marking the used cells; 48 reset seeds |
 | `make compact-eco-mask-list compact-eco-image compact-eco-repeat` | the mask list from a layer-by-layer XOR of the GDS of 1.3 and 1.4; the picture of the changed area; the whole stage a second time, compared with the first (DEF and GDS) |
 | `make compact-eco-new-paths compact-eco-pad-list` | setup and hold through the used spare cells and the worst path of each class; the pad list from the 1.4 database compared with the compact part's |
-| `make compact-eco-mask-test compact-eco-same-test` | the mask list and the layout comparison seen to fail on bad inputs made at run time |
+| `make compact-eco-mask-test compact-eco-same-test compact-eco-spares-test` | the mask list, the layout comparison and the spare check's metal-only mode seen to fail on bad inputs made at run time |
 | `make -C flow bands_place bands_grt classes_place classes_grt` | density of each floorplan band (`flow/scripts/band_density.tcl`) and the worst setup path of each class in both modes (`flow/scripts/path_classes.tcl`) at placement and global routing; `LEVEL`, `DESIGN_FILE` and `RESULTS_DIR` as in `mk/compact.mk` |
 | `make own-checks power-ratio` | scan shift simulation, clock check (with clock pin slew), utilization, four-state reset check on the final netlist, signal layers, idle-to-full power ratio |
 | `make pad-list datasheet RUN=...` | rewrites `doc/pad_list.rst` (the compact part's `doc/pad_list_compact.rst` with `make pad-list-compact`) from the final database and prints every figure of `doc/datasheet.rst`; for 1.1 with `DOCS_FLOW=build/eco/flow DOCS_SIGNOFF=build/signoff/dcc_chip_eco DOCS_POWER=build/eco/power`, for the grade with `DOCS_FLOW=build/grade111/flow DOCS_SIGNOFF=build/signoff/dcc_chip_111 DOCS_POWER=build/grade111/power DOCS_SDC=constraints/dcc_chip_111.func.sdc` |
@@ -128,7 +128,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - Revision 1.2 (release 1.4): the record run of r26 failed only on the faults item, which could not copy the project for its 17 faults (`No space left on device` in `/var/tmp`); run alone afterwards, the faults item passed 17 of 17, but a whole sign-off run with the faults judged is still to be run. The routing check's top-layer item is open on its `tool:` row as for the compact part (41 bond-pad ports, tried again with signoff 1.6d in r26). `make signoff` of all five levels from one clean checkout, with the byte-for-byte comparison of the earlier levels' databases, and the release run of the new level were not run.
 - Revision 1.2: the spare tie nets that lie in Metal1 to Metal3 alone (10 of the 11 touched) are redrawn whole, not kept with a cut as every other released net is; they hold no layer that the masks keep. Nine cells and anchor pins are left out by name (`compact_eco/route_avoid.txt`) because released wires of other nets cover their pins; they were found by trial routings, not by a rule that the mapping applies.
 - Revision 1.2: the clear-against-event fault (`clear_loses_to_event`) is caught by the command decoder's unit test, not by the bench, which cannot see it at the pins. The ordering check of the bench's clear sweep in `test=errors` was never seen to fail.
-- Revision 1.2: the spare groups with a logic cell left reach every row within 196.8 um, not 150 um: `spare_49`, next to the command decoder, has all nine logic cells used. The spare check's own changes for used cells (no scan-net rule for their new inputs, reach reported as a figure) were not seen to fail on a bad input.
+- Revision 1.2: the spare groups with a logic cell left reach every row within 196.8 um, not 150 um: `spare_49`, next to the command decoder, has all nine logic cells used. The spare check's metal-only mode was seen to fail on a used spare that has lost its output net and on a spare flop that drives a net (`make compact-eco-spares-test`, on r26's database); its reach is a figure there, not a bar.
 
 ## Release notes
 

@@ -127,7 +127,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - The compact part's 62 spare flops hang on the clock net of the nearest gated or lane branch. Revision 1.2 uses none of them, so no spare flop has been wired in a metal-only change.
 - Revision 1.2 (release 1.4): the record run of r26 failed only on the faults item, which could not copy the project for its 17 faults (`No space left on device` in `/var/tmp`); run alone afterwards, the faults item passed 17 of 17, but a whole sign-off run with the faults judged is still to be run. The routing check's top-layer item is open on its `tool:` row as for the compact part (41 bond-pad ports, tried again with signoff 1.6d in r26). `make signoff` of all five levels from one clean checkout, with the byte-for-byte comparison of the earlier levels' databases, and the release run of the new level were not run.
 - Revision 1.2: the spare tie nets that lie in Metal1 to Metal3 alone (10 of the 11 touched) are redrawn whole, not kept with a cut as every other released net is; they hold no layer that the masks keep. Nine cells and anchor pins are left out by name (`compact_eco/route_avoid.txt`) because released wires of other nets cover their pins; they were found by trial routings, not by a rule that the mapping applies.
-- Revision 1.2: the clear-against-event fault (`clear_loses_to_event`) is caught by the command decoder's unit test, not by the bench, which cannot see it at the pins. The ordering check of the bench's clear sweep in `test=errors` was never seen to fail.
+- Revision 1.2: the clear-against-event fault (`clear_loses_to_event`) is caught by the command decoder's unit test, not by the bench, which cannot see it at the pins. The ordering check of the bench's clear sweep in `test=errors` was seen to fail only on a bench copy that reverses the clear times, not through a planted RTL fault.
 - Revision 1.2: the spare groups with a logic cell left reach every row within 196.8 um, not 150 um: `spare_49`, next to the command decoder, has all nine logic cells used. The spare check's metal-only mode was seen to fail on a used spare that has lost its output net and on a spare flop that drives a net (`make compact-eco-spares-test`, on r26's database); its reach is a figure there, not a bar.
 
 ## Release notes

@@ -146,7 +146,8 @@ reset-x-final:
 # compact part are built beside 1.0 from the start. Once 1.0 is built, its sign-off and own checks run while
 # the ECO is built and signed off; once the compact part is built, the mapping of revision 1.2 is checked for
 # equivalence and its metal-only stage runs beside the compact part's sign-off. The own checks share build
-# folders, so they run one after the other. Every step runs even after a miss; the target fails if any did. Wall time
+# folders, so they run one after the other. The patched sources of revision 1.1, which the grade and the
+# compact part copy, are written once before their flows start side by side. Every step runs even after a miss; the target fails if any did. Wall time
 # goes to the log.
 SIGNOFF_OUT := build/signoff/dcc_chip
 SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
@@ -154,6 +155,7 @@ GRADE_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 
 signoff:
 	@start=$$(date +%s); status=0; \
+	$(MAKE) eco-src || status=1; \
 	$(MAKE) grade-handoff THREADS=$(GRADE_THREADS) > build/grade_flow.log 2>&1 & grade=$$!; \
 	$(MAKE) compact-handoff THREADS=$(GRADE_THREADS) > build/compact_flow.log 2>&1 & compact=$$!; \
 	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \

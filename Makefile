@@ -145,19 +145,31 @@ reset-x-final:
 # compact part and for revision 1.2 made on the compact part as a metal-only change. The grade and the
 # compact part are built beside 1.0 from the start. Once 1.0 is built, its sign-off and own checks run while
 # the ECO is built and signed off; once the compact part is built, the mapping of revision 1.2 is checked for
-# equivalence and its metal-only stage runs beside the compact part's sign-off. The own checks share build
+# equivalence and its metal-only stage and sign-off run beside the compact part's sign-off, in a chain of
+# their own that marks in build/ when each layout is ready for its own checks. The own checks share build
 # folders, so they run one after the other. The patched sources of revision 1.1, which the grade and the
-# compact part copy, are written once before their flows start side by side. Every step runs even after a miss; the target fails if any did. Wall time
-# goes to the log.
+# compact part copy, are written once before their flows start side by side. Every step runs even after a
+# miss; the target fails if any did. Wall time goes to the log.
 SIGNOFF_OUT := build/signoff/dcc_chip
 SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 GRADE_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
+# Revision 1.2's sign-off starts last, beside four others, and takes the most items (17 planted faults)
+CECO_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
 
 signoff:
 	@start=$$(date +%s); status=0; \
+	rm -f build/compact_flow.done build/compact_flow.failed build/compact_eco_flow.done build/compact_eco_flow.failed; \
 	$(MAKE) eco-src || status=1; \
 	$(MAKE) grade-handoff THREADS=$(GRADE_THREADS) > build/grade_flow.log 2>&1 & grade=$$!; \
-	$(MAKE) compact-handoff THREADS=$(GRADE_THREADS) > build/compact_flow.log 2>&1 & compact=$$!; \
+	( $(MAKE) compact-handoff THREADS=$(GRADE_THREADS) > build/compact_flow.log 2>&1 \
+	    || { touch build/compact_flow.failed build/compact_eco_flow.failed; exit 1; }; \
+	  touch build/compact_flow.done; chain=0; \
+	  $(MAKE) compact-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_signoff_make.log 2>&1 & compacted=$$!; \
+	  if $(MAKE) compact-eco-mapping-equiv compact-eco-handoff THREADS=$(THREADS) > build/compact_eco_flow.log 2>&1; then \
+	    touch build/compact_eco_flow.done; \
+	    $(MAKE) compact-eco-signoff THREADS=$(CECO_SIGNOFF_THREADS) > build/compact_eco_signoff_make.log 2>&1 || chain=1; \
+	  else touch build/compact_eco_flow.failed; chain=1; fi; \
+	  wait $$compacted || chain=1; exit $$chain ) & compact=$$!; \
 	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(RECORD) > build/signoff.log 2>&1 & released=$$!; \
 	$(MAKE) -k own-checks power-ratio THREADS=2 > build/own_checks.log 2>&1 & released_checks=$$!; \
@@ -168,18 +180,14 @@ signoff:
 	wait $$grade || status=1; \
 	$(MAKE) grade-signoff THREADS=$(SIGNOFF_THREADS) > build/grade_signoff_make.log 2>&1 & graded=$$!; \
 	$(MAKE) grade-own-checks THREADS=2 || status=1; \
-	wait $$compact || status=1; \
-	$(MAKE) compact-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_signoff_make.log 2>&1 & compacted=$$!; \
-	$(MAKE) compact-eco-mapping-equiv compact-eco-handoff THREADS=$(THREADS) > build/compact_eco_flow.log 2>&1 & compact_eco=$$!; \
-	$(MAKE) compact-own-checks THREADS=2 || status=1; \
-	wait $$compact_eco || status=1; \
-	$(MAKE) compact-eco-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_eco_signoff_make.log 2>&1 & compact_eco_signed=$$!; \
-	$(MAKE) compact-eco-own-checks THREADS=2 || status=1; \
+	until [ -e build/compact_flow.done ] || [ -e build/compact_flow.failed ]; do sleep 20; done; \
+	if [ -e build/compact_flow.done ]; then $(MAKE) compact-own-checks THREADS=2 || status=1; else status=1; fi; \
+	until [ -e build/compact_eco_flow.done ] || [ -e build/compact_eco_flow.failed ]; do sleep 20; done; \
+	if [ -e build/compact_eco_flow.done ]; then $(MAKE) compact-eco-own-checks THREADS=2 || status=1; else status=1; fi; \
 	wait $$graded || status=1; \
 	$(MAKE) grade-reset-seeds || status=1; \
-	wait $$compacted || status=1; \
+	wait $$compact || status=1; \
 	$(MAKE) compact-reset-seeds || status=1; \
-	wait $$compact_eco_signed || status=1; \
 	$(MAKE) compact-eco-reset-seeds || status=1; \
 	wait $$eco || status=1; \
 	wait $$released || status=1; \

@@ -216,3 +216,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - none (no global route of the released nets)
      - router 0 between nets; DRC and LVS passed; SIGNOFF FAIL dcc_chip_compact_eco
      - 0 cells added, removed, moved or resized; 52 spare cells used; 90 nets rerouted
+   * - r27
+     - clean clone of ``72cb318``, ``make signoff`` of the five levels with ``--record``; two record runs ended by the out-of-memory killer and started again by hand on the same build
+     - every level to its hand-off views, sign-off, own checks; reset seeds of the grade, the compact part and revision 1.2
+     - as r16 (1.0, 1.1), r22 (grade), r24 (compact part) and r26 (revision 1.2); verdicts in ``runs/r27_signoff.rst``
+     - as those runs
+     - 0
+     - databases byte for byte those of r16, r22, r25 and r26
+     - as those runs

@@ -62,7 +62,7 @@ Own checks
 
 Every own check of every level passed (``make signoff``'s log): the scan shift through all 16 chains of each level from the zero, random and X starts, the clock checks at both corners, utilization, the four-state reset check, 0 segments above Metal5, and power ratios of 18.08% (1.0), 18.09% (1.1), 17.69% (grade), 17.58% (compact part) and 17.59% (revision 1.2), each from its own bench at its own period, as in r16, r22, r24 and r26. The compact part's spare check passed (62 groups, the farthest row point 148.8 um from a group) with its two bad inputs failing; revision 1.2's, in its metal-only mode, found 52 cells used in 11 groups and the others tied and in no chain, with the groups left reaching every row within 196.8 um, as in r26.
 
-The 48 reset seeds of the grade ran after its sign-off; those of the compact part and of revision 1.2 follow the compact part's chain. They had not ended at this commit.
+48 of 48 reset seeds passed on the grade's bench at 9 ns, 48 of 48 on the compact part's at 10 ns and 48 of 48 on revision 1.2's at 10 ns (its bench compiled by the record run that was later ended, whose bench item had passed). ``make signoff`` ended at 07:10 with ``make signoff: 15322 s wall, commit 72cb318, status 1``: the status is that of the two record runs that the out-of-memory killer ended.
 
 Release runs
 ------------

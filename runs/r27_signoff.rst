@@ -42,7 +42,7 @@ Flows
 Sign-off
 --------
 
-Each level's sign-off ran with ``--record``. Three sign-off processes were ended by the kernel's out-of-memory killer while the five sign-offs and two release runs shared the machine's 47 GB (each sign-off's main process held 6.4 to 7.5 GB): the ECO of 1.1 at 05:12, after its routing item (``Killed``, make error 137), the release run of 1.0 at 06:04, and revision 1.2's at 06:05, while its faults item ran, after every other check had passed, ``frozen`` (15 of 15), ``goals`` (7 of 7), DRC and LVS among them. So ``make signoff`` did not sign off all five levels in one go. The two record runs were started again by hand at 06:37 on the same build, from the same clone, each into a folder of its own (``build/signoff/dcc_chip_eco_rerun`` on 4 threads, ``build/signoff/dcc_chip_compact_eco_rerun`` on 6 threads), and the release runs were started one or two at a time after them.
+Each level's sign-off ran with ``--record``. Three sign-off processes were ended by the kernel's out-of-memory killer while the five sign-offs and two release runs shared the machine's 47 GB (each sign-off's main process held 6.4 to 7.5 GB): the ECO of 1.1 at 05:12, after its routing item (``Killed``, make error 137), the release run of 1.0 at 06:04, and revision 1.2's at 06:05, while its faults item ran, after every other check had passed, ``frozen`` (15 of 15), ``goals`` (7 of 7), DRC and LVS among them. So ``make signoff`` did not sign off all five levels in one go. The two record runs were started again by hand at 06:37 on the same build, from the same clone, each into a folder of its own (``build/signoff/dcc_chip_eco_rerun`` on 4 threads, ``build/signoff/dcc_chip_compact_eco_rerun`` on 6 threads); the release runs are below.
 
 ::
 
@@ -52,8 +52,12 @@ Each level's sign-off ran with ``--record``. Three sign-off processes were ended
      not applicable: lock, frozen, rebuilt, levels, record
    SIGNOFF OPEN dcc_chip_111 (not signed off): 28 passed; open: routing;
      not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF OPEN dcc_chip_compact_eco (not signed off): 29 passed; open: routing;
+     not applicable: lock, rebuilt, levels, record
 
-The record runs of the ECO of 1.1 and of revision 1.2, started again at 06:37, had not ended at this commit.
+The last line is revision 1.2's record run started again by hand at 06:37 on 6 threads (``build/signoff/dcc_chip_compact_eco_rerun``), which ended at 08:03. Every check passed but the routing row: ``frozen`` 15 of 15, ``goals`` 7 of 7 (0 cells added, removed, moved or resized, 90 nets rerouted), ``equiv``, ``rtl``, ``gatesim``, slack 39 of 39, electrical 19 of 19, antenna, DRC, LVS, IR drop, power, bench, coverage, mutants, and ``faults`` 17 of 17 (1,333 s; the copies of a project over 3 GB lack its 425 built files of over 1 MB). Its figures are r26's: setup +0.362 ns and hold +0.055 ns, 26,359 synthesized cells, 101.4 mW.
+
+The ECO of 1.1 was ended by the out-of-memory killer a second time, at 07:44, in its started-again run (after its power item, every item before it passing), when the faults items of revision 1.2 and of the compact part's release run compiled seven copies of the bench at 3.6 to 4.4 GB each. A third run on 6 threads (``build/signoff/dcc_chip_eco_rerun2``) was started at 07:47; it had not ended at this commit.
 
 On every level that ended, the only open item is the routing check's top-layer item, on its ``tool:`` row: it counts the 41 bond-pad ports on TopMetal2, tried again with signoff 1.6d; ``make layers`` found 0 segments above Metal5 on each. The figures written to ``runs/signoff.csv`` are those already committed, row for row (``git diff`` of the clone's record is empty).
 
@@ -67,4 +71,11 @@ Every own check of every level passed (``make signoff``'s log): the scan shift t
 Release runs
 ------------
 
-``signoff run --release`` is started by hand on each level once its record run has ended, on 2 threads. The compact part's release run (06:09) and the grade's (07:01) had not ended at this commit. 1.0's, started at 05:44, was ended by the out-of-memory killer at 06:04 and is to be run again; those of 1.1 and revision 1.2 wait for their record runs.
+``signoff run --release`` was started by hand on each level once its record run had ended, on 2 threads, and none of the four started ended with a verdict:
+
+- 1.0 (05:44): ended by the out-of-memory killer at 06:04, after its placement item.
+- compact part (06:09): ended by the out-of-memory killer at 07:43, after 27 passed items and ``goals``; its routing item failed on the top-layer row, as the release bars require.
+- grade (07:01): stopped at 07:28 after its placement item, to free memory and threads for revision 1.2's release run.
+- revision 1.2 (07:29, on 4 threads, before its record run had ended; the record rows it compares with are r26's, which that run wrote again unchanged): it had not ended at this commit.
+
+The release runs of r25 on the same databases of 1.0, 1.1, the grade and the compact part gave SIGNOFF FAIL on the routing row alone, the record check passing on each.

@@ -71,11 +71,11 @@ Every own check of every level passed (``make signoff``'s log): the scan shift t
 Release runs
 ------------
 
-``signoff run --release`` was started by hand on each level once its record run had ended, on 2 threads, and none of the four started ended with a verdict:
+``signoff run --release`` was started by hand on each level once its record run had ended, on 2 threads, and none of the four that were started ended with a verdict:
 
 - 1.0 (05:44): ended by the out-of-memory killer at 06:04, after its placement item.
 - compact part (06:09): ended by the out-of-memory killer at 07:43, after 27 passed items and ``goals``; its routing item failed on the top-layer row, as the release bars require.
 - grade (07:01): stopped at 07:28 after its placement item, to free memory and threads for revision 1.2's release run.
-- revision 1.2 (07:29, on 4 threads, before its record run had ended; the record rows it compares with are r26's, which that run wrote again unchanged): it had not ended at this commit.
+- revision 1.2 (07:29, on 4 threads, before its record run had ended; the record rows it compares with are r26's, which that run wrote again unchanged): ended by the out-of-memory killer at 07:41, after 12 passed items, ``frozen`` (15 of 15) among them. It was the first process the killer took, since the release runs were started with an ``oom_score_adj`` of 300 to spare the record runs; there was no time left in the session to run it again.
 
 The release runs of r25 on the same databases of 1.0, 1.1, the grade and the compact part gave SIGNOFF FAIL on the routing row alone, the record check passing on each.

@@ -57,7 +57,16 @@ Each level's sign-off ran with ``--record``. Three sign-off processes were ended
 
 The last line is revision 1.2's record run started again by hand at 06:37 on 6 threads (``build/signoff/dcc_chip_compact_eco_rerun``), which ended at 08:03. Every check passed but the routing row: ``frozen`` 15 of 15, ``goals`` 7 of 7 (0 cells added, removed, moved or resized, 90 nets rerouted), ``equiv``, ``rtl``, ``gatesim``, slack 39 of 39, electrical 19 of 19, antenna, DRC, LVS, IR drop, power, bench, coverage, mutants, and ``faults`` 17 of 17 (1,333 s; the copies of a project over 3 GB lack its 425 built files of over 1 MB). Its figures are r26's: setup +0.362 ns and hold +0.055 ns, 26,359 synthesized cells, 101.4 mW.
 
-The ECO of 1.1 was ended by the out-of-memory killer a second time, at 07:44, in its started-again run (after its power item, every item before it passing), when the faults items of revision 1.2 and of the compact part's release run compiled seven copies of the bench at 3.6 to 4.4 GB each. A third run on 6 threads (``build/signoff/dcc_chip_eco_rerun2``) was started at 07:47; it had not ended at this commit.
+The ECO of 1.1 was ended by the out-of-memory killer a second time, at 07:44, in its started-again run (after its power item, every item before it passing), when the faults items of revision 1.2 and of the compact part's release run compiled seven copies of the bench at 3.6 to 4.4 GB each. A third run on 6 threads (``build/signoff/dcc_chip_eco_rerun2``), started at 07:47, ended at 09:00:
+
+::
+
+   SIGNOFF OPEN dcc_chip_eco (not signed off): 29 passed; open: routing;
+     not applicable: lock, rebuilt, levels, record
+
+with ``frozen`` 7 of 7, ``goals`` 7 of 7, the nine planted faults caught (604 s), DRC and LVS, and the record rows of r16.
+
+So all five levels have a sign-off of r27's build that is SIGNOFF OPEN on the routing ``tool:`` row alone, but those of 1.1 and revision 1.2 come from runs started by hand after ``make signoff`` had lost them, not from the target itself.
 
 On every level that ended, the only open item is the routing check's top-layer item, on its ``tool:`` row: it counts the 41 bond-pad ports on TopMetal2, tried again with signoff 1.6d; ``make layers`` found 0 segments above Metal5 on each. The figures written to ``runs/signoff.csv`` are those already committed, row for row (``git diff`` of the clone's record is empty).
 

@@ -219,7 +219,7 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
    * - r27
      - clean clone of ``72cb318``, ``make signoff`` of the five levels with ``--record``; two record runs ended by the out-of-memory killer and started again by hand on the same build
      - every level to its hand-off views, sign-off, own checks; reset seeds of the grade, the compact part and revision 1.2
-     - as r16 (1.0, 1.1), r22 (grade), r24 (compact part) and r26 (revision 1.2); SIGNOFF OPEN on the routing ``tool:`` row alone for 1.0, the grade, the compact part and revision 1.2 (17 of 17 faults caught); 1.1's record run ended twice by the out-of-memory killer (``runs/r27_signoff.rst``)
+     - as r16 (1.0, 1.1), r22 (grade), r24 (compact part) and r26 (revision 1.2); SIGNOFF OPEN on the routing ``tool:`` row alone for each of the five levels (revision 1.2: 17 of 17 faults caught), those of 1.1 and revision 1.2 from record runs started again by hand after the out-of-memory killer ended them (``runs/r27_signoff.rst``)
      - as those runs
      - 0
      - databases byte for byte those of r16, r22, r25 and r26

@@ -120,7 +120,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - `scan_en` is constant in both timing modes; the integration note asks the tester to stop the clocks while it changes.
 - Speed grade 111: the routing check's top-layer item is open on its `tool:` row as for 1.0 (41 bond-pad ports), so the grade is not signed off; `signoff run --release` on r22's build gave SIGNOFF FAIL on that row and on the record check, since it ran beside the sign-off that wrote the grade's record rows.
 - The grade's margins are thin in places at the slow corner: output lanes +0.081 ns after the strobe (lane 0), `clk_core` skew over derated pairs 0.553 ns against 0.6 ns, hold +0.060 ns.
-- Run r27 ran `make signoff` of the five levels from one clean clone of `72cb318` and rebuilt every database as released, but the kernel's out-of-memory killer ended two of its record runs (the ECO of 1.1 and revision 1.2) and the release run of 1.0 while five sign-offs and two release runs shared 47 GB, so the target ended with status 1; the two record runs were started again by hand on the same build, and the release runs of r27 were all ended by the killer or stopped for memory, none with a verdict (`runs/r27_signoff.rst`). `make signoff` runs five sign-offs side by side with no bound on their memory: each main process holds 6.4 to 7.8 GB, and a faults item compiles a copy of the bench (3.6 to 4.4 GB) on each thread. Run r25, the run before, signed off the four earlier levels in one go, and its release runs gave SIGNOFF FAIL on the routing row alone, the record check passing on each.
+- Run r27 ran `make signoff` of the five levels from one clean clone of `72cb318` and rebuilt every database as released, but the kernel's out-of-memory killer ended two of its record runs (the ECO of 1.1 and revision 1.2) and the release run of 1.0 while five sign-offs and two release runs shared 47 GB, so the target ended with status 1; the two record runs were started again by hand on the same build (1.1's a third time, after a second kill) and both gave SIGNOFF OPEN on the routing row alone, and the release runs of r27 were all ended by the killer or stopped for memory, none with a verdict (`runs/r27_signoff.rst`). `make signoff` runs five sign-offs side by side with no bound on their memory: each main process holds 6.4 to 7.8 GB, and a faults item compiles a copy of the bench (3.6 to 4.4 GB) on each thread. Run r25, the run before, signed off the four earlier levels in one go, and its release runs gave SIGNOFF FAIL on the routing row alone, the record check passing on each.
 - The port-trace comparison covers the RTL over the bench's twelve runs with one seed each and one sample per cycle. The grade's `sample_phase` starts from its own random value before the first `rst_n`, which no run exercises. The bench sees a `cmd_phase` shifted by one cycle in `test=directed` alone; the trace comparison sees it in every run.
 - The grade's data sheet section was refreshed from r22 (`make datasheet` on r22's build): only the power figures moved, by 0.004 mW or less.
 - Compact part: the routing check's top-layer item is open on its `tool:` row, as for the other levels (41 bond-pad ports; 0 segments above Metal5). It has 62 spare groups, above the 45 to 50 that the row area alone suggests, because the thin north and south strips and the four channel segments each need their own to keep every row within 150 um of a group. The west segment of channel A reaches 67.2% density on the final layout, over the plan's 65% for a band, against 62.9% for the same segment of 1.1, and it routed with 0 violations; no unit was moved for it. Its register-to-register class has 0.10 ns less slack than 1.1 (+0.409 against +0.510 ns at the slow corner), and its static drop is 0.66% on `VSS` against 0.37% in 1.1.

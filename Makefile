@@ -150,11 +150,20 @@ reset-x-final:
 # folders, so they run one after the other. The patched sources of revision 1.1, which the grade and the
 # compact part copy, are written once before their flows start side by side. Every step runs even after a
 # miss; the target fails if any did. Wall time goes to the log.
+# Memory bound: the four sign-offs with planted faults (1.1, the grade, the compact part, revision 1.2) take
+# one of SIGNOFF_SLOTS slots each (flow/scripts/signoff_slot.sh), and start only with SIGNOFF_MIN_FREE_GB of
+# memory available. In run r27 a sign-off's main process held 6.4 to 7.8 GB and its faults item 3.6 to 4.4 GB
+# more for each thread, and five sign-offs side by side on 47 GB were ended by the out-of-memory killer. Two
+# slots of 3 threads (THREADS=4) come to about 42 GB at most. Revision 1.0 has no faults item and starts as
+# soon as its layout is built, before the others are ready.
 SIGNOFF_OUT := build/signoff/dcc_chip
 SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 GRADE_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
-# Revision 1.2's sign-off starts last, beside four others, and takes the most items (17 planted faults)
+# Revision 1.2's sign-off is ready last and has the most planted faults (17); CECO_SIGNOFF_THREADS sets its threads
 CECO_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_MIN_FREE_GB ?= 12
+SLOT = bash flow/scripts/signoff_slot.sh $(SIGNOFF_SLOTS) $(SIGNOFF_MIN_FREE_GB)
 
 signoff:
 	@start=$$(date +%s); status=0; \
@@ -164,21 +173,21 @@ signoff:
 	( $(MAKE) compact-handoff THREADS=$(GRADE_THREADS) > build/compact_flow.log 2>&1 \
 	    || { touch build/compact_flow.failed build/compact_eco_flow.failed; exit 1; }; \
 	  touch build/compact_flow.done; chain=0; \
-	  $(MAKE) compact-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_signoff_make.log 2>&1 & compacted=$$!; \
+	  $(SLOT) compact-signoff $(MAKE) compact-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_signoff_make.log 2>&1 & compacted=$$!; \
 	  if $(MAKE) compact-eco-mapping-equiv compact-eco-handoff THREADS=$(THREADS) > build/compact_eco_flow.log 2>&1; then \
 	    touch build/compact_eco_flow.done; \
-	    $(MAKE) compact-eco-signoff THREADS=$(CECO_SIGNOFF_THREADS) > build/compact_eco_signoff_make.log 2>&1 || chain=1; \
+	    $(SLOT) compact-eco-signoff $(MAKE) compact-eco-signoff THREADS=$(CECO_SIGNOFF_THREADS) > build/compact_eco_signoff_make.log 2>&1 || chain=1; \
 	  else touch build/compact_eco_flow.failed; chain=1; fi; \
 	  wait $$compacted || chain=1; exit $$chain ) & compact=$$!; \
 	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(RECORD) > build/signoff.log 2>&1 & released=$$!; \
 	$(MAKE) -k own-checks power-ratio THREADS=2 > build/own_checks.log 2>&1 & released_checks=$$!; \
 	$(MAKE) eco-handoff THREADS=$(THREADS) || status=1; \
-	$(MAKE) eco-signoff THREADS=$(SIGNOFF_THREADS) > build/eco_signoff_make.log 2>&1 & eco=$$!; \
+	$(SLOT) eco-signoff $(MAKE) eco-signoff THREADS=$(SIGNOFF_THREADS) > build/eco_signoff_make.log 2>&1 & eco=$$!; \
 	wait $$released_checks || status=1; \
 	$(MAKE) eco-own-checks THREADS=2 || status=1; \
 	wait $$grade || status=1; \
-	$(MAKE) grade-signoff THREADS=$(SIGNOFF_THREADS) > build/grade_signoff_make.log 2>&1 & graded=$$!; \
+	$(SLOT) grade-signoff $(MAKE) grade-signoff THREADS=$(SIGNOFF_THREADS) > build/grade_signoff_make.log 2>&1 & graded=$$!; \
 	$(MAKE) grade-own-checks THREADS=2 || status=1; \
 	until [ -e build/compact_flow.done ] || [ -e build/compact_flow.failed ]; do sleep 20; done; \
 	if [ -e build/compact_flow.done ]; then $(MAKE) compact-own-checks THREADS=2 || status=1; else status=1; fi; \

@@ -88,3 +88,22 @@ Release runs
 - revision 1.2 (07:29, on 4 threads, before its record run had ended; the record rows it compares with are r26's, which that run wrote again unchanged): ended by the out-of-memory killer at 07:41, after 12 passed items, ``frozen`` (15 of 15) among them. It was the first process the killer took, since the release runs were started with an ``oom_score_adj`` of 300 to spare the record runs; there was no time left in the session to run it again.
 
 The release runs of r25 on the same databases of 1.0, 1.1, the grade and the compact part gave SIGNOFF FAIL on the routing row alone, the record check passing on each.
+
+Revision 1.2's release run, started again on r27's build
+--------------------------------------------------------
+
+Once r27's record rows were committed, ``signoff run signoff/dcc_chip_compact_eco.toml --release -j 2 --out build/signoff/dcc_chip_compact_eco_release`` was started again on r27's build (clone of ``72cb318``, databases as above) at 09:48 and ended at 11:50, beside the flows and first sign-offs of run r28 (``runs/r28_signoff.rst``), with an ``oom_score_adj`` of 1000 so that the killer would take it before them:
+
+::
+
+   FAIL  routing      5 of 6 items passed, 1392 s
+           fail top_layer: 41 nets above Metal5: clk_core on TopMetal2 at 1108.000 2586.000 um, ...
+   PASS  frozen       15 of 15 items passed, 324 s
+   PASS  drc          3 of 3 items passed, 3830 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  faults       17 of 17 items passed, 2342 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL dcc_chip_compact_eco (not signed off): 30 passed; failed: routing;
+     not applicable: lock, rebuilt, levels
+
+So the release bars fail revision 1.2 on the routing row alone, as they fail the other levels (r25): the open ``tool:`` row is a failure under ``--release``. The record check compared the run's figures with r26's rows and passed (setup +0.362 ns, hold +0.055 ns, 26,359 cells, 101.4 mW).

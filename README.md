@@ -115,7 +115,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - The scan shift simulation has no delays except 100 ps on flop outputs; the packing path gate with its test enable tied low is caught only from the X start.
 - SRAM power, total power and the supply currents in the data sheet are estimates (typical-only and timing-only views). The timer's SRAM figure is too low: the Liberty books each access on the clock edge under its enable condition, `dcc_sram_2p` drives `MEN` with `WEN` (port A) and with `REN` (port B) from one net, and the timer multiplies the pins' duties, so it books each access at the square of the enable's duty. The accesses counted in the workload's dump give 4.72 to 4.74 mW for the eight macros from the Liberty's energies, against the timer's 0.6 mW (`tests/power/sram_activity.py`, r22 and r24); the sign-off's power, supply current and static drop are low by about 4.1 mW, which the data sheet gives beside them as an estimate. The item stays open until the timer weighs the enables as one net.
 - The bench takes the `clk_core` period from `+period_ns` and passes every run at 10 and 9.0 ns. Below 10 ns three stimuli send more status requests back to back, because the one-at-a-time overflow fill stalls at exactly 9.0 ns for a reason not found, and only 10 and 9.0 ns were run (`tests/README.rst`, Core clock period). The FLUSH stress gates stand just below what the stimulus reaches (180 hits waiting and 24 short records at 10 ns), and the short-record gate was seen to fail on a weakened stimulus; the new bench checks were otherwise seen to fail only through the planted RTL faults. Two outcomes of the interface note cannot be told apart at the pins (a write that meets a hit in P1, and a waiting status record, which no packet can reach in time).
-- The release run (`signoff run --release`) failed on the routing row alone in r14, r15 and, for all four levels, r25.
+- The release run (`signoff run --release`) failed on the routing row alone in r14, r15 and, for all four levels, r25; revision 1.2's, on r27's build, failed on the routing row alone too, with 30 checks passed, its 17 faults caught and its record check passing (`runs/r27_signoff.rst`).
 - `flow/scripts/datasheet.py`, a document generator that feeds no flow stage, was changed for 1.1 to name the start of the worst recovery path.
 - `scan_en` is constant in both timing modes; the integration note asks the tester to stop the clocks while it changes.
 - Speed grade 111: the routing check's top-layer item is open on its `tool:` row as for 1.0 (41 bond-pad ports), so the grade is not signed off; `signoff run --release` on r22's build gave SIGNOFF FAIL on that row and on the record check, since it ran beside the sign-off that wrote the grade's record rows.
@@ -138,6 +138,6 @@ Release 1.2 is speed grade 111, with the figures of run r22 from commit `862a96c
 
 Release 1.3 is the compact part, with the figures of run r24 (the stage scripts, configuration and own checks of `bf511d1`), rebuilt byte for byte and signed off with its record by run r25 at `bf511d1`; its documents are in the commits that follow. It hands over revision 1.1's function at 100 MHz in a 2691.36 um die: the GDS and hand-off views from `make compact-handoff` in `build/compact/handoff`, the specification's and the interface note's sections on the compact outline, the integration note's section on its bond diagram, the data sheet's section on the compact part, its pad list (`doc/pad_list_compact.rst`) and the list of its 62 spare groups (`doc/spare_cells.txt`). What changed against 1.1: the die, the core, the pad coordinates (same edges, order and cells), the macro placement, the clock trees and the spare cells; registers, `ID`, clocks and every window at the pads are those of 1.1. The sign-off of r25 gave SIGNOFF OPEN on the routing `tool:` row alone, so release 1.3 is not signed off either. Open at release: the routing `tool:` row, the mutants that survive as in 1.1 (26 of 30 and 16 of 20 caught), the density of channel A's west segment, and the estimates listed above.
 
-Release 1.4 is revision 1.2 on the compact part, with the figures of run r26 (stage scripts of `6eef803`, spare check of `f3d22a6`); its documents are in the commits that follow. It hands over the GDS and hand-off views from `make compact-eco-handoff` in `build/compact_eco/handoff`, the mask list for the order (`compact_eco/reports/mask_list.txt`: Metal1, Via1, Metal2, Via2 and Metal3), the spare list with the cells used (`doc/spare_cells_1v4.txt`), the interface and integration notes' sections on revision 1.2 and the data sheet's section on it. The bond diagram and pad list are those of 1.3: `make compact-eco-pad-list` writes the pad list from the 1.4 database and finds it equal to `doc/pad_list_compact.rst` byte for byte (r26). What changed against 1.3: `ID` reads `0xDCC3`, and `CMD_ERRORS[15:8]` counts writes to read-only and unmapped addresses. The sign-off of r26 gave SIGNOFF FAIL on the faults item, which could not run for lack of disk space; run r27 rebuilt the layout byte for byte from a clean clone of `72cb318` and its sign-off, on the same build, gave SIGNOFF OPEN on the routing `tool:` row alone with all 17 planted faults caught and the figures of r26, so release 1.4 is not signed off either. Open at release: the routing row, the release run (`--release`), one `make signoff` that signs off all five levels in one go (`runs/r27_signoff.rst`), and the items listed above.
+Release 1.4 is revision 1.2 on the compact part, with the figures of run r26 (stage scripts of `6eef803`, spare check of `f3d22a6`); its documents are in the commits that follow. It hands over the GDS and hand-off views from `make compact-eco-handoff` in `build/compact_eco/handoff`, the mask list for the order (`compact_eco/reports/mask_list.txt`: Metal1, Via1, Metal2, Via2 and Metal3), the spare list with the cells used (`doc/spare_cells_1v4.txt`), the interface and integration notes' sections on revision 1.2 and the data sheet's section on it. The bond diagram and pad list are those of 1.3: `make compact-eco-pad-list` writes the pad list from the 1.4 database and finds it equal to `doc/pad_list_compact.rst` byte for byte (r26). What changed against 1.3: `ID` reads `0xDCC3`, and `CMD_ERRORS[15:8]` counts writes to read-only and unmapped addresses. The sign-off of r26 gave SIGNOFF FAIL on the faults item, which could not run for lack of disk space; run r27 rebuilt the layout byte for byte from a clean clone of `72cb318` and its sign-off, on the same build, gave SIGNOFF OPEN on the routing `tool:` row alone with all 17 planted faults caught and the figures of r26, so release 1.4 is not signed off either. The release run on r27's build (`--release`) gave SIGNOFF FAIL on the routing row alone, with 30 checks passed, as the release bars require while that row is open. Open at release: the routing row, one `make signoff` that signs off all five levels in one go (`runs/r27_signoff.rst`), and the items listed above.
 
 Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 gave SIGNOFF OPEN and `signoff run --release` on the same build SIGNOFF FAIL on the one open row, so revision 1.1 is not signed off either. Open at release, each with its figure: the routing `tool:` row (the same 41 bond-pad ports), eight surviving mutants (26 of 30, 16 of 20, the read-credit adder among them), and the estimates listed above. Run r16 rebuilt its database byte for byte from `e858bad`, with the bench that runs at any core period, and signed off both revisions at that one commit: SIGNOFF OPEN on the routing row, nine of nine faults caught, and the power ratio of each revision from its own bench.

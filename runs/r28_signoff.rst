@@ -3,8 +3,6 @@ Run r28: ``make signoff`` of the five levels with the sign-offs' memory bounded
 
 Run r28 is a clean clone of ``0d0bb32`` with an empty build folder, ``make signoff THREADS=4 RECORD=--record``, started at 09:50: the flows as in r27 (revision 1.0 and the ECO of 1.1 on 4 threads, the grade and the compact part on 3 threads each, revision 1.2's stage on 4), and each sign-off on 3 threads with ``--record``. ``0d0bb32`` makes the four sign-offs with planted faults (1.1, the grade, the compact part and revision 1.2) share two slots, each taken only with 12 GB of memory available (``flow/scripts/signoff_slot.sh``); revision 1.0's sign-off, which has no faults item, starts once its layout is built. Memory was logged every 30 s (``MemAvailable`` and the five largest processes).
 
-Results are added below as the run's steps end.
-
 Flows and databases
 -------------------
 
@@ -42,4 +40,64 @@ Revision 1.0's sign-off started once its hand-off views were written, at about 1
    SIGNOFF OPEN dcc_chip (not signed off): 27 passed; open: routing;
      not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The slots were taken as the layouts were ready: the compact part's sign-off at 11:30 (slot 1, 22 GB available), the ECO of 1.1 at 11:41 (slot 2, 13 GB available); the grade's waited from 11:50 and revision 1.2's from 11:57. The least memory available in the first three hours was 5.0 GB, at 11:47, while three sign-offs of this run and revision 1.2's release run on r27's build each compiled copies of the bench (``cc1plus`` at 4.3 to 4.8 GB each); nothing was killed.
+The slots were taken as the layouts were ready and as the sign-offs before them ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off (3 threads, ``--record``)
+     - slot
+     - waited
+     - ran
+     - verdict
+   * - 1.0
+     - none (no faults item)
+     - 0
+     - about 11:01 to 12:29
+     - SIGNOFF OPEN, 27 passed, open: routing
+   * - compact part
+     - 1
+     - 0 (22 GB available)
+     - 11:30 to 13:02
+     - SIGNOFF OPEN, 28 passed (faults 9 of 9), open: routing
+   * - ECO of 1.1
+     - 2
+     - 0 (13 GB available)
+     - 11:41 to 13:27
+     - SIGNOFF OPEN, 29 passed (faults 9 of 9), open: routing
+   * - grade 111
+     - 1
+     - 4,290 s
+     - 13:02 to 14:46
+     - SIGNOFF OPEN, 28 passed (faults 9 of 9), open: routing
+   * - revision 1.2
+     - 2
+     - 5,400 s
+     - from 13:27
+     - below
+
+::
+
+   SIGNOFF OPEN dcc_chip (not signed off): 27 passed; open: routing;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN dcc_chip_compact (not signed off): 28 passed; open: routing;
+     not applicable: lock, frozen, rebuilt, levels, record
+   SIGNOFF OPEN dcc_chip_eco (not signed off): 29 passed; open: routing;
+     not applicable: lock, rebuilt, levels, record
+   SIGNOFF OPEN dcc_chip_111 (not signed off): 28 passed; open: routing;
+     not applicable: lock, frozen, rebuilt, levels, record
+
+On each, the only open item is the routing check's top-layer item on its ``tool:`` row (41 bond-pad ports on TopMetal2, tried again with signoff 1.6d). The figures equal the committed rows: the clone's ``runs/signoff.csv`` has no ``git diff`` after these four record runs (setup +0.379 ns for 1.0 and 1.1, +0.176 ns for the grade at 9.0 ns, +0.360 ns for the compact part; hold +0.057, +0.057, +0.060 and +0.055 ns).
+
+The least memory available was 5.0 GB, at 11:47, while three sign-offs of this run and revision 1.2's release run on r27's build (``runs/r27_signoff.rst``) each compiled copies of the bench (``cc1plus`` at 4.3 to 4.8 GB each); next came 6.8 GB at 12:15 and 6.9 GB at 13:52. Nothing was killed: the kernel log has no out-of-memory kill after r27's.
+
+Release runs on r27's build
+---------------------------
+
+Beside this run, with an ``oom_score_adj`` of 1000 so that the kernel would end them before this run's processes, three release runs were made on r27's build (clone of ``72cb318``, whose databases equal this run's):
+
+- revision 1.2 (09:48 to 11:50, 2 threads): SIGNOFF FAIL, 30 passed, failed: routing; faults 17 of 17, record 17 of 17;
+- the ECO of 1.1 (12:30 to 13:58, 2 threads): SIGNOFF FAIL, 30 passed, failed: routing; faults 9 of 9, record 17 of 17;
+- 1.0 (13:47 to 14:37, 3 threads): SIGNOFF FAIL, 28 passed, failed: routing; record 17 of 17.
+
+Each fails on the routing row alone, which the release bars count as a failure while it is open. The grade and the compact part were given no release run beside r28; theirs are r25's, on the same databases, which failed on the routing row alone.

@@ -89,6 +89,8 @@ The slots were taken as the layouts were ready and as the sign-offs before them 
 
 On each, the only open item is the routing check's top-layer item on its ``tool:`` row (41 bond-pad ports on TopMetal2, tried again with signoff 1.6d). The figures equal the committed rows: the clone's ``runs/signoff.csv`` has no ``git diff`` after these four record runs (setup +0.379 ns for 1.0 and 1.1, +0.176 ns for the grade at 9.0 ns, +0.360 ns for the compact part; hold +0.057, +0.057, +0.060 and +0.055 ns).
 
+Revision 1.2's sign-off: at 15:00 it had passed 28 items, ``frozen`` (15 of 15), ``goals`` (7 of 7), DRC, LVS, bench, gatesim and mutants among them, and its routing and faults items were running; the reset seeds of the compact part and of revision 1.2 follow it in the recipe.
+
 The least memory available was 5.0 GB, at 11:47, while three sign-offs of this run and revision 1.2's release run on r27's build (``runs/r27_signoff.rst``) each compiled copies of the bench (``cc1plus`` at 4.3 to 4.8 GB each); next came 6.8 GB at 12:15 and 6.9 GB at 13:52. Nothing was killed: the kernel log has no out-of-memory kill after r27's.
 
 Release runs on r27's build

@@ -153,16 +153,19 @@ reset-x-final:
 # Memory bound: the four sign-offs with planted faults (1.1, the grade, the compact part, revision 1.2) take
 # one of SIGNOFF_SLOTS slots each (flow/scripts/signoff_slot.sh), and start only with SIGNOFF_MIN_FREE_GB of
 # memory available. In run r27 a sign-off's main process held 6.4 to 7.8 GB and its faults item 3.6 to 4.4 GB
-# more for each thread, and five sign-offs side by side on 47 GB were ended by the out-of-memory killer. Two
-# slots of 3 threads (THREADS=4) come to about 42 GB at most. Revision 1.0 has no faults item and starts as
-# soon as its layout is built, before the others are ready.
+# more for each thread, and five sign-offs side by side on 47 GB were ended by the out-of-memory killer. In
+# run r28, with two slots of 3 threads (THREADS=4), four sign-offs at once (three of r28, one release run
+# beside it) left at least 5.0 GB available, and the two last sign-offs waited 4,290 and 5,400 s for a slot.
+# Three slots allow the same four at once (1.0 and three others), with a higher bar to start. Revision 1.0
+# has no faults item and starts as soon as its layout is built, before the others are ready. The 48 reset
+# seeds of the grade, the compact part and revision 1.2 run as soon as each one's sign-off has ended.
 SIGNOFF_OUT := build/signoff/dcc_chip
 SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 GRADE_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 # Revision 1.2's sign-off is ready last and has the most planted faults (17); CECO_SIGNOFF_THREADS sets its threads
 CECO_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
-SIGNOFF_SLOTS ?= 2
-SIGNOFF_MIN_FREE_GB ?= 12
+SIGNOFF_SLOTS ?= 3
+SIGNOFF_MIN_FREE_GB ?= 16
 SLOT = bash flow/scripts/signoff_slot.sh $(SIGNOFF_SLOTS) $(SIGNOFF_MIN_FREE_GB)
 
 signoff:
@@ -173,10 +176,13 @@ signoff:
 	( $(MAKE) compact-handoff THREADS=$(GRADE_THREADS) > build/compact_flow.log 2>&1 \
 	    || { touch build/compact_flow.failed build/compact_eco_flow.failed; exit 1; }; \
 	  touch build/compact_flow.done; chain=0; \
-	  $(SLOT) compact-signoff $(MAKE) compact-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_signoff_make.log 2>&1 & compacted=$$!; \
+	  ( $(SLOT) compact-signoff $(MAKE) compact-signoff THREADS=$(SIGNOFF_THREADS) > build/compact_signoff_make.log 2>&1; \
+	    done_status=$$?; $(MAKE) compact-reset-seeds > build/compact_seeds.log 2>&1 || done_status=1; \
+	    exit $$done_status ) & compacted=$$!; \
 	  if $(MAKE) compact-eco-mapping-equiv compact-eco-handoff THREADS=$(THREADS) > build/compact_eco_flow.log 2>&1; then \
 	    touch build/compact_eco_flow.done; \
 	    $(SLOT) compact-eco-signoff $(MAKE) compact-eco-signoff THREADS=$(CECO_SIGNOFF_THREADS) > build/compact_eco_signoff_make.log 2>&1 || chain=1; \
+	    $(MAKE) compact-eco-reset-seeds > build/compact_eco_seeds.log 2>&1 || chain=1; \
 	  else touch build/compact_eco_flow.failed; chain=1; fi; \
 	  wait $$compacted || chain=1; exit $$chain ) & compact=$$!; \
 	$(MAKE) -C flow handoff THREADS=$(THREADS) || status=1; \
@@ -187,21 +193,21 @@ signoff:
 	wait $$released_checks || status=1; \
 	$(MAKE) eco-own-checks THREADS=2 || status=1; \
 	wait $$grade || status=1; \
-	$(SLOT) grade-signoff $(MAKE) grade-signoff THREADS=$(SIGNOFF_THREADS) > build/grade_signoff_make.log 2>&1 & graded=$$!; \
+	( $(SLOT) grade-signoff $(MAKE) grade-signoff THREADS=$(SIGNOFF_THREADS) > build/grade_signoff_make.log 2>&1; \
+	  done_status=$$?; $(MAKE) grade-reset-seeds > build/grade_seeds.log 2>&1 || done_status=1; \
+	  exit $$done_status ) & graded=$$!; \
 	$(MAKE) grade-own-checks THREADS=2 || status=1; \
 	until [ -e build/compact_flow.done ] || [ -e build/compact_flow.failed ]; do sleep 20; done; \
 	if [ -e build/compact_flow.done ]; then $(MAKE) compact-own-checks THREADS=2 || status=1; else status=1; fi; \
 	until [ -e build/compact_eco_flow.done ] || [ -e build/compact_eco_flow.failed ]; do sleep 20; done; \
 	if [ -e build/compact_eco_flow.done ]; then $(MAKE) compact-eco-own-checks THREADS=2 || status=1; else status=1; fi; \
 	wait $$graded || status=1; \
-	$(MAKE) grade-reset-seeds || status=1; \
 	wait $$compact || status=1; \
-	$(MAKE) compact-reset-seeds || status=1; \
-	$(MAKE) compact-eco-reset-seeds || status=1; \
 	wait $$eco || status=1; \
 	wait $$released || status=1; \
 	cat build/signoff.log build/own_checks.log build/eco_signoff_make.log build/grade_flow.log \
 	  build/grade_signoff_make.log build/compact_flow.log build/compact_signoff_make.log \
-	  build/compact_eco_flow.log build/compact_eco_signoff_make.log; \
+	  build/compact_eco_flow.log build/compact_eco_signoff_make.log build/grade_seeds.log build/compact_seeds.log \
+	  build/compact_eco_seeds.log; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s wall, commit $$(git rev-parse --short HEAD), status $$status"; \
 	exit $$status

@@ -60,7 +60,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | `make flow-place` | synthesis to detailed placement, floorplan check and `signoff --early`, in `build/flow/dcc_chip/` |
 | `make -C flow final gds handoff` | scan, clock trees, routing, the routed ECO, the GDS and the hand-off views |
 | `make -C flow unit_cells` | cell count of each unit from a synthesis that keeps the hierarchy |
-| `make signoff` | everything from the sources to the hand-off views, the sign-off command in both modes and the own checks, for 1.0, for the ECO of 1.1, for the grade, for the compact part and for revision 1.2 made on it as a metal-only change; the grade and the compact part are built beside 1.0 from the start, and revision 1.2's mapping check, stage and sign-off follow the compact part's flow in a chain of their own; the four sign-offs with planted faults share `SIGNOFF_SLOTS` slots (2) and start only with `SIGNOFF_MIN_FREE_GB` (12) of memory available, to bound memory (`flow/scripts/signoff_slot.sh`); prints its wall time (`RECORD=--record` renews `runs/signoff.csv`; `CECO_SIGNOFF_THREADS` sets the threads of the last sign-off) |
+| `make signoff` | everything from the sources to the hand-off views, the sign-off command in both modes and the own checks, for 1.0, for the ECO of 1.1, for the grade, for the compact part and for revision 1.2 made on it as a metal-only change; the grade and the compact part are built beside 1.0 from the start, and revision 1.2's mapping check, stage and sign-off follow the compact part's flow in a chain of their own; the four sign-offs with planted faults share `SIGNOFF_SLOTS` slots (3) and start only with `SIGNOFF_MIN_FREE_GB` (16) of memory available, to bound memory (`flow/scripts/signoff_slot.sh`), and each level's 48 reset seeds run once its sign-off has ended; prints its wall time (`RECORD=--record` renews `runs/signoff.csv`; `CECO_SIGNOFF_THREADS` sets the threads of the last sign-off) |
 | `make eco-src` | revision 1.1's sources: `eco/rtl.patch` and `eco/bench.patch` applied to a copy in `build/eco/src` |
 | `make eco-bench` | the sign-off's function checks on revision 1.1, with mutants and coverage, and the packing path unit test |
 | `make eco-handoff` | revision 1.1 from the final database of 1.0: synthesis of the copy, the netlist patch, the ECO, extraction, GDS, the picture of the changed area and the hand-off views, in `build/eco/` |

@@ -73,8 +73,8 @@ The slots were taken as the layouts were ready and as the sign-offs before them 
    * - revision 1.2
      - 2
      - 5,400 s
-     - from 13:27
-     - below
+     - 13:27 to 15:24
+     - SIGNOFF OPEN, 29 passed (faults 17 of 17), open: routing
 
 ::
 
@@ -89,7 +89,18 @@ The slots were taken as the layouts were ready and as the sign-offs before them 
 
 On each, the only open item is the routing check's top-layer item on its ``tool:`` row (41 bond-pad ports on TopMetal2, tried again with signoff 1.6d). The figures equal the committed rows: the clone's ``runs/signoff.csv`` has no ``git diff`` after these four record runs (setup +0.379 ns for 1.0 and 1.1, +0.176 ns for the grade at 9.0 ns, +0.360 ns for the compact part; hold +0.057, +0.057, +0.060 and +0.055 ns).
 
-Revision 1.2's sign-off: at 15:00 it had passed 28 items, ``frozen`` (15 of 15), ``goals`` (7 of 7), DRC, LVS, bench, gatesim and mutants among them, and its routing and faults items were running; the reset seeds of the compact part and of revision 1.2 follow it in the recipe.
+Revision 1.2's sign-off waited 5,400 s for a slot and ran from 13:27 to 15:24, its faults item from 14:49 (2,084 s):
+
+::
+
+   OPEN  routing      5 of 6 items passed, 2250 s
+   PASS  faults       17 of 17 items passed, 2084 s
+   SIGNOFF OPEN dcc_chip_compact_eco (not signed off): 29 passed; open: routing;
+     not applicable: lock, rebuilt, levels, record
+
+``frozen`` 15 of 15, ``goals`` 7 of 7 (0 cells added, removed, moved or resized, 90 nets rerouted), ``equiv``, ``rtl``, ``gatesim``, slack 39 of 39, electrical, DRC, LVS, IR drop, power, bench, coverage and mutants passed; the figures are r26's (setup +0.362 ns, hold +0.055 ns, 26,359 cells, 101.4 mW), and the clone's ``runs/signoff.csv`` has no ``git diff`` after all five record runs.
+
+``make signoff`` ended at 15:32 with ``make signoff: 20474 s wall, commit 0d0bb32, status 0``: all five levels signed off in one run, each SIGNOFF OPEN on the routing ``tool:`` row alone, with every own check passed and no process killed.
 
 The least memory available was 5.0 GB, at 11:47, while three sign-offs of this run and revision 1.2's release run on r27's build (``runs/r27_signoff.rst``) each compiled copies of the bench (``cc1plus`` at 4.3 to 4.8 GB each); next came 6.8 GB at 12:15 and 6.9 GB at 13:52. Nothing was killed: the kernel log has no out-of-memory kill after r27's.
 
@@ -103,3 +114,13 @@ Beside this run, with an ``oom_score_adj`` of 1000 so that the kernel would end 
 - 1.0 (13:47 to 14:37, 3 threads): SIGNOFF FAIL, 28 passed, failed: routing; record 17 of 17.
 
 Each fails on the routing row alone, which the release bars count as a failure while it is open. The grade and the compact part were given no release run beside r28; theirs are r25's, on the same databases, which failed on the routing row alone.
+
+Own checks
+----------
+
+Every own check passed (``make signoff``'s log, no make error): the scan shift through all 16 chains of each level from the zero, random and X starts, the clock checks at both corners, utilization, the four-state reset check, 0 segments above Metal5 and the power ratio of each level with its own bench; the compact part's spare check (62 groups within 150 um of every row, in no chain) with its two bad inputs failing; revision 1.2's spare check in its metal-only mode (52 cells used, the others tied and in no chain). 48 of 48 reset seeds passed on the grade's bench at 9 ns, 48 of 48 on the compact part's at 10 ns and 48 of 48 on revision 1.2's at 10 ns.
+
+What the run shows, and what changed after it
+---------------------------------------------
+
+With two slots, no more than two sign-offs with planted faults ran at once and no process was killed, though the release runs beside it took the least available memory to 5.0 GB. The slots made the grade's and revision 1.2's sign-offs wait 4,290 and 5,400 s, so the run took 5 h 41 min. ``059406c`` takes three slots with a 16 GB bar to start, which allows the same four sign-offs at once as were seen here (1.0's and three others), and runs each level's 48 reset seeds as soon as its sign-off has ended; that recipe was tried with stub commands only, not yet on the flows.

@@ -227,7 +227,7 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
    * - r28
      - clean clone of ``0d0bb32``, ``make signoff THREADS=4 RECORD=--record`` of the five levels, the four sign-offs with planted faults in two slots
      - every level to its hand-off views, sign-off, own checks; reset seeds of the grade, the compact part and revision 1.2
-     - as r16 (1.0, 1.1), r22 (grade), r24 (compact part) and r26 (revision 1.2); SIGNOFF OPEN on the routing ``tool:`` row alone for 1.0, 1.1, the grade and the compact part, none killed; revision 1.2's sign-off running at the time of this row (``runs/r28_signoff.rst``)
+     - as r16 (1.0, 1.1), r22 (grade), r24 (compact part) and r26 (revision 1.2); SIGNOFF OPEN on the routing ``tool:`` row alone for each of the five levels (revision 1.2: 17 of 17 faults caught), all from ``make signoff`` itself, none killed; 20,474 s, status 0 (``runs/r28_signoff.rst``)
      - as those runs
      - 0
      - databases byte for byte those of r16, r22, r25 and r26

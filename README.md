@@ -14,7 +14,7 @@ Shieldbug-DCC is the readout data concentrator of a tracker back-end board: one 
 
 **Status of the compact part (release 1.3): closed except the same tool row, not signed off until SIGNOFF PASS.** Run r24 built it in the working tree with the stage scripts, configuration and own checks of `bf511d1`, from its sources to the hand-off views, and ran the sign-off, every own check and 48 reset seeds (`runs/r24_compact.rst`). The sign-off passed 29 checks, among them slack at every corner in both modes, clocks, electrical, equiv, rtl, gatesim, crossings, the nine planted faults, mutants, power, IR drop, DRC and LVS; the routing check's top-layer item is open on its `tool:` row as for the other levels, and the record check failed because that run wrote no record (run r25 writes it). Every own check passed. The die is 7,243,419 um2, the locked goal. Run r23 was the trial through global routing, with no overflow and every band at 55% or less at placement (`runs/r23_compact_trial.rst`). Run r25, `make signoff` of all four levels with `--record` from a clean clone at `bf511d1`, rebuilt the compact part's databases byte for byte as r24 and gave SIGNOFF OPEN on the routing row alone, with the same figures; it wrote the part's record rows (`runs/r25_signoff.rst`).
 
-**Status of revision 1.2 on the compact part (release 1.4): closed except the same tool row, not signed off until SIGNOFF PASS.** Run r26 made the metal-only change in the working tree with the stage scripts of `6eef803` (spare check of `f3d22a6`) on the compact part's final database, which rebuilds byte for byte as r24 and r25, then ran the sign-off with `--record`, every own check of the compact part and 48 reset seeds (`runs/r26_metal_eco.rst`). The patch of 52 gates on 52 spare cells in 11 groups was shown equivalent to revision 1.2 resynthesized before any wire was drawn (sign-off `equiv` on the patched database). No cell was added, removed, moved or resized, the sign-off's `[frozen]` check passed on ports, pins, pin order, outline, placement, base layers, the clock tree and every layer from Via3 up, and the mask list from a layer-by-layer XOR of the GDS of 1.3 and 1.4 names Metal1, Via1, Metal2, Via2 and Metal3 and nothing else. The sign-off with `--record` gave **SIGNOFF FAIL** with 29 checks passed, among them frozen (15 of 15), goals (0 cells added, removed, moved or resized, 90 nets rerouted), equiv, rtl, gatesim, slack and electrical at every corner in both modes, antenna, routing rules, DRC, LVS, IR drop, power, bench, coverage and mutants, the routing check's top-layer item open on its `tool:` row as for the other levels, and the faults item in error: its copies of the project for the 17 planted faults ran the disk full (`No space left on device`), so no fault was judged. The faults run alone after the disk was cleared (`signoff run ... --only faults`) caught 17 of 17, which is no sign-off. The first sign-off of r26 had failed the nets_rerouted goal (90 against 87, set from an earlier patch) and was stopped; the goal was set from the final patch. The new paths keep +2.064 ns of setup (func, slow) and +0.511 ns of hold (fast). A second build of the whole stage on the same 7 threads (`make compact-eco-repeat`) gave the same DEF (743,590 lines) and the same GDS (133,458,822 bytes, time stamps aside). Every own check passed, and 48 of 48 reset seeds. Run r27, `make signoff` of the five levels from a clean clone of `72cb318`, rebuilt the stage's DEF, netlist, database and GDS byte for byte as r26 on 4 threads, and every own check passed again; its record run of revision 1.2 was ended by the kernel's out-of-memory killer in the faults item, and the record run started again by hand on the same build gave **SIGNOFF OPEN**: 29 checks passed, the faults item (17 of 17 planted faults caught) among them, and only the routing check's top-layer item is open on its `tool:` row, with the figures and record rows of r26 (`runs/r27_signoff.rst`). Run r28, `make signoff` from a clean clone of `0d0bb32` with the sign-offs' memory bounded by two slots, rebuilt the layout byte for byte again; at the time of this commit its sign-off of revision 1.2 had reached its faults item (`runs/r28_signoff.rst`).
+**Status of revision 1.2 on the compact part (release 1.4): closed except the same tool row, not signed off until SIGNOFF PASS.** Run r26 made the metal-only change in the working tree with the stage scripts of `6eef803` (spare check of `f3d22a6`) on the compact part's final database, which rebuilds byte for byte as r24 and r25, then ran the sign-off with `--record`, every own check of the compact part and 48 reset seeds (`runs/r26_metal_eco.rst`). The patch of 52 gates on 52 spare cells in 11 groups was shown equivalent to revision 1.2 resynthesized before any wire was drawn (sign-off `equiv` on the patched database). No cell was added, removed, moved or resized, the sign-off's `[frozen]` check passed on ports, pins, pin order, outline, placement, base layers, the clock tree and every layer from Via3 up, and the mask list from a layer-by-layer XOR of the GDS of 1.3 and 1.4 names Metal1, Via1, Metal2, Via2 and Metal3 and nothing else. The sign-off with `--record` gave **SIGNOFF FAIL** with 29 checks passed, among them frozen (15 of 15), goals (0 cells added, removed, moved or resized, 90 nets rerouted), equiv, rtl, gatesim, slack and electrical at every corner in both modes, antenna, routing rules, DRC, LVS, IR drop, power, bench, coverage and mutants, the routing check's top-layer item open on its `tool:` row as for the other levels, and the faults item in error: its copies of the project for the 17 planted faults ran the disk full (`No space left on device`), so no fault was judged. The faults run alone after the disk was cleared (`signoff run ... --only faults`) caught 17 of 17, which is no sign-off. The first sign-off of r26 had failed the nets_rerouted goal (90 against 87, set from an earlier patch) and was stopped; the goal was set from the final patch. The new paths keep +2.064 ns of setup (func, slow) and +0.511 ns of hold (fast). A second build of the whole stage on the same 7 threads (`make compact-eco-repeat`) gave the same DEF (743,590 lines) and the same GDS (133,458,822 bytes, time stamps aside). Every own check passed, and 48 of 48 reset seeds. Run r27, `make signoff` of the five levels from a clean clone of `72cb318`, rebuilt the stage's DEF, netlist, database and GDS byte for byte as r26 on 4 threads, and every own check passed again; its record run of revision 1.2 was ended by the kernel's out-of-memory killer in the faults item, and the record run started again by hand on the same build gave **SIGNOFF OPEN**: 29 checks passed, the faults item (17 of 17 planted faults caught) among them, and only the routing check's top-layer item is open on its `tool:` row, with the figures and record rows of r26 (`runs/r27_signoff.rst`). Run r28, `make signoff` of the five levels from a clean clone of `0d0bb32` with the sign-offs' memory bounded by two slots, rebuilt the layout byte for byte again, and its record run of revision 1.2 gave **SIGNOFF OPEN** with the 17 planted faults caught and the routing row alone open, in the same run as the four other levels (`runs/r28_signoff.rst`).
 
 ## Targets
 
@@ -120,12 +120,12 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 - `scan_en` is constant in both timing modes; the integration note asks the tester to stop the clocks while it changes.
 - Speed grade 111: the routing check's top-layer item is open on its `tool:` row as for 1.0 (41 bond-pad ports), so the grade is not signed off; `signoff run --release` on r22's build gave SIGNOFF FAIL on that row and on the record check, since it ran beside the sign-off that wrote the grade's record rows.
 - The grade's margins are thin in places at the slow corner: output lanes +0.081 ns after the strobe (lane 0), `clk_core` skew over derated pairs 0.553 ns against 0.6 ns, hold +0.060 ns.
-- Run r27's `make signoff` lost two record runs and its release runs to the kernel's out-of-memory killer (`runs/r27_signoff.rst`): five sign-offs and two release runs side by side on 47 GB, each sign-off's main process at 6.4 to 7.8 GB and each faults item compiling a copy of the bench (3.6 to 4.4 GB) on each thread. Since `0d0bb32` the four sign-offs with planted faults share two slots and start only with 12 GB available (`flow/scripts/signoff_slot.sh`). Run r28, on that commit, signed off 1.0, 1.1, the grade and the compact part in one `make signoff` with no kill (least memory available 5.0 GB), each SIGNOFF OPEN on the routing row alone; at the time of this commit its sign-off of revision 1.2 and the reset seeds of the compact part and of revision 1.2 had not ended, so no `make signoff` has yet signed off all five levels to its end (`runs/r28_signoff.rst`). The bound rests on the figures read in r27 and r28, not on a limit that the recipe measures: a sign-off that starts with 12 GB available can still grow past what is left, and the slots make the run longer than r27's side-by-side start.
+- Run r27's `make signoff` lost two record runs and its release runs to the kernel's out-of-memory killer (`runs/r27_signoff.rst`): five sign-offs and two release runs side by side on 47 GB, each sign-off's main process at 6.4 to 7.8 GB and each faults item compiling a copy of the bench (3.6 to 4.4 GB) on each thread. Since `0d0bb32` the four sign-offs with planted faults share two slots and start only with 12 GB available (`flow/scripts/signoff_slot.sh`). Run r28, on that commit, signed off all five levels in one `make signoff` to its end with no kill (least memory available 5.0 GB), each SIGNOFF OPEN on the routing row alone, in 20,474 s with status 0 (`runs/r28_signoff.rst`). Two slots made the last two sign-offs wait 4,290 and 5,400 s; since `059406c` the recipe takes three slots with a 16 GB bar and runs each level's reset seeds once its sign-off has ended, tried with stub commands only, not yet on the flows. The bound rests on the figures read in r27 and r28, not on a limit that the recipe measures: a sign-off that starts with 12 GB available can still grow past what is left, and the slots make the run longer than r27's side-by-side start.
 - The port-trace comparison covers the RTL over the bench's twelve runs with one seed each and one sample per cycle. The grade's `sample_phase` starts from its own random value before the first `rst_n`, which no run exercises. The bench sees a `cmd_phase` shifted by one cycle in `test=directed` alone; the trace comparison sees it in every run.
 - The grade's data sheet section was refreshed from r22 (`make datasheet` on r22's build): only the power figures moved, by 0.004 mW or less.
 - Compact part: the routing check's top-layer item is open on its `tool:` row, as for the other levels (41 bond-pad ports; 0 segments above Metal5). It has 62 spare groups, above the 45 to 50 that the row area alone suggests, because the thin north and south strips and the four channel segments each need their own to keep every row within 150 um of a group. The west segment of channel A reaches 67.2% density on the final layout, over the plan's 65% for a band, against 62.9% for the same segment of 1.1, and it routed with 0 violations; no unit was moved for it. Its register-to-register class has 0.10 ns less slack than 1.1 (+0.409 against +0.510 ns at the slow corner), and its static drop is 0.66% on `VSS` against 0.37% in 1.1.
 - The compact part's 62 spare flops hang on the clock net of the nearest gated or lane branch. Revision 1.2 uses none of them, so no spare flop has been wired in a metal-only change.
-- Revision 1.2 (release 1.4): the routing check's top-layer item is open on its `tool:` row as for the compact part (41 bond-pad ports, tried again with signoff 1.6d in r26 and r27). Its record run with the 17 faults judged is r27's second, started by hand on r27's build after the out-of-memory killer ended the first; r26's had failed on the faults item for lack of disk space. Run r28's, from `make signoff`, had not ended at the time of this commit.
+- Revision 1.2 (release 1.4): the routing check's top-layer item is open on its `tool:` row as for the compact part (41 bond-pad ports, tried again with signoff 1.6d in r26, r27 and r28). Its record run with the 17 faults judged is r28's, from `make signoff` (r27's second, started by hand on r27's build after the out-of-memory killer ended the first, gave the same; r26's had failed on the faults item for lack of disk space).
 - Revision 1.2: the spare tie nets that lie in Metal1 to Metal3 alone (10 of the 11 touched) are redrawn whole, not kept with a cut as every other released net is; they hold no layer that the masks keep. Nine cells and anchor pins are left out by name (`compact_eco/route_avoid.txt`) because released wires of other nets cover their pins; they were found by trial routings, not by a rule that the mapping applies.
 - Revision 1.2: the clear-against-event fault (`clear_loses_to_event`) is caught by the command decoder's unit test, not by the bench, which cannot see it at the pins. The ordering check of the bench's clear sweep in `test=errors` was seen to fail only on a bench copy that reverses the clear times, not through a planted RTL fault.
 - Revision 1.2: the spare groups with a logic cell left reach every row within 196.8 um, not 150 um: `spare_49`, next to the command decoder, has all nine logic cells used. The spare check's metal-only mode was seen to fail on a used spare that has lost its output net and on a spare flop that drives a net (`make compact-eco-spares-test`, on r26's database); its reach is a figure there, not a bar.
@@ -138,6 +138,6 @@ Release 1.2 is speed grade 111, with the figures of run r22 from commit `862a96c
 
 Release 1.3 is the compact part, with the figures of run r24 (the stage scripts, configuration and own checks of `bf511d1`), rebuilt byte for byte and signed off with its record by run r25 at `bf511d1`; its documents are in the commits that follow. It hands over revision 1.1's function at 100 MHz in a 2691.36 um die: the GDS and hand-off views from `make compact-handoff` in `build/compact/handoff`, the specification's and the interface note's sections on the compact outline, the integration note's section on its bond diagram, the data sheet's section on the compact part, its pad list (`doc/pad_list_compact.rst`) and the list of its 62 spare groups (`doc/spare_cells.txt`). What changed against 1.1: the die, the core, the pad coordinates (same edges, order and cells), the macro placement, the clock trees and the spare cells; registers, `ID`, clocks and every window at the pads are those of 1.1. The sign-off of r25 gave SIGNOFF OPEN on the routing `tool:` row alone, so release 1.3 is not signed off either. Open at release: the routing `tool:` row, the mutants that survive as in 1.1 (26 of 30 and 16 of 20 caught), the density of channel A's west segment, and the estimates listed above.
 
-Release 1.4 is revision 1.2 on the compact part, with the figures of run r26 (stage scripts of `6eef803`, spare check of `f3d22a6`); its documents are in the commits that follow. It hands over the GDS and hand-off views from `make compact-eco-handoff` in `build/compact_eco/handoff`, the mask list for the order (`compact_eco/reports/mask_list.txt`: Metal1, Via1, Metal2, Via2 and Metal3), the spare list with the cells used (`doc/spare_cells_1v4.txt`), the interface and integration notes' sections on revision 1.2 and the data sheet's section on it. The bond diagram and pad list are those of 1.3: `make compact-eco-pad-list` writes the pad list from the 1.4 database and finds it equal to `doc/pad_list_compact.rst` byte for byte (r26). What changed against 1.3: `ID` reads `0xDCC3`, and `CMD_ERRORS[15:8]` counts writes to read-only and unmapped addresses. The sign-off of r26 gave SIGNOFF FAIL on the faults item, which could not run for lack of disk space; run r27 rebuilt the layout byte for byte from a clean clone of `72cb318` and its sign-off, on the same build, gave SIGNOFF OPEN on the routing `tool:` row alone with all 17 planted faults caught and the figures of r26, so release 1.4 is not signed off either. The release run on r27's build (`--release`) gave SIGNOFF FAIL on the routing row alone, with 30 checks passed, as the release bars require while that row is open. Open at release: the routing row, the end of run r28's `make signoff` of all five levels (`runs/r28_signoff.rst`), and the items listed above.
+Release 1.4 is revision 1.2 on the compact part, with the figures of run r26 (stage scripts of `6eef803`, spare check of `f3d22a6`); its documents are in the commits that follow. It hands over the GDS and hand-off views from `make compact-eco-handoff` in `build/compact_eco/handoff`, the mask list for the order (`compact_eco/reports/mask_list.txt`: Metal1, Via1, Metal2, Via2 and Metal3), the spare list with the cells used (`doc/spare_cells_1v4.txt`), the interface and integration notes' sections on revision 1.2 and the data sheet's section on it. The bond diagram and pad list are those of 1.3: `make compact-eco-pad-list` writes the pad list from the 1.4 database and finds it equal to `doc/pad_list_compact.rst` byte for byte (r26). What changed against 1.3: `ID` reads `0xDCC3`, and `CMD_ERRORS[15:8]` counts writes to read-only and unmapped addresses. The sign-off of r26 gave SIGNOFF FAIL on the faults item, which could not run for lack of disk space; run r27 rebuilt the layout byte for byte from a clean clone of `72cb318` and its sign-off, on the same build, gave SIGNOFF OPEN on the routing `tool:` row alone with all 17 planted faults caught and the figures of r26, so release 1.4 is not signed off either. The release run on r27's build (`--release`) gave SIGNOFF FAIL on the routing row alone, with 30 checks passed, as the release bars require while that row is open. Run r28's `make signoff` from a clean clone of `0d0bb32` signed off all five levels in one go, revision 1.2 among them, each SIGNOFF OPEN on the routing row alone (`runs/r28_signoff.rst`). Open at release: the routing row and the items listed above.
 
 Release 1.1 (built from commit `b877fa7`, tag `v1.1`; its documents are in the commit that follows) hands over `dcc_chip` revision 1.1 as built by run r15: the ECO on the routed database of 1.0, with the GDS and the hand-off views from `make eco-handoff` in `build/eco/handoff`, and the data sheet, pad list, interface note and integration note at that run's figures. What changed: the register `FLUSH` at `0x0A`, which closes the open data record in the cycle after its packet is carried out, and `ID` reading `0xDCC2` (interface note, Registers; integration note, Revisions and the end-of-run flush). Pads, outline, the placement of every released cell and the clock trees are those of 1.0, and the worst setup and hold slack of each mode and corner are within 0.01 ns of 1.0. The sign-off of r15 gave SIGNOFF OPEN and `signoff run --release` on the same build SIGNOFF FAIL on the one open row, so revision 1.1 is not signed off either. Open at release, each with its figure: the routing `tool:` row (the same 41 bond-pad ports), eight surviving mutants (26 of 30, 16 of 20, the read-credit adder among them), and the estimates listed above. Run r16 rebuilt its database byte for byte from `e858bad`, with the bench that runs at any core period, and signed off both revisions at that one commit: SIGNOFF OPEN on the routing row, nine of nine faults caught, and the power ratio of each revision from its own bench.

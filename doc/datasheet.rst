@@ -1174,7 +1174,7 @@ The timer's SRAM figure in the power table is too low, because it books each acc
 Revision 1.2 on the compact part
 --------------------------------
 
-Release 1.4 is revision 1.2 made on the compact part's layout in Metal1 to Metal3 alone (interface note, Revision 1.2). Its die, pads, clock trees, supplies and every cell are those of the compact part, so the compact part's section above holds for it, with the figures below from run r26 in place of r24's where they differ. Every figure comes from the sign-off run of r26 on the final database built by ``make compact-eco-handoff``, from its own checks, or from ``make compact-eco-new-paths``. Run r27, ``make signoff`` from a clean clone, rebuilt that database byte for byte, and its sign-off of revision 1.2 read the same figures.
+Release 1.4 is revision 1.2 made on the compact part's layout in Metal1 to Metal3 alone (interface note, Revision 1.2). Its die, pads, clock trees, supplies and every cell are those of the compact part, so the compact part's section above holds for it, with the figures below from run r26 in place of r24's where they differ. Every figure comes from the sign-off run of r26 on the final database built by ``make compact-eco-handoff``, from its own checks, or from ``make compact-eco-new-paths``. Runs r27 and r28, ``make signoff`` from clean clones, rebuilt that database byte for byte, and their sign-offs of revision 1.2 read the same figures.
 
 .. list-table::
    :header-rows: 1

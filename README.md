@@ -50,7 +50,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 ## Test command
 
-`make ci` is the test command that `.ci/run` calls. It runs the model's tests, the four unit tests, `signoff run --only lock,design,bench,mutants,coverage` for both revisions side by side (`signoff/dcc_chip.toml` and, on the patched copy, `signoff/dcc_chip_eco.toml` with the packing path unit test), then revision 1.2's bench (`signoff/dcc_chip_compact_eco.toml --only lock,design,bench`) and the exhaustive check of its gate-level patch with its two bad cases (`make compact-eco-patch-logic`), the bench runs of both revisions again with `clk_core` at 9.0 ns (`make bench-period`), the flow through placement of 1.0, of the grade and of the compact part side by side, each with its floorplan and scan plan check (outline and starting utilization of its level included) and `signoff run --early` on its placed database, the compact part's scan stage with the spare cell check and its two bad inputs, the four-state reset check, and the grade's port-trace comparison with its two bad inputs (`make grade-traces`). On a clean clone of `8c71988`, with empty HOME and the compact part's placement, scan stage and spare check added beside those of 1.0 and the grade (each on a third of the 8 threads), it passed in 2,228 s while run r25's flows and sign-offs shared the machine; on `2a9463b` it passed in 2,687 s beside run r24's flow. On `e858bad`, before the grade, it took 1,889 s on a quiet machine. On `28ca442`, with revision 1.2's bench and the patch check added, it passed in 2,364 s while run r26's stage shared the machine; later commits change `flow/scripts/check_spares.tcl` (its CI use, on the scan stage's database, was run again and passed with both bad inputs failing), the rules of the metal-only stage and documents. On a clean clone of `500ba73` it passed in 2,593 s beside the first start of run r27's flows; the commits after it change the `make signoff` recipe, which CI does not run, and documents. All are above the 20 minutes aimed at, most of it in the two mutant runs.
+`make ci` is the test command that `.ci/run` calls. It runs the model's tests, the four unit tests, `signoff run --only lock,design,bench,mutants,coverage` for both revisions side by side (`signoff/dcc_chip.toml` and, on the patched copy, `signoff/dcc_chip_eco.toml` with the packing path unit test), then revision 1.2's bench (`signoff/dcc_chip_compact_eco.toml --only lock,design,bench`) and the exhaustive check of its gate-level patch with its two bad cases (`make compact-eco-patch-logic`), the bench runs of both revisions again with `clk_core` at 9.0 ns (`make bench-period`), the flow through placement of 1.0, of the grade and of the compact part side by side, each with its floorplan and scan plan check (outline and starting utilization of its level included) and `signoff run --early` on its placed database, the compact part's scan stage with the spare cell check and its two bad inputs, the four-state reset check, and the grade's port-trace comparison with its two bad inputs (`make grade-traces`). On a clean clone of `8c71988`, with empty HOME and the compact part's placement, scan stage and spare check added beside those of 1.0 and the grade (each on a third of the 8 threads), it passed in 2,228 s while run r25's flows and sign-offs shared the machine; on `2a9463b` it passed in 2,687 s beside run r24's flow. On `e858bad`, before the grade, it took 1,889 s on a quiet machine. On `28ca442`, with revision 1.2's bench and the patch check added, it passed in 2,364 s while run r26's stage shared the machine; later commits change `flow/scripts/check_spares.tcl` (its CI use, on the scan stage's database, was run again and passed with both bad inputs failing), the rules of the metal-only stage and documents. On a clean clone of `500ba73` it passed in 2,593 s beside the first start of run r27's flows, and on a clean clone of `18dc97b`, with empty HOME, in 2,855 s beside run r28's last sign-offs; the commits after `18dc97b` change the `make signoff` recipe, which CI does not run, and documents. All are above the 20 minutes aimed at, most of it in the two mutant runs.
 
 | target | what it does |
 |---|---|

@@ -199,7 +199,7 @@ The hits of one link leave in the order in which they arrived. The order between
 Link FIFOs
 ----------
 
-Each link has a FIFO of 512 hit words. A hit that finds its link's FIFO full is dropped and counted in the link's drop count. Two links share one SRAM write port by taking alternate lane clock cycles, and two links share one read port by taking alternate core cycles whenever both hold words, so neither link of a pair can starve the other. The link mask (``LINK_MASK``) discards a link's hits before its FIFO, without a count; its line errors are still counted.
+Each link has a FIFO of 512 hit words (256 in revision 1.3). A hit that finds its link's FIFO full is dropped and counted in the link's drop count. Two links share one SRAM write port by taking alternate lane clock cycles, and two links share one read port by taking alternate core cycles whenever both hold words, so neither link of a pair can starve the other. The link mask (``LINK_MASK``) discards a link's hits before its FIFO, without a count; its line errors are still counted.
 
 Output stream
 -------------
@@ -258,7 +258,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``ID``
      - read
      - ``0xDCC2``
-     - device identifier, ``0xDCC1`` in revision 1.0 and ``0xDCC3`` in revision 1.2
+     - device identifier, ``0xDCC1`` in revision 1.0, ``0xDCC3`` in revision 1.2 and ``0xDCC4`` in revision 1.3
    * - ``0x01``
      - ``CONTROL``
      - read, write
@@ -298,7 +298,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``HIGH_WATER``
      - read, write clears
      - ``0x0000``
-     - highest fill of any link FIFO seen by the read side, 0 to 512
+     - highest fill of any link FIFO seen by the read side, 0 to 512 (0 to 256 in revision 1.3)
    * - ``0x09``
      - ``ALIGNED``
      - read
@@ -421,6 +421,37 @@ The board's register driver thus learns of a write to a wrong address, which no 
      - ``0xDCC3``
 
 Software tells the revisions apart by ``ID``. The 111 MHz grade and the compact part of revision 1.1 read the same ``ID`` as the full-size 1.1 part and behave alike at the registers. Where the board must know which of them it holds, it does so from its own assembly data, since no register differs.
+
+Revision 1.3
+------------
+
+Revision 1.3 is revision 1.2 with link FIFOs of 256 hit words, for the shallow part (release 1.5) that serves the outer tracker layers. Two changes are seen at the registers.
+
+- A hit that finds its link's FIFO holding 256 words is dropped and counted in the link's drop count. A FIFO takes its 256th word without a drop.
+- ``HIGH_WATER`` reads 0 to 256 in the same field, and reads 256 once any link FIFO has been full.
+
+``ID`` reads ``0xDCC4``. Every other register, field, window, the status record with its wrap, ``FLUSH``, the misaddressed-write count in ``CMD_ERRORS[15:8]``, the read-credit rule, the resets and their minimum lengths are those of revision 1.2. The record interval is 18 core cycles with records waiting, as before, so the mean rate that the part sustains is unchanged and only a burst longer than 256 hits on one link is cut shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - part
+     - revision
+     - ``ID``
+     - link FIFO depth
+   * - 1.0 to 1.4
+     - as above
+     - 1.0 to 1.2
+     - ``0xDCC1`` to ``0xDCC3``
+     - 512 words
+   * - 1.5
+     - shallow
+     - 1.3
+     - ``0xDCC4``
+     - 256 words
+
+Software tells the depth from ``ID``: ``0xDCC4`` and later values read 256 words, earlier ones 512.
 
 Resets
 ------

@@ -13,10 +13,84 @@ include mk/grade111.mk
 include mk/compact.mk
 include mk/compact_eco.mk
 
-.PHONY: ci test model-test unit bench functions flow-place places reset-x vectors signoff own-checks scan-shift clock-check \
+.PHONY: ci test model-test unit bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
   utilization reset-x-final layers power-ratio bench-period
 
-ci: test functions bench-period places reset-x grade-traces
+# CI
+# Every level's function, placement and early sign-off, as steps side by side. Mutants and coverage run on
+# the newest sources only; each other revision runs its bench. Each step writes its log and wall time to
+# build/ci, every step runs even after a miss, and the target fails if any did. CI_JOBS steps run at once,
+# in the order listed, with the threads given to each, so a run repeats on a machine of 15 cores.
+CI_JOBS ?= 8
+CI_DIR := build/ci
+CI_STEPS := ci-newest ci-synth-1v0 ci-place-111 ci-place-compact ci-traces ci-bench-1v1 ci-bench-1v0 \
+  ci-period-1v0 ci-test ci-early-1v1 ci-early-1v2 ci-place-1v0 ci-reset-x
+
+define ci_step
+	@mkdir -p $(CI_DIR); start=$$(date +%s); status=0; \
+	{ $(2); } > $(CI_DIR)/$(1).log 2>&1 || status=1; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, status $$status" | tee -a $(CI_DIR)/times.txt; exit $$status
+endef
+
+ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory ci-sources || status=1; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(CI_STEPS) || status=1; \
+	for step in $(CI_STEPS); do echo "== $$step"; cat $(CI_DIR)/$$step.log; done; \
+	echo "== step times"; cat $(CI_DIR)/times.txt; \
+	echo "ci: $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
+
+.PHONY: ci-sources $(CI_STEPS)
+ci-sources: eco-src grade-src compact-src compact-eco-src
+
+# Function of the newest sources: bench, mutants and coverage
+ci-newest:
+	$(call ci_step,$@,signoff run $(CECO_CONFIG) -j 6 --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/ci_function_compact_eco)
+
+ci-bench-1v0:
+	$(call ci_step,$@,signoff run $(SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out build/signoff/ci_function)
+
+ci-bench-1v1:
+	$(call ci_step,$@,signoff run $(ECO_CONFIG) -j 2 --only lock,design,bench --out build/signoff/ci_function_eco \
+	  && bash $(ECO_SRC)/tests/unit/run_pack_path.sh)
+
+# Revision 1.0's bench at the grade's period. Revision 1.1's runs at that period are the reference side of the
+# grade's port traces, each of which must pass.
+ci-period-1v0:
+	$(call ci_step,$@,$(MAKE) bench-period BENCH_PERIOD_REVISIONS=1v0 THREADS=2)
+
+ci-traces:
+	$(call ci_step,$@,$(MAKE) grade-traces)
+
+ci-test:
+	$(call ci_step,$@,$(MAKE) test compact-eco-patch-logic)
+
+# Placement with the floorplan check, the scan stage where the level has spares, and signoff --early on the
+# placed database
+ci-synth-1v0:
+	$(call ci_step,$@,$(MAKE) -C flow synth THREADS=1)
+
+ci-place-1v0: ci-synth-1v0
+	$(call ci_step,$@,$(MAKE) flow-place THREADS=3)
+
+ci-place-111:
+	$(call ci_step,$@,$(MAKE) grade-flow-ci THREADS=3)
+
+ci-place-compact:
+	$(call ci_step,$@,$(MAKE) compact-flow-ci THREADS=3)
+
+# Levels made by ECO on a released database: signoff --early on their synthesized netlists
+ci-early-1v1:
+	$(call ci_step,$@,$(MAKE) $(ECO_RESULTS)/1_synth.v && signoff run $(ECO_CONFIG) --early $(ECO_RESULTS)/1_synth.v \
+	  --out build/signoff/dcc_chip_eco.early -j 1)
+
+ci-early-1v2:
+	$(call ci_step,$@,$(MAKE) compact-eco-synth THREADS=1 && signoff run $(CECO_CONFIG) --early $(CECO_DIR)/synth/1_synth.v \
+	  --out build/signoff/dcc_chip_compact_eco.early -j 1)
+
+ci-reset-x: ci-synth-1v0
+	$(call ci_step,$@,DESIGN=$(DESIGN_FILE) bash tests/xcheck/run_reset_x.sh)
 
 test: model-test unit
 
@@ -37,51 +111,30 @@ vectors:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
-# The function checks of revisions 1.0 and 1.1 side by side, each on half the threads, then revision 1.2's
-# bench and the check of its gate-level patch
-functions:
-	@status=0; \
-	$(MAKE) bench THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/functions_1v0.log 2>&1 & released=$$!; \
-	$(MAKE) eco-bench THREADS=$$(( ($(THREADS) + 1) / 2 )) > build/functions_1v1.log 2>&1 || status=1; \
-	wait $$released || status=1; \
-	$(MAKE) compact-eco-bench compact-eco-patch-logic THREADS=$(THREADS) > build/functions_1v2.log 2>&1 || status=1; \
-	cat build/functions_1v0.log build/functions_1v1.log build/functions_1v2.log; \
-	exit $$status
-
 # Both revisions' bench runs at another core period, each from a copy of its configuration and design file
 # whose clk_core period is BENCH_PERIOD. Runs only: the mutants stay at the design file's period.
 BENCH_PERIOD ?= 9.0
 PERIOD_DIR := build/bench_period
 
+BENCH_PERIOD_REVISIONS ?= 1v0 1v1
+
 bench-period: eco-src
-	@status=0; \
-	for revision in 1v0 1v1; do \
-	  config=signoff/dcc_chip.toml; [[ $$revision == 1v1 ]] && config=$(ECO_CONFIG); \
+	@status=0; jobs=(); \
+	for revision in $(BENCH_PERIOD_REVISIONS); do \
+	  config=signoff/dcc_chip.toml; out=ci_bench_period; \
+	  [[ $$revision == 1v1 ]] && { config=$(ECO_CONFIG); out=ci_bench_period_eco; }; \
 	  $(PYTHON) tests/bench/period_config.py $$config $(BENCH_PERIOD) $(PERIOD_DIR)/$$revision || exit 1; \
+	  signoff run $(PERIOD_DIR)/$$revision/bench.toml -j $(THREADS) --only design,bench --out build/signoff/$$out \
+	    > build/bench_period_$$revision.log 2>&1 & jobs+=($$!); \
 	done; \
-	signoff run $(PERIOD_DIR)/1v0/bench.toml -j $$(( ($(THREADS) + 1) / 2 )) --only design,bench \
-	  --out build/signoff/ci_bench_period > build/bench_period_1v0.log 2>&1 & released=$$!; \
-	signoff run $(PERIOD_DIR)/1v1/bench.toml -j $$(( ($(THREADS) + 1) / 2 )) --only design,bench \
-	  --out build/signoff/ci_bench_period_eco > build/bench_period_1v1.log 2>&1 || status=1; \
-	wait $$released || status=1; \
-	cat build/bench_period_1v0.log build/bench_period_1v1.log; \
+	for job in $${jobs[@]}; do wait $$job || status=1; done; \
+	for revision in $(BENCH_PERIOD_REVISIONS); do cat build/bench_period_$$revision.log; done; \
 	exit $$status
 
 # FLOW THROUGH PLACEMENT
 # Detailed placement, the floorplan check and signoff --early on the placed database.
 flow-place:
 	$(MAKE) -C flow ci THREADS=$(THREADS)
-
-# Revision 1.0, the speed grade and the compact part side by side, each on a third of the threads
-places:
-	@status=0; \
-	$(MAKE) flow-place THREADS=$$(( ($(THREADS) + 2) / 3 )) > build/place_1v0.log 2>&1 & released=$$!; \
-	$(MAKE) compact-flow-ci THREADS=$$(( ($(THREADS) + 2) / 3 )) > build/place_compact.log 2>&1 & compact=$$!; \
-	$(MAKE) grade-flow-ci THREADS=$$(( ($(THREADS) + 2) / 3 )) > build/place_111.log 2>&1 || status=1; \
-	wait $$released || status=1; \
-	wait $$compact || status=1; \
-	cat build/place_1v0.log build/place_111.log build/place_compact.log; \
-	exit $$status
 
 # FOUR-STATE RESET CHECK
 # Icarus on the synthesized netlist: no output is unknown after rst_n. Clocks from DESIGN_FILE.

@@ -53,18 +53,19 @@ grade-own-checks:
 # PORT TRACES
 # The grade's RTL against that of revision 1.1, both at the grade's period, over every bench run: the timing
 # patch must leave every output port equal in every cycle. The bad inputs must each be seen to differ on the
-# port that they delay by a cycle. The three comparisons run side by side.
+# port that they delay by a cycle. They run side by side once the comparison has ended, on 1.1's bench build
+# and runs from it.
 .PHONY: grade-traces
 grade-traces: grade-src
 	@status=0; \
 	TRACE_BUILD_JOBS=2 TRACE_RUN_JOBS=4 bash tests/trace/compare_traces.sh eco/design.json $(GRADE_DESIGN) \
-	  build/trace > build/trace.log 2>&1 & equal=$$!; \
-	( missed=0; for bad in late_port late_cmd_phase; do \
-	  TRACE_BUILD_JOBS=2 TRACE_RUN_JOBS=4 bash tests/trace/compare_traces.sh --bad-input tests/cases/trace/$$bad.patch \
-	    eco/design.json $(GRADE_DESIGN) build/trace_$$bad > build/trace_$$bad.log 2>&1 || missed=1; \
-	done; exit $$missed ) & bad=$$!; \
-	wait $$equal || status=1; \
-	wait $$bad || status=1; \
+	  build/trace > build/trace.log 2>&1 || status=1; \
+	jobs=(); for bad in late_port late_cmd_phase; do \
+	  TRACE_BUILD_JOBS=2 TRACE_RUN_JOBS=2 bash tests/trace/compare_traces.sh --bad-input tests/cases/trace/$$bad.patch \
+	    --reference-from build/trace/reference eco/design.json $(GRADE_DESIGN) build/trace_$$bad \
+	    > build/trace_$$bad.log 2>&1 & jobs+=($$!); \
+	done; \
+	for job in $${jobs[@]}; do wait $$job || status=1; done; \
 	cat build/trace.log build/trace_late_port.log build/trace_late_cmd_phase.log; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: compare_traces.sh [--bad-input PATCH] REFERENCE_DESIGN CANDIDATE_DESIGN [BUILD_DIR]
+# Usage: compare_traces.sh [--bad-input PATCH] [--reference-from FOLDER] REFERENCE_DESIGN CANDIDATE_DESIGN [BUILD_DIR]
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -12,12 +12,16 @@ run_timeout=${TRACE_RUN_TIMEOUT:-120}
 build_timeout=${TRACE_BUILD_TIMEOUT:-1800}
 
 bad_input=""
-if [[ ${1:-} == --bad-input ]]; then
-  bad_input=${2:-}
+reference_from=""
+while [[ ${1:-} == --bad-input || ${1:-} == --reference-from ]]; do
+  case $1 in
+    --bad-input) bad_input=${2:-} ;;
+    --reference-from) reference_from=${2:-} ;;
+  esac
   shift 2
-fi
+done
 if [[ $# -lt 2 || $# -gt 3 ]]; then
-  echo "usage: $0 [--bad-input PATCH] REFERENCE_DESIGN CANDIDATE_DESIGN [BUILD_DIR]"
+  echo "usage: $0 [--bad-input PATCH] [--reference-from FOLDER] REFERENCE_DESIGN CANDIDATE_DESIGN [BUILD_DIR]"
   echo "traces: 0 passed, 1 failed"
   exit 1
 fi
@@ -71,6 +75,25 @@ done
 period=$(cat "$build/candidate/period.txt")
 echo "reference $reference_design, candidate $candidate_design, clk_core at $period ns"
 
+# REFERENCE FROM AN EARLIER COMPARISON
+# Its plan must equal this one, and its bench must have been built and run.
+sides=(reference candidate)
+if [[ -n $reference_from ]]; then
+  reference_from=$(realpath -m "$reference_from")
+  for file in sources.txt includes.txt top.txt period.txt runs.txt; do
+    cmp -s "$build/reference/$file" "$reference_from/$file" || give_up "$reference_from/$file differs from this plan's"
+  done
+  [[ -x $reference_from/obj/bench ]] || give_up "$reference_from has no built bench"
+  while IFS=$'\t' read -r name plusargs; do
+    [[ -f $reference_from/runs/$name.rc && -f $reference_from/runs/$name.log ]] \
+      || give_up "$reference_from has no run $name"
+  done < "$build/candidate/runs.txt"
+  rm -rf "$build/reference"
+  ln -s "$reference_from" "$build/reference"
+  sides=(candidate)
+  echo "reference bench and runs taken from $reference_from"
+fi
+
 # BENCH BUILDS
 # The sign-off tool's command lines, with the cell models and the port trace of this folder in place of its own.
 build_bench() {
@@ -94,11 +117,14 @@ build_bench() {
 }
 
 start=$SECONDS
-build_bench reference & reference_job=$!
-build_bench candidate & candidate_job=$!
+declare -A build_jobs_by_side
+for side in "${sides[@]}"; do
+  build_bench $side & build_jobs_by_side[$side]=$!
+done
 failed_builds=()
-wait $reference_job || failed_builds+=(reference)
-wait $candidate_job || failed_builds+=(candidate)
+for side in "${sides[@]}"; do
+  wait ${build_jobs_by_side[$side]} || failed_builds+=($side)
+done
 for side in "${failed_builds[@]}"; do
   echo "$side build failed, logs in $build/$side:"
   tail -n 15 "$build/$side/build.log" "$build/$side/compile.log" 2>/dev/null
@@ -118,11 +144,11 @@ run_bench() {
   echo $status > "$folder/runs/$name.rc"
 }
 
-for side in reference candidate; do
+for side in "${sides[@]}"; do
   mkdir -p "$build/$side/runs"
 done
 while IFS=$'\t' read -r name plusargs; do
-  for side in reference candidate; do
+  for side in "${sides[@]}"; do
     while [[ $(jobs -rp | wc -l) -ge $run_jobs ]]; do
       wait -n
     done

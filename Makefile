@@ -13,7 +13,7 @@ include mk/grade111.mk
 include mk/compact.mk
 include mk/compact_eco.mk
 
-.PHONY: ci test model-test unit bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
+.PHONY: ci test model-test unit docs-compare bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
   utilization reset-x-final layers power-ratio bench-period
 
 # CI
@@ -26,10 +26,11 @@ CI_DIR := build/ci
 CI_STEPS := ci-newest ci-synth-1v0 ci-place-111 ci-place-compact ci-traces ci-bench-1v1 ci-bench-1v0 \
   ci-period-1v0 ci-test ci-early-1v1 ci-early-1v2 ci-place-1v0 ci-reset-x
 
+# Each step runs CI_COMMAND, set for its target
 define ci_step
 	@mkdir -p $(CI_DIR); start=$$(date +%s); status=0; \
-	{ $(2); } > $(CI_DIR)/$(1).log 2>&1 || status=1; \
-	echo "$(1): $$(( $$(date +%s) - start )) s, status $$status" | tee -a $(CI_DIR)/times.txt; exit $$status
+	{ $(CI_COMMAND); } > $(CI_DIR)/$@.log 2>&1 || status=1; \
+	echo "$@: $$(( $$(date +%s) - start )) s, status $$status" | tee -a $(CI_DIR)/times.txt; exit $$status
 endef
 
 ci:
@@ -44,55 +45,47 @@ ci:
 ci-sources: eco-src grade-src compact-src compact-eco-src
 
 # Function of the newest sources: bench, mutants and coverage
-ci-newest:
-	$(call ci_step,$@,signoff run $(CECO_CONFIG) -j 6 --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/ci_function_compact_eco)
+ci-newest: CI_COMMAND = signoff run $(CECO_CONFIG) -j 6 --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci_function_compact_eco
 
-ci-bench-1v0:
-	$(call ci_step,$@,signoff run $(SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out build/signoff/ci_function)
+ci-bench-1v0: CI_COMMAND = signoff run $(SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out build/signoff/ci_function
 
-ci-bench-1v1:
-	$(call ci_step,$@,signoff run $(ECO_CONFIG) -j 2 --only lock,design,bench --out build/signoff/ci_function_eco \
-	  && bash $(ECO_SRC)/tests/unit/run_pack_path.sh)
+ci-bench-1v1: CI_COMMAND = signoff run $(ECO_CONFIG) -j 2 --only lock,design,bench --out build/signoff/ci_function_eco \
+  && bash $(ECO_SRC)/tests/unit/run_pack_path.sh
 
 # Revision 1.0's bench at the grade's period. Revision 1.1's runs at that period are the reference side of the
 # grade's port traces, each of which must pass.
-ci-period-1v0:
-	$(call ci_step,$@,$(MAKE) bench-period BENCH_PERIOD_REVISIONS=1v0 THREADS=2)
+ci-period-1v0: CI_COMMAND = $(MAKE) bench-period BENCH_PERIOD_REVISIONS=1v0 THREADS=2
 
-ci-traces:
-	$(call ci_step,$@,$(MAKE) grade-traces)
+ci-traces: CI_COMMAND = $(MAKE) grade-traces
 
-ci-test:
-	$(call ci_step,$@,$(MAKE) test compact-eco-patch-logic)
+ci-test: CI_COMMAND = $(MAKE) test compact-eco-patch-logic
 
 # Placement with the floorplan check, the scan stage where the level has spares, and signoff --early on the
 # placed database
-ci-synth-1v0:
-	$(call ci_step,$@,$(MAKE) -C flow synth THREADS=1)
-
-ci-place-1v0: ci-synth-1v0
-	$(call ci_step,$@,$(MAKE) flow-place THREADS=3)
-
-ci-place-111:
-	$(call ci_step,$@,$(MAKE) grade-flow-ci THREADS=3)
-
-ci-place-compact:
-	$(call ci_step,$@,$(MAKE) compact-flow-ci THREADS=3)
+ci-synth-1v0: CI_COMMAND = $(MAKE) -C flow synth THREADS=1
+ci-place-1v0: CI_COMMAND = $(MAKE) flow-place THREADS=3
+ci-place-111: CI_COMMAND = $(MAKE) grade-flow-ci THREADS=3
+ci-place-compact: CI_COMMAND = $(MAKE) compact-flow-ci THREADS=3
 
 # Levels made by ECO on a released database: signoff --early on their synthesized netlists
-ci-early-1v1:
-	$(call ci_step,$@,$(MAKE) $(ECO_RESULTS)/1_synth.v && signoff run $(ECO_CONFIG) --early $(ECO_RESULTS)/1_synth.v \
-	  --out build/signoff/dcc_chip_eco.early -j 1)
+ci-early-1v1: CI_COMMAND = $(MAKE) $(ECO_RESULTS)/1_synth.v && signoff run $(ECO_CONFIG) \
+  --early $(ECO_RESULTS)/1_synth.v --out build/signoff/dcc_chip_eco.early -j 1
+ci-early-1v2: CI_COMMAND = $(MAKE) compact-eco-synth THREADS=1 && signoff run $(CECO_CONFIG) \
+  --early $(CECO_DIR)/synth/1_synth.v --out build/signoff/dcc_chip_compact_eco.early -j 1
 
-ci-early-1v2:
-	$(call ci_step,$@,$(MAKE) compact-eco-synth THREADS=1 && signoff run $(CECO_CONFIG) --early $(CECO_DIR)/synth/1_synth.v \
-	  --out build/signoff/dcc_chip_compact_eco.early -j 1)
+ci-reset-x: CI_COMMAND = DESIGN=$(DESIGN_FILE) bash tests/xcheck/run_reset_x.sh
 
-ci-reset-x: ci-synth-1v0
-	$(call ci_step,$@,DESIGN=$(DESIGN_FILE) bash tests/xcheck/run_reset_x.sh)
+ci-place-1v0 ci-reset-x: ci-synth-1v0
 
-test: model-test unit
+$(CI_STEPS):
+	$(ci_step)
+
+test: model-test unit docs-compare
+
+# Every figure, run and commit of the README before it was shortened, in the README or the releases note
+docs-compare:
+	$(PYTHON) tests/docs/compare_readme.py
 
 # MODEL AND UNIT TESTS
 model-test:

@@ -221,8 +221,11 @@ CI run times
    * - ``18dc97b``
      - 2,855 s
      - run r28's last sign-offs; with empty HOME
+   * - ``2df00a8``
+     - 897 s
+     - the shallow part's trial flow; with empty HOME, pinned to 11 of the 15 cores; CI as thirteen steps side by side, mutants and coverage on revision 1.2 alone
 
-The commits after ``28ca442`` changed ``flow/scripts/check_spares.tcl``, whose CI use on the scan stage's database was run again and passed with both bad inputs failing, the rules of the metal-only stage and documents. The commits after ``18dc97b`` change the ``make signoff`` recipe, which CI does not run, and documents. Every time is above the 20 minutes aimed at, most of it in the two mutant runs.
+The commits after ``28ca442`` changed ``flow/scripts/check_spares.tcl``, whose CI use on the scan stage's database was run again and passed with both bad inputs failing, the rules of the metal-only stage and documents. The commits after ``18dc97b`` change the ``make signoff`` recipe, which CI does not run, and documents. Every time up to ``18dc97b`` is above the 20 minutes aimed at, most of it in the two mutant runs. From ``2df00a8`` the steps run side by side and mutants and coverage run on the newest sources alone. Its longest step is that function run of revision 1.2 (892 s, 776 s of it mutants in a run of the same step alone); the flows through placement took 306 to 573 s, the port traces 592 s, the model and unit tests 521 s.
 
 Open items
 ----------

@@ -50,7 +50,7 @@ Each power ratio runs the bench of its own revision. The flow times each corner 
 
 The project needs the installed sign-off command `signoff` (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2` with `$FLOW_HOME/platforms/ihp-sg13g2`. Only SIGNOFF PASS counts as signed off.
 
-`make signoff` builds every level from its sources to the hand-off views and runs the sign-off command, the own checks and the reset seeds of each (`RECORD=--record` renews `runs/signoff.csv`). The four sign-offs with planted faults share `SIGNOFF_SLOTS` (3) slots and start only with `SIGNOFF_MIN_FREE_GB` (16) of memory available. CI runs `.ci/run`, which installs pytest, checks the tools and calls `make ci THREADS=8`. The targets of each level:
+`make signoff` builds every level from its sources to the hand-off views and runs the sign-off command, the own checks and the reset seeds of each (`RECORD=--record` renews `runs/signoff.csv`). The four sign-offs with planted faults share `SIGNOFF_SLOTS` (3) slots and start only with `SIGNOFF_MIN_FREE_GB` (16) of memory available. The targets of each level:
 
 | level | build | sign-off and own checks | other |
 |---|---|---|---|
@@ -62,18 +62,18 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 `make handoff` (in `flow/`) writes the hand-off views twice, compares them and reads them back (`doc/handoff.rst`).
 
-**What CI runs.** `.ci/run` installs pytest, checks the tools and calls `make ci`, which runs thirteen steps side by side (`CI_JOBS`, 8 at once, each with its own thread count), each with its log and wall time in `build/ci/`:
+**What CI runs.** `.ci/run` installs pytest, checks the tools and calls `make ci`: thirteen steps side by side (`CI_JOBS`, 8 at once, each with its own thread count), with logs and wall times in `build/ci/`. Every `--only` run starts with `signoff lock`.
 
-| level | in CI | only in `make signoff` |
-|---|---|---|
-| all | `signoff lock` (inside each `--only lock,...` run), the model's tests, the unit tests, the README comparison (`tests/docs/compare_readme.py`) | |
-| 1.0 | `design` and `bench`; the bench at 9.0 ns (`make bench-period`); placement with the floorplan check and `signoff --early` on the placed database; the four-state reset check on the synthesized netlist | the full flow, every other sign-off check, own checks |
-| 1.1 | `design` and `bench` with the packing path unit test; its twelve runs at 9.0 ns as the reference side of the grade's port traces; `signoff --early` on its synthesized netlist | the ECO, sign-off with its nine faults, own checks |
-| grade 111 | placement with the floorplan check and `signoff --early`; the port traces against 1.1 at 9.0 ns with two bad inputs | full flow, sign-off with faults, own checks, reset seeds |
-| compact | placement, scan stage and spare check with its bad inputs, floorplan check, `signoff --early` | full flow, sign-off with faults, own checks, reset seeds |
-| 1.2 | `design`, `bench`, `mutants` and `coverage` (newest sources); the gate-level patch check with two bad cases; `signoff --early` on its synthesized netlist | mapping, metal-only stage, sign-off with 17 faults, own checks, reset seeds |
+| level | in CI |
+|---|---|
+| all | model tests, unit tests, README comparison (`tests/docs/compare_readme.py`) |
+| 1.0 | `design`, `bench`, the bench at 9.0 ns; placement, floorplan check, `signoff --early`; four-state reset check on the synthesized netlist |
+| 1.1 | `design`, `bench`, packing path unit test; its runs at 9.0 ns as the reference of the grade's port traces; `signoff --early` on its synthesized netlist |
+| grade 111 | placement, floorplan check, `signoff --early`; port traces against 1.1 with two bad inputs |
+| compact | placement, scan stage, spare check with bad inputs, floorplan check, `signoff --early` |
+| 1.2 | `design`, `bench`, `mutants`, `coverage`; gate-level patch check with two bad cases; `signoff --early` on its synthesized netlist |
 
-Mutants and coverage run on the newest sources alone, since the older revisions' mutants and coverage were judged in full by every level's sign-off in r28 and each later `make signoff`; each older revision keeps its bench in CI. The planted faults, gate-level simulation, routing, DRC, LVS and timing after the tree need a built layout, hours of flow, and run only in `make signoff`. The time of this CI on a clean clone is given in the releases note, CI run times.
+Mutants and coverage run on the newest sources alone. Those of the older revisions are judged by their levels' full sign-offs in `make signoff` (r28), and each older revision keeps its bench in CI. The planted faults, gate-level simulation and everything after placement need hours of flow and run only in `make signoff`. On a clean clone of `2df00a8` with empty HOME, pinned to 11 of the 15 cores beside another flow, CI passed in 897 s (releases note, CI run times).
 
 ## Repository
 

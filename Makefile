@@ -12,6 +12,8 @@ include mk/eco.mk
 include mk/grade111.mk
 include mk/compact.mk
 include mk/compact_eco.mk
+include mk/shallow.mk
+include mk/shallow_flow.mk
 
 .PHONY: ci test model-test unit docs-compare bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
   utilization reset-x-final layers power-ratio bench-period

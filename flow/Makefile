@@ -12,6 +12,10 @@ ifneq ($(LEVEL_SETTINGS),)
 include $(LEVEL_SETTINGS)
 endif
 
+# The FIFOs' SRAM, unless the level names another
+SRAM_NAME ?= RM_IHPSG13_2P_1024x32_c2_bm_bist
+export SRAM_NAME
+
 THREADS ?= 4
 RESULTS_DIR ?= $(ROOT)/build/flow/$(DESIGN)
 REPORTS_DIR := $(RESULTS_DIR)/reports
@@ -37,7 +41,7 @@ export OMP_NUM_THREADS := $(THREADS)
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef,$(PLATFORM_LEF)/sg13g2_io.lef,$(PLATFORM_LEF)/bondpad_70x70.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+IMAGE_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef,$(PLATFORM_LEF)/sg13g2_stdcell.lef,$(PLATFORM_LEF)/sg13g2_io.lef,$(PLATFORM_LEF)/bondpad_70x70.lef,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_NAME).lef
 
 # Runs one stage with its log, and adds its wall time to the stage table
 define stage
@@ -77,7 +81,7 @@ $(RESULTS_DIR)/2_pdn.odb: $(RESULTS_DIR)/2_floorplan.odb $(FLOW_DIR)/scripts/pdn
 	$(call stage,2_pdn,$(OPENROAD) $(FLOW_DIR)/scripts/pdn.tcl)
 
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_pdn.odb $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/io_flops.tcl $(LEVEL_SETTINGS) \
-  $(FLOW_DIR)/scripts/sram_pin_buffers.tcl $(FLOW_DIR)/scripts/cell_edit.tcl
+  $(FLOW_DIR)/scripts/sram_pin_buffers.tcl $(FLOW_DIR)/scripts/cell_edit.tcl $(FLOW_DIR)/scripts/id_block.tcl
 	$(call stage,3_place,$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl)
 
 $(RESULTS_DIR)/3_scan.odb: $(RESULTS_DIR)/3_place.odb $(FLOW_DIR)/scripts/scan.tcl $(FLOW_DIR)/scripts/spares.tcl $(LEVEL_SETTINGS)
@@ -120,7 +124,7 @@ endif
 # GDS
 # Streamed from the final DEF with the kit's cell, pad, bond pad and SRAM layouts, then sealed and filled.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-STREAM_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds,$(PLATFORM_DIR)/gds/sg13g2_io.gds,$(PLATFORM_DIR)/gds/bondpad_70x70.gds,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
+STREAM_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds,$(PLATFORM_DIR)/gds/sg13g2_io.gds,$(PLATFORM_DIR)/gds/bondpad_70x70.gds,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_NAME).gds
 
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/6_final.odb $(FLOW_DIR)/scripts/stream_gds.py $(FLOW_DIR)/scripts/fill.py
 	$(call stage,6_stream,klayout -b -r $(FLOW_DIR)/scripts/stream_gds.py -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \

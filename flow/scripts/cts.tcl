@@ -286,9 +286,11 @@ if {[info exists ::env(EARLY_PORTS)]} {
     $clock_pin connect [$block findNet clk_core_tx${nearest}_lane]
 
     # The pad's input and the scan neighbour loaded the flop's output with 0.1 pF, which slowed both the flop
-    # and, through its slew, the pad. A buffer beside the flop drives the pad.
+    # and, through its slew, the pad. A buffer beside the flop drives the pad. It takes the flop's own output:
+    # where the register also feeds distant logic, placement repair put a buffer for that wire between the
+    # register and the pad, and the pad then waited for the wire's 1.3 ns slew.
     set pad_buffer [add_cell sg13g2_buf_8 u_pad_drive_$port $flop_x $flop_y]
-    [$pad_buffer findITerm A] connect [$pad_input getNet]
+    [$pad_buffer findITerm A] connect [[$flop findITerm Q] getNet]
     drive $pad_buffer pad_drive_$port [list $pad_input]
     puts [format "early port register %s on clk_core_tx%d_lane, %.0f um from its buffer" [$flop getName] $nearest \
       $nearest_distance]

@@ -176,15 +176,15 @@ remove_io_rows
 # sit round channel A, lane B's round channel B, and the backs of the middle rows face each other.
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_name} {
+  if {[[$inst getMaster] isBlock]} {
     if {![regexp {g_fifo\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> index]} {
-      error "SRAM [$inst getName] has no FIFO index"
+      error "macro [$inst getName] has no FIFO index"
     }
     dict set srams $index $inst
   }
 }
 if {[dict size $srams] != 8} {
-  error "found [dict size $srams] SRAMs of $sram_name, expected 8"
+  error "found [dict size $srams] SRAMs, expected 8"
 }
 
 set halo 20.0

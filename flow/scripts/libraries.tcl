@@ -1,6 +1,10 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# A level with another FIFO depth names its SRAM in its settings
 set sram_name RM_IHPSG13_2P_1024x32_c2_bm_bist
+if {[info exists ::env(SRAM_NAME)]} {
+  set sram_name $::env(SRAM_NAME)
+}
 
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list \

@@ -37,7 +37,15 @@ set rail_resistance [expr {[[$tech findLayer Metal1] getResistance] / $rail_widt
 set rail_current [expr {$current / ($core_width * $core_height) * 3.78}]
 set budget [expr {0.01 * $supply}]
 
-set sram_master [[ord::get_db] findMaster $sram_name]
+set sram_master ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set sram_master [$inst getMaster]
+  }
+}
+if {$sram_master eq ""} {
+  error "no SRAM in the floorplan"
+}
 set pitch_limit [expr {double([$sram_master getWidth]) / $dbu / 3.0}]
 set pitch 30.24
 while {$pitch + 30.24 <= $pitch_limit} {
@@ -73,10 +81,13 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # SRAM GRIDS
 # The SRAMs' supply pins run upright on Metal4: VSS! and the array's VDDARRAY! over the full height,
 # the periphery's VDD! only in the 47 um band along the pin edge. Metal5 straps cross them all, with a
-# VDD strap inside that band in either orientation, and join the TopMetal1 straps above.
+# VDD strap 12 um into that band in either orientation, and join the TopMetal1 straps above. Mirrored,
+# the band lies along the top edge and its strap at height - 35 um, so the pattern starts at that height
+# modulo the 40 um pitch, for any depth of SRAM.
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-foreach orientation {R0 MX} offset [list 12.0 [expr {$sram_height - 47.0 + 12.0 - 8.0 * 40.0}]] {
-  define_pdn_grid -name sram_grid_$orientation -macro -cells $sram_name -orient $orientation \
+set mirrored_offset [expr {fmod($sram_height - 47.0 + 12.0, 40.0)}]
+foreach orientation {R0 MX} offset [list 12.0 $mirrored_offset] {
+  define_pdn_grid -name sram_grid_$orientation -macro -cells [$sram_master getName] -orient $orientation \
     -grid_over_boundary -voltage_domains CORE
   add_pdn_stripe -grid sram_grid_$orientation -layer Metal5 -width 4.0 -spacing 4.0 -pitch 40.0 \
     -offset $offset -starts_with POWER

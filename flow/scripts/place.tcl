@@ -15,6 +15,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(FLOW_SCRIPTS)/io_flops.tcl
+if {[info exists ::env(ID_BLOCK)]} {
+  source $::env(FLOW_SCRIPTS)/id_block.tcl
+}
 
 # GLOBAL PLACEMENT
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any RTL was written, by working concrete cases through it against the kit's Liberty and LEF figures. A second review of the plan added cases 12 to 15, the review of the compact outline cases 16 to 19, and the review of the metal-only change cases 20 to 24. Each row names the fix that the design carries and the test or run that covers it. Bench runs are named by their plusargs (``signoff help function``), unit tests by their script in ``tests/unit/``.
+The plan was reviewed before any RTL was written, by working concrete cases through it against the kit's Liberty and LEF figures. A second review of the plan added cases 12 to 15, the review of the compact outline cases 16 to 19, the review of the metal-only change cases 20 to 24, and the review of the shallow part cases 25 to 27. Each row names the fix that the design carries and the test or run that covers it. Bench runs are named by their plusargs (``signoff help function``), unit tests by their script in ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1
@@ -197,4 +197,34 @@ The plan of revision 1.2 on the compact part (specification, Revision 1.2 as a m
      - low
      - Groups are ranked by distance from the patch's own pins: ``spare_30``, ``34``, ``41``, ``42``, ``43``, ``49``, ``50``, ``51``, ``52``, ``58``, about 90 logic cells within 400 um.
      - the mapping report (``spare_map.txt``), group by group with distances
+
+Shallow part
+------------
+
+The plan of the shallow part (specification, Shallow part) was reviewed against the requirements, the earlier plans, the released repository and the kit's views, across ordinary operation, limits, mode changes and the budgets, and fixed before the first placement. No fault was found in the function or in the mode changes. The cases keep the numbers 25 to 27 of that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 25
+     - The command decoder, placed alone at the spine's north end, is 628 flops and about 0.072 mm2 at synthesis (0.09 mm2 final at the compact part's growth of 1.26). The spine's north end beside macro row 0, channel A and macro row 1 has 150 x 579.5 um = 0.087 mm2 of rows, 83% full at synthesis and 104% final, against 65%. Moving it whole into the middle band takes that band to 71%.
+     - medium
+     - The decoder's sampler and configuration registers stay at the spine's north end. Its counters and status window, with the ``ID`` block, go into the middle band beside the spine, and half of lane A's receivers and deframers move into the west strip.
+     - the unit areas of the compact part's databases set against the shallow outline's rows before the first placement, and the density by band and global-routing overflow of run r29 with its pictures (``runs/r29_shallow_trial.rst``): no band over 65% at placement, no overflow. The placer, left free, put the sampler and configuration registers beside the status window rather than at the spine's north end, and no unit had to be constrained.
+   * - 26
+     - The flow's Metal5 strap offset over an MX macro is ``sram_height - 47 + 12 - 8 * 40``, 30.37 um for the 1024x32 but -135.23 um for the 512x32 (219.77 um high). Four VDD and four VSS straps of each MX macro then lie below it, over rows and the core ring, and the floorplan check reports Metal5 supply wiring outside the SRAMs 32 times.
+     - medium
+     - The offset becomes (height - 35) mod 40, 24.77 um for the 512x32 and still 30.37 um for the 1024x32, so the released parts rebuild byte for byte.
+     - the floorplan check on the shallow part's grid and placed databases (run r29 and CI), and the compact part's and grade's floorplan and grid databases rebuilt equal to the released ones (run r29, seen to differ with the offset moved by 0.48 um)
+   * - 27
+     - The plan rejected the 2419.2 um die because the north pad gap would be 0.83 um, under the 1 um filler. ``place_pads`` rounds the gap down to whole sites, so the pads abut (bond pads 10 um apart, above the kit's 8.4 um), and 2419.2 um fits the pad ring. The stated reason for 2449.44 um was wrong, and the pad pitches were given as 82.3 and 108 um where the flow gives 82 and 104 um.
+     - low
+     - The die stays 2449.44 um for band room. At 2419.2 um the middle band would have about 0.575 mm2 of rows for about 0.39 mm2 of cells, 67% against the 65% rule. The plan and the limits give that reason and the flow's pitches.
+     - the ``die_area_um2`` goal of ``dcc_chip_shallow`` (5,999,757 um2), and the middle band's density at placement in run r29
 

@@ -687,3 +687,90 @@ Masks
 ^^^^^
 
 ``compact_eco/scripts/mask_list.py`` (``make compact-eco-mask-list``) takes the flat XOR of the GDS of 1.3 and 1.4 on every layer and datatype, and fails on a difference on a layer outside Metal1, Via1, Metal2, Via2 and Metal3, or on fill that differs more than 5 um from a changed wire. The mask list for the order is ``compact_eco/reports/mask_list.txt``: Metal1, Via1, Metal2, Via2 and Metal3, five masks, and no other layer. Metal2 fill differs within 0.71 um of a changed wire and Metal3 fill within 1.05 um (run r26).
+
+Shallow part
+------------
+
+The shallow part (release 1.5) serves the outer tracker layers, whose hit occupancy is a fraction of the inner layers'. It carries revision 1.3, which is revision 1.2 with link FIFOs of 256 words (interface note, Revision 1.3), and is built in full from the sources in a die that the pad ring sets.
+
+Revision 1.3
+^^^^^^^^^^^^
+
+The RTL change is ``shallow/rtl_1v3.patch``, applied after the patches of revisions 1.1 and 1.2 to a copy in ``build/shallow/src`` (``make shallow-src``). The frozen RTL in ``rtl/`` is unchanged.
+
+- ``dcc_sram_2p`` instantiates ``RM_IHPSG13_2P_512x32_c2_bm_bist``. Each link takes half of its macro, 256 words at ``{link, pointer[7:0]}``.
+- The write and read pointers are 8 bits with a wrap bit. They cross the clocks in Gray code through two-flop synchronizers, as before. A FIFO is full when the wrap bits differ and the low 8 bits are equal, so it takes its 256th word, and the next hit is dropped and counted.
+- The fill that feeds ``HIGH_WATER`` is 9 bits, and the register saturates at 256 (``FILL_LIMIT``). The field keeps its place.
+- ``ID`` comes from ``dcc_revision_id`` (below) instead of a constant.
+
+The bench patch ``shallow/bench_1v3.patch`` takes the depth from the revision in the model and the bench. The 24 planted faults are in ``shallow/faults``.
+
+Metal-programmable ID
+^^^^^^^^^^^^^^^^^^^^^
+
+``dcc_revision_id`` drives each bit of ``ID`` from one kit tie cell, ``bit_N_drive`` (``sg13g2_tiehi`` for a 1, ``sg13g2_tielo`` for a 0), and places beside it ``bit_N_spare`` of the other polarity with its output open. Both are kept through synthesis, so the bits stay nets into the status window and synthesis cannot fold the constant. The 32 cells are ``dont_touch``, are not flops and so are on no scan chain, and are counted apart from the spare cells.
+
+A later revision flips bit N in Metal1 and Via1 to Metal2 alone. The bit's net is cut at ``bit_N_drive``'s output pin and joined to ``bit_N_spare``'s output pin, 1.92 um to the east in the same row. No cell is added, moved or resized, and the drive cell is left with its output open. The planted fault ``shallow/faults/id_revision.patch`` makes this edit on bits 2 to 0 in the RTL, which reads ``0xDCC3``.
+
+
+The shallow part is revision 1.3 at 100 MHz built in full, with its eight link FIFOs in ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros (685.49 x 219.77 um, every signal pin on the lower edge, as on the 1024x32). The clocks, the SDC of 1.0 by mode, the pads with their edge, order and cell, and the compact part's spare cells are kept. It is the sign-off level ``dcc_chip_shallow`` (top module ``dcc_chip``) with ``signoff/dcc_chip_shallow.toml`` and ``shallow/design.json``. The flow builds it into ``build/shallow/flow`` with the level settings ``flow/levels/dcc_chip_shallow.mk``, which name the SRAM (``SRAM_NAME``) and hold the outline, the bands and the ID block's place (``make shallow-place``, ``shallow-grt``, ``shallow-flow-ci``).
+
+Shallow outline
+^^^^^^^^^^^^^^^
+
+The core is 57 x 30.24 = 1723.68 um square and the die, with the 362.88 um pad and seal ring on each side, 2449.44 um square, 5,999,756 um2. The floorplan holds 550,034 um2 of standard cells and 1,205,201 um2 of SRAMs, 59.1% of the core, and the floorplan and utilization checks hold the part to 59.5%. Each edge has 2449.44 - 2 x 320 = 1809.44 um of pad row, and the pads are spread evenly along it: 82 um apart on the north edge (22 pads) and 104 um on the other edges (17 pads each).
+
+Bands
+^^^^^
+
+The macros stay unrotated, R0 above a channel and MX below it, in two columns of four rows, with 20 um halos and hard blockages over the channels' 40 um mouths. Each macro row snaps down to the 3.78 um row grid, which sets the bands as built. The former back gap is now a middle band with rows across the whole core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, north to south
+     - height
+     - holds
+   * - north strip
+     - 48.61 um
+     - lane 1's output flops and forwarded-clock inverter, the pad flops of ``cmd_in``, ``cmd_phase``, ``rst_n`` and ``scan_en``
+   * - channel A
+     - 139.33 um macro to macro (99.33 um of rows)
+     - lane A's write data and address registers, the read address and the ``B_DOUT`` capture flops
+   * - middle band
+     - 411.49 um (371.49 um of rows)
+     - the packing network and accumulator, the record buffer and lane 0's output flops at its east end, the framer, the command decoder's counters and status window beside the spine with the ID block, part of lane A's receivers and deframers, and the FIFOs' pointer, synchronizer and credit logic
+   * - channel B
+     - 139.33 um
+     - the same for lane B
+   * - south strip
+     - 105.84 um
+     - lane B's capture flops and matched delays within 50 um of their pads, its receivers and deframers
+
+.. list-table::
+   :header-rows: 1
+
+   * - band, west to east
+     - width
+     - holds
+   * - west strip
+     - 100.88 um
+     - lane A's capture flops within 50 um of their pads and the rest of its receivers and deframers
+   * - spine
+     - 190.03 um
+     - the command decoder's sampler and configuration registers, the links from the channels to the middle band
+   * - east strip
+     - 61.79 um
+     - no unit of its own; the placer spreads FIFO and lane logic into it
+
+The west strip and the spine are 101 and 190 um in the settings, so that no pair of TopMetal1 straps (pitch 211.68 um) crosses a macro edge. The mirrored SRAM grid starts its Metal5 straps (height - 35) mod 40 um above the macro's foot, 24.77 um for the 512x32 and 30.37 um for the 1024x32, which puts a VDD strap 12 um into the ``VDD!`` band along the pin edge in either orientation. The placer puts the units by their connections. In run r29 no band was over 65% at placement and no layer overflowed at global routing, so no unit is constrained (``runs/r29_shallow_trial.rst``).
+
+ID block
+^^^^^^^^
+
+The 32 tie cells of ``u_core.u_cmd_decoder.u_revision_id`` form one block of 30.72 x 7.56 um in the middle band, on the spine's axis, with its lower left corner at (1220.16, 1251.18) um. Bits 15 to 8 lie in the row at y = 1254.96 um and bits 7 to 0 in the row at y = 1251.18 um, from west to east, each ``bit_N_drive`` with its ``bit_N_spare`` of the other polarity on its east side, so bit N's cells start at x = 1220.16 + 3.84 (15 - N) um in the upper row and 1220.16 + 3.84 (7 - N) um in the lower. ``flow/scripts/id_block.tcl`` fixes them before global placement and sets them ``dont_touch``, and writes their places to ``reports/id_block.txt``. They are in no scan chain and are not counted as spare cells. The command decoder's status window lies round the block (its registers centred 13 um away in run r29).
+
+Spare cells
+^^^^^^^^^^^
+
+The groups and their check are the compact part's (see Compact outline, Spare cells). The shallow part has 59 groups (``make shallow-spares``).

@@ -232,3 +232,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0
      - databases byte for byte those of r16, r22, r25 and r26
      - as those runs
+   * - r29
+     - working tree of ``b87af0d`` (shallow part, revision 1.3)
+     - global route (trial)
+     - worst class at the slow corner, func: register to register +0.489, output lanes +0.344, read credits +0.569, ``cmd_phase`` +1.637, SRAM read +1.648; shift +3.259 or more (``runs/r29_shallow_trial.rst``)
+     - +0.110 (the flow's own session)
+     - 0 on every layer
+     - not run
+     - 25,920 synthesized, 35,896 at global route (708 spares), 468,815 um2 of logic

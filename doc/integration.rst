@@ -176,3 +176,43 @@ For the firmware this means the following:
 - A driver that writes a read-only register on purpose, for example ``ID`` as a line test, now adds one to the count each time, and should clear ``CMD_ERRORS`` after such a test.
 - The field saturates at 255 and a write to ``CMD_ERRORS`` clears both bytes, as before.
 
+
+The shallow part
+----------------
+
+The shallow part (release 1.5) carries revision 1.3 in a 2449.44 um die, for the outer tracker layers. Its clocks, windows at the pads, supplies, registers and command packets are those of revision 1.2. Each link FIFO holds 256 hit words instead of 512, so a burst of more than 256 hits on one link is cut shorter than on the other parts, and ``HIGH_WATER`` reads 0 to 256 (interface note, Revision 1.3). The mean rate that the part sustains is unchanged.
+
+The package and the board need the shallow part's bond diagram. Every pad keeps its edge, its order and its cell, at a pitch of 82 um on the north edge, where the 22 pads abut, and 104 um on the other edges (``doc/pad_list_shallow.rst``, generated from the part's final database). The bond pads on the north edge stand 10 um apart, above the kit's 8.4 um.
+
+The board's software tells the parts apart by ``ID`` and by its own assembly data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - revision
+     - parts
+     - link FIFO depth
+     - differences seen by the driver
+   * - ``0xDCC1``
+     - 1.0
+     - release 1.0
+     - 512
+     - no ``FLUSH``
+   * - ``0xDCC2``
+     - 1.1
+     - releases 1.1 (full size), 1.2 (111 MHz grade) and 1.3 (compact)
+     - 512
+     - ``FLUSH`` at ``0x0A``; the three parts differ only in die and speed grade, which the assembly data gives
+   * - ``0xDCC3``
+     - 1.2
+     - release 1.4 (compact, metal-only change)
+     - 512
+     - misaddressed writes counted in ``CMD_ERRORS[15:8]``
+   * - ``0xDCC4``
+     - 1.3
+     - release 1.5 (shallow)
+     - 256
+     - as ``0xDCC3``, with drops from 256 words and ``HIGH_WATER`` at most 256
+
+A driver that sets its drop alarms or its burst limits from the FIFO depth should read ``ID`` first and take 256 words for ``0xDCC4`` and later values. ``ID`` is drawn from tie cells that a later revision can change in the metal layers alone (specification, Metal-programmable ID).

@@ -14,6 +14,7 @@ include mk/compact.mk
 include mk/compact_eco.mk
 include mk/shallow.mk
 include mk/shallow_flow.mk
+include mk/shallow_checks.mk
 
 .PHONY: ci test model-test unit docs-compare bench flow-place reset-x vectors signoff own-checks scan-shift clock-check \
   utilization reset-x-final layers power-ratio bench-period

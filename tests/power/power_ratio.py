@@ -34,6 +34,8 @@ def parse_arguments():
     parser.add_argument("--design", default="design.json",
                         help="design description whose bench runs on the netlist (design.json)")
     parser.add_argument("--timeout", type=int, default=3600, help="time-out of each step in seconds (3600)")
+    parser.add_argument("--sram", default=os.environ.get("SRAM_NAME", "RM_IHPSG13_2P_1024x32_c2_bm_bist"),
+                        help="the kit's SRAM macro of the level (SRAM_NAME, else RM_IHPSG13_2P_1024x32_c2_bm_bist)")
     parser.add_argument("--activity", nargs=2, metavar=("IDLE_VCD", "WORKLOAD_VCD"),
                         help="dumps of an earlier simulation of the same database, instead of simulating")
     return parser.parse_args()
@@ -69,7 +71,8 @@ def require_file(path, what):
 def write_netlist(args, build):
     for name in ("netlist.v", "pins.tsv"):
         (build / name).unlink(missing_ok=True)
-    env = dict(os.environ, POWER_DATABASE=str(Path(args.database).resolve()), POWER_BUILD=str(build))
+    env = dict(os.environ, POWER_DATABASE=str(Path(args.database).resolve()), POWER_BUILD=str(build),
+               SRAM_NAME=args.sram)
     run_step("netlist", ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                          str(HERE / "netlist.tcl")], build / "netlist.log", args.timeout, env)
     require_file(build / "netlist.v", "netlist")
@@ -104,7 +107,7 @@ def build_bench(args, build, kit):
     sources = [str(config)] + [str(ROOT / name) for name in bench["files"]] + [
         str(HERE / "power_trace.sv"), str(build / "netlist.v"), str(build / "cells.v"),
         str(ROOT / "tests/unit/sg13g2_slgcp_1_model.sv"), str(HERE / "pad_models.sv"),
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v",
+        f"{kit}/sg13g2_sram/verilog/{args.sram}.v",
         f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     includes = [f"+incdir+{ROOT / name}" for name in bench["inc"]]
     run_step("verilate", ["verilator", "--cc", "--exe", "--main", "--timing", "--trace", "--trace-underscore",
@@ -357,7 +360,7 @@ def window_activity(trace, run, pins, output):
 # POWER
 def report_power(args, build, run):
     spef = "" if args.spef == "none" else str(Path(args.spef).resolve())
-    env = dict(os.environ, POWER_ROOT=str(ROOT), POWER_BUILD=str(build), POWER_RUN=run,
+    env = dict(os.environ, POWER_ROOT=str(ROOT), POWER_BUILD=str(build), POWER_RUN=run, SRAM_NAME=args.sram,
                POWER_SDC=str(core_clock(args)[1]), POWER_DATABASE=str(Path(args.database).resolve()), POWER_SPEF=spef)
     results = build / f"power_{run}.tsv"
     others = build / f"other_activity_{run}.tsv"
@@ -451,6 +454,7 @@ def measure(args, build):
         if shutil.which(tool) is None:
             raise Failure(f"{tool} is not on PATH")
     require_file(args.database, "database")
+    require_file(kit / "sg13g2_sram" / "verilog" / f"{args.sram}.v", "SRAM model")
     if args.spef != "none":
         require_file(args.spef, "SPEF")
 
@@ -501,7 +505,7 @@ def main():
     # An output on no net (a spare cell's) has no wire to annotate
     standard_outputs = {pin.replace("\\", "") for pin, net, direction, _cell, kind in pins
                         if kind == "standard" and direction == "OUTPUT" and net}
-    print(f"database {Path(args.database).resolve()}, parasitics {powers['idle']['parasitics']}")
+    print(f"database {Path(args.database).resolve()}, parasitics {powers['idle']['parasitics']}, SRAM {args.sram}")
     print(f"typical corner (typ_1p20V_25C); standard cells are the {powers['idle']['cells']} instances of LEF class "
           f"CORE, clock tree buffers and clock gates included, SRAM macros and pad cells left out")
     for run in RUNS:

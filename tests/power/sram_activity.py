@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import itertools
+import os
 import re
 import sys
 from pathlib import Path
 
-CELL = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 PORTS = ("A", "B")
 CONTROLS = ("CLK", "MEN", "WEN", "REN")
 
@@ -20,12 +20,14 @@ def parse_arguments():
     parser.add_argument("vcd", help="activity dump with the macro pins by name, as power_ratio.py writes it")
     parser.add_argument("period", type=float, help="clk_core period of the run in ns")
     parser.add_argument("liberty", help="Liberty of the SRAM macro")
+    parser.add_argument("--cell", default=os.environ.get("SRAM_NAME", "RM_IHPSG13_2P_1024x32_c2_bm_bist"),
+                        help="SRAM cell in the Liberty (SRAM_NAME, else RM_IHPSG13_2P_1024x32_c2_bm_bist)")
     return parser.parse_args()
 
 
 # LIBERTY
 # Internal power groups of the cell as {pin: [(when, rise energy, fall energy)]}, in pJ
-def read_liberty(path):
+def read_liberty(path, cell):
     if not Path(path).is_file():
         raise Failure(f"Liberty is missing: {path}")
     text = re.sub(r"/\*.*?\*/", "", Path(path).read_text(), flags=re.S).replace("\\\n", "")
@@ -38,7 +40,7 @@ def read_liberty(path):
     for match in token.finditer(text):
         if match.group(1):
             stack.append([match.group(1), match.group(2).strip(), {}])
-            in_cell |= stack[-1][:2] == ["cell", CELL]
+            in_cell |= stack[-1][:2] == ["cell", cell]
         elif match.group(0) == "}":
             kind, name, attributes = stack.pop()
             if kind in ("rise_power", "fall_power") and stack:
@@ -53,7 +55,7 @@ def read_liberty(path):
                          attributes.get("fall_power", 0.0))
                 for bit in expand(pin):
                     groups.setdefault(bit, []).append(entry)
-            elif kind == "cell" and name == CELL:
+            elif kind == "cell" and name == cell:
                 in_cell = False
         elif match.group(3):
             stack[-1][2][match.group(3)] = match.group(4).strip()
@@ -61,7 +63,7 @@ def read_liberty(path):
             stack[-1][2][match.group(5)] = match.group(6)
     for port in PORTS:
         if not groups.get(f"{port}_CLK"):
-            raise Failure(f"{path}: no internal power on {port}_CLK of {CELL}")
+            raise Failure(f"{path}: no internal power on {port}_CLK of {cell}")
     return groups
 
 
@@ -237,7 +239,7 @@ def accesses(record, port):
 def main():
     args = parse_arguments()
     try:
-        groups = read_liberty(args.liberty)
+        groups = read_liberty(args.liberty, args.cell)
         macros, stats, window = count(args.vcd, groups)
     except (Failure, OSError, SyntaxError) as failure:
         print(f"FAIL: {failure}")

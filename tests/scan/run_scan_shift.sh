@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Usage: run_scan_shift.sh NETLIST CHAIN_TABLE [CHAIN_ORDER]
 # NETLIST is a flat gate-level netlist of dcc_chip, or a flow database (.odb) to write one from.
-# CHAIN_ORDER defaults to scan_chain_order.txt beside CHAIN_TABLE. BUILD_DIR may be overridden.
+# CHAIN_ORDER defaults to scan_chain_order.txt beside CHAIN_TABLE. BUILD_DIR may be overridden, and SRAM_NAME
+# names the kit's SRAM macro of the level (default: the 1024x32).
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 here="$root/tests/scan"
 build="${BUILD_DIR:-$root/build/scan_shift}"
 kit="${PDK_ROOT:-}/ihp-sg13g2/libs.ref"
+sram="${SRAM_NAME:-RM_IHPSG13_2P_1024x32_c2_bm_bist}"
 export TMPDIR=/tmp
 
 fail() {
@@ -25,7 +27,7 @@ for file in "$netlist" "$table" "$order" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$kit/sg13g2_io/verilog/sg13g2_io.v" \
-    "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
+    "$kit/sg13g2_sram/verilog/$sram.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
   [[ -f "$file" ]] || fail "$file not found"
 done
@@ -57,7 +59,7 @@ timeout 600 iverilog -g2012 -DFUNCTIONAL -I "$build" -s scan_shift_tb -o "$build
   "$build/sg13g2_stdcell_flop_delay.v" \
   "$kit/sg13g2_io/verilog/sg13g2_io.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v" \
+  "$kit/sg13g2_sram/verilog/$sram.v" \
   "$netlist" \
   "$here/scan_shift_tb.sv" \
   > "$build/build.log" 2>&1 || { grep -m 20 -i "error" "$build/build.log" || true; fail "build failed or timed out"; }

@@ -9,10 +9,6 @@ synth = "build/shallow/flow/1_synth.v"
 odb = "build/shallow/flow/6_final.odb"
 gds = "build/shallow/flow/6_final.gds"
 
-[[coverage.exclude]]
-module = "dcc_revision_id"
-reason = "one tie cell per ID bit and a spare beside it, with no logic and no bit that can change"
-
 # FAULTS
 # The seventeen faults of revision 1.2, remade for the sources of revision 1.3 (the ID fault now takes bits 2
 # to 0 from their spare tie cells, so 0xDCC4 reads as 0xDCC3), and seven in the FIFO depth and HIGH_WATER

@@ -24,10 +24,11 @@ include mk/shallow_checks.mk
 # the newest sources only; each other revision runs its bench. Each step writes its log and wall time to
 # build/ci, every step runs even after a miss, and the target fails if any did. CI_JOBS steps run at once,
 # in the order listed, with the threads given to each, so a run repeats on a machine of 15 cores.
-CI_JOBS ?= 8
+CI_JOBS ?= 9
 CI_DIR := build/ci
-CI_STEPS := ci-newest ci-synth-1v0 ci-place-111 ci-place-compact ci-traces ci-bench-1v1 ci-bench-1v0 \
-  ci-period-1v0 ci-test ci-early-1v1 ci-early-1v2 ci-place-1v0 ci-reset-x
+CI_STEPS := ci-newest ci-synth-1v0 ci-place-shallow ci-place-111 ci-place-compact ci-traces ci-bench-1v2 \
+  ci-bench-1v1 ci-bench-1v0 ci-period-1v0 ci-unit-shallow ci-test ci-early-1v1 ci-early-1v2 ci-place-1v0 ci-reset-x \
+  ci-reset-x-shallow
 
 # Each step runs CI_COMMAND, set for its target
 define ci_step
@@ -45,10 +46,13 @@ ci:
 	echo "ci: $$(( $$(date +%s) - start )) s, status $$status"; exit $$status
 
 .PHONY: ci-sources $(CI_STEPS)
-ci-sources: eco-src grade-src compact-src compact-eco-src
+ci-sources: eco-src grade-src compact-src compact-eco-src shallow-src
 
 # Function of the newest sources: bench, mutants and coverage
-ci-newest: CI_COMMAND = signoff run $(CECO_CONFIG) -j 6 --only lock,design,bench,mutants,coverage \
+ci-newest: CI_COMMAND = signoff run $(SHALLOW_CONFIG) -j 6 --only lock,design,bench,mutants,coverage \
+  --out build/signoff/ci_function_shallow
+
+ci-bench-1v2: CI_COMMAND = signoff run $(CECO_CONFIG) -j 2 --only lock,design,bench \
   --out build/signoff/ci_function_compact_eco
 
 ci-bench-1v0: CI_COMMAND = signoff run $(SIGNOFF_CONFIG) -j 2 --only lock,design,bench --out build/signoff/ci_function
@@ -70,6 +74,8 @@ ci-synth-1v0: CI_COMMAND = $(MAKE) -C flow synth THREADS=1
 ci-place-1v0: CI_COMMAND = $(MAKE) flow-place THREADS=3
 ci-place-111: CI_COMMAND = $(MAKE) grade-flow-ci THREADS=3
 ci-place-compact: CI_COMMAND = $(MAKE) compact-flow-ci THREADS=3
+ci-place-shallow: CI_COMMAND = $(MAKE) shallow-flow-ci THREADS=3
+ci-unit-shallow: CI_COMMAND = $(MAKE) shallow-unit
 
 # Levels made by ECO on a released database: signoff --early on their synthesized netlists
 ci-early-1v1: CI_COMMAND = $(MAKE) $(ECO_RESULTS)/1_synth.v && signoff run $(ECO_CONFIG) \
@@ -78,8 +84,11 @@ ci-early-1v2: CI_COMMAND = $(MAKE) compact-eco-synth THREADS=1 && signoff run $(
   --early $(CECO_DIR)/synth/1_synth.v --out build/signoff/dcc_chip_compact_eco.early -j 1
 
 ci-reset-x: CI_COMMAND = DESIGN=$(DESIGN_FILE) bash tests/xcheck/run_reset_x.sh
+ci-reset-x-shallow: CI_COMMAND = NETLIST=$(CURDIR)/$(SHALLOW_RESULTS)/1_synth.v DESIGN=$(SHALLOW_DESIGN) \
+  SRAM_NAME=$(SHALLOW_SRAM) BUILD_DIR=$(CURDIR)/$(SHALLOW_DIR)/xcheck bash tests/xcheck/run_reset_x.sh
 
 ci-place-1v0 ci-reset-x: ci-synth-1v0
+ci-reset-x-shallow: ci-place-shallow
 
 $(CI_STEPS):
 	$(ci_step)

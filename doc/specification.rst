@@ -774,3 +774,32 @@ Spare cells
 ^^^^^^^^^^^
 
 The groups and their check are the compact part's (see Compact outline, Spare cells). The shallow part has 59 groups (``make shallow-spares``).
+
+Shallow scan chains
+^^^^^^^^^^^^^^^^^^^
+
+The shallow part has sixteen chains on the scan pads of 1.1, stitched by location in its own floorplan, so the ``clk_core`` chains take the scan pads in another order than in the compact part. The spare flops and the ``ID`` block are in no chain. The table is that of run r30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - scan inputs
+     - scan outputs
+     - flops per chain
+   * - 0 to 2
+     - ``rx_clk_a``
+     - ``rx_a_data[0]``, ``[2]``, ``[1]``
+     - ``tx1_data[5]``, ``[7]``, ``[6]``
+     - 375, 375, 376
+   * - 3 to 5
+     - ``rx_clk_b``
+     - ``rx_b_data[0]``, ``[2]``, ``[1]``
+     - ``tx0_data[0]``, ``[2]``, ``[1]``
+     - 375, 376, 376
+   * - 6 to 15
+     - ``clk_core``
+     - ``rx_a_data[3]``, ``rx_b_data[3]``, ``[6]``, ``rx_a_data[4]``, ``[5]``, ``[6]``, ``[7]``, ``rx_b_data[5]``, ``[4]``, ``[7]``
+     - ``tx0_data[3]``, ``tx1_data[0]``, ``[3]``, ``tx0_data[4]``, ``[5]``, ``[6]``, ``[7]``, ``tx1_data[2]``, ``[1]``, ``[4]``
+     - 332, 332, 332, 333, 332, 332, 333, 332, 332, 333

@@ -11,7 +11,7 @@ COMMIT ?= $(shell git rev-parse --short HEAD)
 SPEF_SLOW ?= $(DOCS_FLOW)/6_final_slow.spef
 SPEF_FAST ?= $(DOCS_FLOW)/6_final_fast.spef
 
-.PHONY: pad-list pad-list-compact datasheet
+.PHONY: pad-list pad-list-compact pad-list-shallow datasheet
 
 # Rewrites doc/pad_list.rst (PAD_LIST), and fails where the pads differ from the interface note or the scan plan
 PAD_LIST ?= doc/pad_list.rst
@@ -26,6 +26,12 @@ pad-list-compact:
 	$(MAKE) pad-list DOCS_FLOW=build/compact/flow PAD_LIST=doc/pad_list_compact.rst PAD_LIST_OPTIONS="--title \
 	  'Pad list of the compact part' --scan-section 'Scan chains' --scan-citation 'Compact outline, Scan chains' \
 	  --command 'make pad-list-compact'"
+
+# The shallow part's pad list, checked against its own scan table
+pad-list-shallow:
+	$(MAKE) pad-list DOCS_FLOW=build/shallow/flow PAD_LIST=doc/pad_list_shallow.rst PAD_LIST_OPTIONS="--title \
+	  'Pad list of the shallow part' --scan-section 'Shallow scan chains' --scan-citation 'Shallow part, Shallow scan chains' \
+	  --command 'make pad-list-shallow'"
 
 # Prints every figure of doc/datasheet.rst and leaves them in $(DOCS_BUILD)/figures.rst
 datasheet:

@@ -200,23 +200,24 @@ reset-x-final:
 # FULL SIGN-OFF
 # Everything from the sources to the GDS and the hand-off views, the sign-off command in both modes and the
 # own checks, for revision 1.0, for the ECO of revision 1.1 on its database, for speed grade 111, for the
-# compact part and for revision 1.2 made on the compact part as a metal-only change. The grade and the
-# compact part are built beside 1.0 from the start. Once 1.0 is built, its sign-off and own checks run while
-# the ECO is built and signed off; once the compact part is built, the mapping of revision 1.2 is checked for
-# equivalence and its metal-only stage and sign-off run beside the compact part's sign-off, in a chain of
+# compact part, for revision 1.2 made on the compact part as a metal-only change and for the shallow part.
+# The grade, the compact part and the shallow part are built beside 1.0 from the start. Once 1.0 is built, its
+# sign-off and own checks run while the ECO is built and signed off; once the compact part is built, the
+# mapping of revision 1.2 is checked for equivalence and its metal-only stage and sign-off run beside the compact part's sign-off, in a chain of
 # their own that marks in build/ when each layout is ready for its own checks. The own checks share build
 # folders, so they run one after the other. The patched sources of revision 1.1, which the grade and the
 # compact part copy, are written once before their flows start side by side. Every step runs even after a
 # miss; the target fails if any did. Wall time goes to the log.
-# Memory bound: the four sign-offs with planted faults (1.1, the grade, the compact part, revision 1.2) take
-# one of SIGNOFF_SLOTS slots each (flow/scripts/signoff_slot.sh), and start only with SIGNOFF_MIN_FREE_GB of
-# memory available. In run r27 a sign-off's main process held 6.4 to 7.8 GB and its faults item 3.6 to 4.4 GB
+# Memory bound: the five sign-offs with planted faults (1.1, the grade, the compact part, revision 1.2, the
+# shallow part) take one of SIGNOFF_SLOTS slots each (flow/scripts/signoff_slot.sh), and start only with
+# SIGNOFF_MIN_FREE_GB of memory available. In run r27 a sign-off's main process held 6.4 to 7.8 GB and its faults item 3.6 to 4.4 GB
 # more for each thread, and five sign-offs side by side on 47 GB were ended by the out-of-memory killer. In
 # run r28, with two slots of 3 threads (THREADS=4), four sign-offs at once (three of r28, one release run
 # beside it) left at least 5.0 GB available, and the two last sign-offs waited 4,290 and 5,400 s for a slot.
 # Three slots allow the same four at once (1.0 and three others), with a higher bar to start. Revision 1.0
 # has no faults item and starts as soon as its layout is built, before the others are ready. The 48 reset
-# seeds of the grade, the compact part and revision 1.2 run as soon as each one's sign-off has ended.
+# seeds of the grade, the compact part, revision 1.2 and the shallow part run as soon as each one's sign-off
+# has ended.
 SIGNOFF_OUT := build/signoff/dcc_chip
 SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 GRADE_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
@@ -229,8 +230,9 @@ SLOT = bash flow/scripts/signoff_slot.sh $(SIGNOFF_SLOTS) $(SIGNOFF_MIN_FREE_GB)
 signoff:
 	@start=$$(date +%s); status=0; \
 	rm -f build/compact_flow.done build/compact_flow.failed build/compact_eco_flow.done build/compact_eco_flow.failed; \
-	$(MAKE) eco-src || status=1; \
+	$(MAKE) eco-src shallow-src || status=1; \
 	$(MAKE) grade-handoff THREADS=$(GRADE_THREADS) > build/grade_flow.log 2>&1 & grade=$$!; \
+	$(MAKE) shallow-handoff THREADS=$(GRADE_THREADS) > build/shallow_flow.log 2>&1 & shallow=$$!; \
 	( $(MAKE) compact-handoff THREADS=$(GRADE_THREADS) > build/compact_flow.log 2>&1 \
 	    || { touch build/compact_flow.failed build/compact_eco_flow.failed; exit 1; }; \
 	  touch build/compact_flow.done; chain=0; \
@@ -259,6 +261,13 @@ signoff:
 	if [ -e build/compact_flow.done ]; then $(MAKE) compact-own-checks THREADS=2 || status=1; else status=1; fi; \
 	until [ -e build/compact_eco_flow.done ] || [ -e build/compact_eco_flow.failed ]; do sleep 20; done; \
 	if [ -e build/compact_eco_flow.done ]; then $(MAKE) compact-eco-own-checks THREADS=2 || status=1; else status=1; fi; \
+	if wait $$shallow; then \
+	  ( $(SLOT) shallow-signoff $(MAKE) shallow-signoff THREADS=$(SIGNOFF_THREADS) > build/shallow_signoff_make.log 2>&1; \
+	    done_status=$$?; $(MAKE) shallow-reset-seeds > build/shallow_seeds.log 2>&1 || done_status=1; \
+	    exit $$done_status ) & shallowed=$$!; \
+	  $(MAKE) shallow-own-checks THREADS=2 || status=1; \
+	  wait $$shallowed || status=1; \
+	else status=1; fi; \
 	wait $$graded || status=1; \
 	wait $$compact || status=1; \
 	wait $$eco || status=1; \
@@ -266,6 +275,6 @@ signoff:
 	cat build/signoff.log build/own_checks.log build/eco_signoff_make.log build/grade_flow.log \
 	  build/grade_signoff_make.log build/compact_flow.log build/compact_signoff_make.log \
 	  build/compact_eco_flow.log build/compact_eco_signoff_make.log build/grade_seeds.log build/compact_seeds.log \
-	  build/compact_eco_seeds.log; \
+	  build/compact_eco_seeds.log build/shallow_flow.log build/shallow_signoff_make.log build/shallow_seeds.log; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s wall, commit $$(git rev-parse --short HEAD), status $$status"; \
 	exit $$status

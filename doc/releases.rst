@@ -1,7 +1,7 @@
 Shieldbug-DCC releases
 ======================
 
-Shieldbug-DCC has five releases, each a sign-off level with its own configuration in ``signoff/``. Revision 1.0 is the base design. Revision 1.1 adds the ``FLUSH`` register as an ECO on its routed layout. Speed grade 111 and the compact part are two further layouts of revision 1.1, and revision 1.2 is made on the compact part as a metal-only change. A sixth level, ``dcc_chip_shallow`` (release 1.5, revision 1.3, ``ID`` ``0xDCC4``), is being built and is not covered here yet.
+Shieldbug-DCC has six releases, each a sign-off level with its own configuration in ``signoff/``. Revision 1.0 is the base design. Revision 1.1 adds the ``FLUSH`` register as an ECO on its routed layout. Speed grade 111 and the compact part are two further layouts of revision 1.1, and revision 1.2 is made on the compact part as a metal-only change. The shallow part (release 1.5) carries revision 1.3, with 256-word FIFOs, in a smaller die.
 
 No release is signed off. Only SIGNOFF PASS counts, and every sign-off so far is SIGNOFF OPEN on the routing check's top-layer item alone. That item counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row in ``signoff/pending``, and ``make layers`` stands in for it. A release run (``signoff run --release``) allows nothing open, so it fails on that row for as long as the row is open. The status history and release notes below were moved here from the README, and ``python3 tests/docs/compare_readme.py`` reports every figure, run, commit, level and ``ID`` of the README at a given commit (``--old-ref``, by default ``c6f70b8``, the last commit with the long README) that appears in neither the README nor this note.
 
@@ -35,14 +35,14 @@ No release is signed off. Only SIGNOFF PASS counts, and every sign-off so far is
      - ``862a96c``
      - r22
      - r28, SIGNOFF OPEN (28 passed, 9 faults)
-     - r25, SIGNOFF FAIL on routing (29 passed)
+     - r28's build, SIGNOFF FAIL on routing (29 passed, 9 faults, record rows passing)
    * - 1.3
      - ``dcc_chip_compact``
      - 1.1, ``0xDCC2``
      - ``bf511d1``
      - r24, signed off with its record by r25
      - r28, SIGNOFF OPEN (28 passed, 9 faults)
-     - r25, SIGNOFF FAIL on routing (29 passed)
+     - r28's build, SIGNOFF FAIL on routing (29 passed, 9 faults, record rows passing)
    * - 1.4
      - ``dcc_chip_compact_eco``
      - 1.2, ``0xDCC3``
@@ -50,6 +50,15 @@ No release is signed off. Only SIGNOFF PASS counts, and every sign-off so far is
      - r26, signed off by r27 and r28
      - r28, SIGNOFF OPEN (29 passed, 17 faults)
      - r27's build, SIGNOFF FAIL on routing (30 passed)
+   * - 1.5
+     - ``dcc_chip_shallow``
+     - 1.3, ``0xDCC4``
+     - layout ``b87af0d``, sources and configuration ``2135961``
+     - r30
+     - r30, SIGNOFF FAIL on routing alone (28 passed, 24 faults), its ``tool:`` row written during the run
+     - none
+
+The release runs of the grade and the compact part on r28's build (same databases as r22 and r25, clone of ``0d0bb32``) were run after r28 with ``signoff run ... --release -j 2``: each gave SIGNOFF FAIL with 29 checks passed, the 9 faults caught and the record rows passing, and the routing check's top-layer item failed.
 
 Release 1.0
 -----------
@@ -96,7 +105,7 @@ What changed against 1.1:
 
 Registers, ``ID`` and behaviour at the ports are those of 1.1.
 
-Run r22, a clean checkout of ``862a96c``, built the grade from its sources to the hand-off views with ``make grade-handoff`` and ran the sign-off with ``--record``, the own checks at 9.0 ns and 48 reset seeds (``runs/r22_grade.rst``). The sign-off gave SIGNOFF OPEN with 28 checks passed, among them equiv, crossings, clocks, electrical, slack at every corner in both modes, bench, coverage, mutants, the nine planted faults, gatesim, power, IR drop, DRC and LVS. Only the routing check's top-layer item is open on its ``tool:`` row, as for 1.0 (41 bond-pad ports). Every own check passed. ``signoff run --release`` on r22's build gave SIGNOFF FAIL on that row and on the record check, since it ran beside the sign-off that wrote the grade's record rows. The grade has had no release run since r25's.
+Run r22, a clean checkout of ``862a96c``, built the grade from its sources to the hand-off views with ``make grade-handoff`` and ran the sign-off with ``--record``, the own checks at 9.0 ns and 48 reset seeds (``runs/r22_grade.rst``). The sign-off gave SIGNOFF OPEN with 28 checks passed, among them equiv, crossings, clocks, electrical, slack at every corner in both modes, bench, coverage, mutants, the nine planted faults, gatesim, power, IR drop, DRC and LVS. Only the routing check's top-layer item is open on its ``tool:`` row, as for 1.0 (41 bond-pad ports). Every own check passed. ``signoff run --release`` on r22's build gave SIGNOFF FAIL on that row and on the record check, since it ran beside the sign-off that wrote the grade's record rows. Its release run on r28's build failed on the routing row alone, with 29 checks passed.
 
 Run r21, the same build from ``d065ff2`` without the electrical ECO round, had failed on one capacitance pin (304.9 fF against 300), which that round fixed (``runs/r21_grade.rst``). The data sheet's 111 MHz section was first written from r21, whose layout differs from r22's by one buffer. It was refreshed from r22 (``make datasheet`` on r22's build), and only the power figures moved, by 0.004 mW or less. Run r20, ``make signoff`` on a clean checkout of ``d54369e``, rebuilt the databases of 1.0 and 1.1 byte for byte as r16 before it was stopped, so the grade's changes to the common flow leave both as released (``runs/r20_signoff.rst``). The trials that led to the grade's flow are runs r17 to r19 (``runs/r17_grade_trials.rst``).
 
@@ -153,6 +162,30 @@ Run r27, ``make signoff`` of the five levels from a clean clone of ``72cb318``, 
 Run r28, ``make signoff`` of the five levels from a clean clone of ``0d0bb32`` with the sign-offs' memory bounded by two slots, rebuilt the layout byte for byte again. Its record run of revision 1.2 gave SIGNOFF OPEN with the 17 planted faults caught and the routing row alone open, in the same run as the four other levels (``runs/r28_signoff.rst``). The routing item was tried again with signoff 1.6d in r26, r27 and r28.
 
 Open at release: the routing row and the items under `Open items`_.
+
+Release 1.5, the shallow part
+-----------------------------
+
+Release 1.5 is the shallow part, the sign-off level ``dcc_chip_shallow``: revision 1.3, whose link FIFOs hold 256 words in eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, in a 2449.44 um die (5,999,756 um2, 17.2% below the compact part), with the figures of run r30. Its layout was built from ``b87af0d`` and signed off with the sources, bench and configuration of ``2135961`` (specification, Shallow part). It hands over the GDS and hand-off views from ``make shallow-handoff`` in ``build/shallow/handoff``, the pad list (``doc/pad_list_shallow.rst``) with the bond pitches of the integration note, the spare list (``doc/spare_cells_shallow.txt``) and the sections on revision 1.3 and the shallow part in the interface note, the integration note, the specification and the data sheet.
+
+What changed against 1.4 is the FIFO depth, which the board can see: a hit is dropped once its link's FIFO holds 256 words, ``HIGH_WATER`` reads 0 to 256, and ``ID`` reads ``0xDCC4`` from a block of 32 tie cells that a later revision can change in Metal1 and Metal2 alone. The RTL and bench changes are ``shallow/rtl_1v3.patch`` and ``shallow/bench_1v3.patch``, and the 24 planted faults are in ``shallow/faults``. The flow takes the SRAM's name from the level, finds the macros by query, and starts the Metal5 straps over a mirrored SRAM at (height - 35) mod 40 (design review, cases 25 to 27). The compact part's and the grade's floorplan and grid databases rebuilt with these scripts equal the released ones (r29).
+
+Run r29 was the trial through global routing, and run r30 the full build, sign-off with ``--record``, own checks and 48 reset seeds (``runs/r29_shallow_trial.rst``, ``runs/r30_shallow.rst``).
+
+Run r30 built the layout from a clean clone of ``b87af0d`` in 6,621 s on 3 threads, with no router violation and no antenna left, at 59.1% utilization at the floorplan and 64.1% final. Every own check passed but the spare reach, 150.7 um at one row point of the final database against 150 um (146.6 um at the scan stage), and 48 of 48 reset seeds passed. The sign-off with ``--record`` passed 28 checks, among them equiv, rtl, gatesim, slack in both modes at every corner (func +0.418 ns setup at slow, +0.091 ns hold at fast), clocks, electrical, antenna, DRC, LVS, IR drop (0.44%), power, bench, coverage, mutants and the 24 planted faults, and wrote the level's record rows. Only the routing check's top-layer item failed, on the 41 bond-pad ports, as on every level. Its ``tool:`` row was written while the run went on, after the clone had read ``signoff/pending``, so the verdict is SIGNOFF FAIL rather than SIGNOFF OPEN.
+
+Open at release: the routing row, the spare reach of 150.7 um against 150 um at one row point of the final database (r30), a ``make signoff`` of all six levels on one commit, which was not run, no release run of the level, and the items under `Open items`_.
+
+Targets in detail
+-----------------
+
+Cells of the README's targets table, in full where the table shortens them:
+
+- Synthesized cells of 1.1: 26,448 in the resynthesized netlist (25,159 logic and flops); 37,923 placed, 571 added to the 37,586 of 1.0 and 234 removed (r16, as r15).
+- Output lanes of the grade: lane 0 0.265 / 0.123 ns, lane 1 0.257 / 0.141 ns (slow / fast), with a valid window of 6.257 and 6.290 ns at the slow corner (3.176 and 3.081 ns each side on lane 0) (r22).
+- DRC of 1.0 and the levels built like it: no marker, with 1,098 ``Pad.fR`` markers inside the kit's pad cells not counted (r16).
+- Coverage and mutants of revision 1.2: as 1.0 (86.7% and 80.0%). The 17 planted faults were not judged in r26's record run (disk full), and 17 of 17 were caught in r27's and r28's.
+- ECO size limits, from the patch: 1.1 at most 686 added, 0 moved, 386 removed, 27 resized and 1,647 nets rerouted; 1.2 none added, moved, removed or resized, and 90 nets rerouted. Revision 1.2 met them with 0 added, 0 moved, 0 removed, 0 resized and 90 nets rerouted (targets 0, 0, 0, 0 and 90), on 52 spare cells (r26).
 
 Rebuilds of every level
 -----------------------
@@ -224,8 +257,11 @@ CI run times
    * - ``2df00a8``
      - 897 s
      - the shallow part's trial flow; with empty HOME, pinned to 11 of the 15 cores; CI as thirteen steps side by side, mutants and coverage on revision 1.2 alone
+   * - ``2135961``
+     - 1,265 s
+     - run r30's flow, the shallow part's faults run and the release runs of the grade and the compact part; with empty HOME, pinned to 12 of the 15 cores; the shallow part added (its function with mutants and coverage as the newest sources, unit tests, placement, reset check), revision 1.2's bench alone
 
-The commits after ``28ca442`` changed ``flow/scripts/check_spares.tcl``, whose CI use on the scan stage's database was run again and passed with both bad inputs failing, the rules of the metal-only stage and documents. The commits after ``18dc97b`` change the ``make signoff`` recipe, which CI does not run, and documents. Every time up to ``18dc97b`` is above the 20 minutes aimed at, most of it in the two mutant runs. From ``2df00a8`` the steps run side by side and mutants and coverage run on the newest sources alone. Its longest step is that function run of revision 1.2 (892 s, 776 s of it mutants in a run of the same step alone); the flows through placement took 306 to 573 s, the port traces 592 s, the model and unit tests 521 s.
+The commits after ``28ca442`` changed ``flow/scripts/check_spares.tcl``, whose CI use on the scan stage's database was run again and passed with both bad inputs failing, the rules of the metal-only stage and documents. The commits after ``18dc97b`` change the ``make signoff`` recipe, which CI does not run, and documents. Every time up to ``18dc97b`` is above the 20 minutes aimed at, most of it in the two mutant runs. From ``2df00a8`` the steps run side by side and mutants and coverage run on the newest sources alone. Its longest step is that function run of revision 1.2 (892 s, 776 s of it mutants in a run of the same step alone); the flows through placement took 306 to 573 s, the port traces 592 s, the model and unit tests 521 s. At ``2135961`` the longest step is the shallow part's function run (1,260 s), then the flows through placement (803 to 853 s), the port traces (849 s) and the unit tests (598 s).
 
 Open items
 ----------
@@ -234,7 +270,7 @@ Sign-off and release
 ~~~~~~~~~~~~~~~~~~~~
 
 - Routing: the sign-off command's routing check counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row of each level in ``signoff/pending``, and ``make layers`` stands in and finds no signal or clock segment above Metal5. It was tried again with signoff 1.6d in r26, r27 and r28.
-- Release runs: ``signoff run --release`` failed on the routing row alone in r14, r15 and, for all four levels, r25. On r27's build, beside r28, those of revision 1.2 (30 checks passed, 17 faults caught), 1.1 (30 passed, 9 faults caught) and 1.0 (28 passed) failed on the routing row alone too, each with its record check passing (``runs/r27_signoff.rst``, ``runs/r28_signoff.rst``). The grade and the compact part have had no release run since r25's.
+- Release runs: ``signoff run --release`` failed on the routing row alone in r14, r15 and, for all four levels, r25. On r27's build, beside r28, those of revision 1.2 (30 checks passed, 17 faults caught), 1.1 (30 passed, 9 faults caught) and 1.0 (28 passed) failed on the routing row alone too, each with its record check passing (``runs/r27_signoff.rst``, ``runs/r28_signoff.rst``). The release runs of the grade and the compact part on r28's build, made after r28, failed on the routing row alone too (29 checks passed each, 9 faults caught, record rows passing). The shallow part has no release run.
 - Revision 1.2's record run with the 17 faults judged is r28's, from ``make signoff``. r27's second, started by hand on r27's build after the out-of-memory killer ended the first, gave the same. r26's had failed on the faults item for lack of disk space.
 - Memory of ``make signoff``: see `Memory of make signoff`_.
 

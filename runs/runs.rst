@@ -240,3 +240,12 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0 on every layer
      - not run
      - 25,920 synthesized, 35,896 at global route (708 spares), 468,815 um2 of logic
+   * - r30
+     - clean clone of ``b87af0d`` (layout), sign-off with ``2135961``
+     - final (full build, sign-off with ``--record``, own checks, 48 reset seeds)
+     - func +0.418 slow, shift +3.312 slow; SIGNOFF FAIL on the routing row alone, its ``tool:`` row written during the run (``runs/r30_shallow.rst``)
+     - +0.091
+     - 0
+     - 0 (DRC 3 of 3, LVS 22 of 22)
+     - 25,864 synthesized, 36,479 placed (708 spares), 697,815 um2 of standard cells
+

@@ -1212,7 +1212,417 @@ Release 1.4 is revision 1.2 made on the compact part's layout in Metal1 to Metal
    * - idle and workload power, standard cells, typical
      - 6.300 mW and 35.811 mW (17.59%)
      - 6.293 mW and 35.797 mW (17.58%)
+
 The pad windows are set by the pad paths and the clock trees, which the change holds. The worst path of each class moves by 12 ps at most (``runs/r26_metal_eco.rst``), so the compact part's windows stand for 1.4 within that. The SRAM power remains the estimate described under Sources and corners.
+
+Shallow part
+------------
+
+The shallow part (release 1.5) is revision 1.3 at 100 MHz in a 2449.44 um die, with link FIFOs of 256 words in eight 512x32 SRAMs, its own macro placement, clock trees and spare cells, and a metal-programmable ``ID`` (specification, Shallow part). Every figure of this sheet depends on the layout, so the section gives all of them for the shallow part, from r30 at ``b87af0d``, with the constraints of 1.0. The power figures come from revision 1.3's own bench. Its pads are in ``doc/pad_list_shallow.rst``. The blocks open with ``.. datasheet shallow: <name>`` and are printed by ``make datasheet RUN=r30 COMMIT=b87af0d DOCS_FLOW=build/shallow/flow DOCS_SIGNOFF=build/signoff/dcc_chip_shallow DOCS_POWER=build/shallow/power``.
+
+The SRAM figure in the power table is the timer's, which books each access at the square of the enable's duty as in the compact part (see Sources and corners), so it is too low. The SRAM access count of the compact part (``make compact-sram-power``) was not run for the 512x32.
+
+.. datasheet shallow: input lanes
+
+.. list-table:: Input lanes, data stable at the pads before and after each lane clock edge (ns), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - lane, edge
+     - before, slow
+     - after, slow
+     - before, fast
+     - after, fast
+   * - A, rising
+     - 1.015
+     - 1.864
+     - 0.545
+     - 0.827
+   * - A, falling
+     - 1.169
+     - 1.800
+     - 0.621
+     - 0.777
+   * - B, rising
+     - 0.759
+     - 1.854
+     - 0.500
+     - 0.827
+   * - B, falling
+     - 0.877
+     - 1.709
+     - 0.541
+     - 0.749
+
+.. datasheet shallow: output lanes
+
+.. list-table:: Output lanes, data valid at the pads before and after each rising ``tx_fclk`` edge, 8 pF (ns), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - lane
+     - before, slow
+     - after, slow
+     - before, fast
+     - after, fast
+   * - 0
+     - 3.455
+     - 3.529
+     - 3.796
+     - 3.783
+   * - 1
+     - 3.418
+     - 3.556
+     - 3.787
+     - 3.786
+
+.. datasheet shallow: output edges
+
+.. list-table:: Output edges at the pads, 10 to 90%, 8 pF (ns), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - pads
+     - rise, slow
+     - fall, slow
+     - rise, fast
+     - fall, fast
+   * - ``tx0_data``, ``tx_fclk0``
+     - 2.090
+     - 2.261
+     - 1.020
+     - 1.096
+   * - ``tx1_data``, ``tx_fclk1``
+     - 2.090
+     - 2.261
+     - 1.020
+     - 1.096
+   * - ``cmd_phase``
+     - 2.090
+     - 2.261
+     - 1.020
+     - 1.095
+
+.. datasheet shallow: command
+
+.. list-table:: Command interface, times after the rising ``clk_core`` edge at its pad (ns), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - ``cmd_in`` may change from
+     - 1.611
+     - 0.711
+   * - ``cmd_in`` may change until
+     - 20.014
+     - 19.865
+   * - ``cmd_phase`` changes from
+     - 6.251
+     - 2.419
+   * - ``cmd_phase`` changes until
+     - 7.158
+     - 3.065
+
+.. datasheet shallow: reset
+
+.. list-table:: Reset, ``rst_n`` pad to the clear pins of the reset synchronizers (ns), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - fast
+   * - latest arrival
+     - 0.764
+     - 0.318
+   * - slack against the SDC's 5 ns bound
+     - 3.818
+     - 4.532
+
+In r30 at ``b87af0d``, the sign-off's recovery check reads a worst slack of 3.818 ns (slow), 4.277 ns (typical), 4.532 ns (fast).
+
+.. datasheet shallow: clocks
+
+.. list-table:: Clock insertion from the pad, latest arrival and late-arrival spread (ns), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - clock
+     - insertion, slow
+     - spread, slow
+     - insertion, fast
+     - spread, fast
+   * - ``clk_core``
+     - 2.674
+     - 0.318
+     - 1.215
+     - 0.228
+   * - ``rx_clk_a``
+     - 2.502
+     - 0.533
+     - 1.066
+     - 0.193
+   * - ``rx_clk_b``
+     - 2.433
+     - 0.701
+     - 1.036
+     - 0.305
+   * - ``tx_fclk0``, at its pad
+     - 7.376
+     - one pad
+     - 3.174
+     - one pad
+   * - ``tx_fclk1``, at its pad
+     - 7.475
+     - one pad
+     - 3.217
+     - one pad
+   * - ``clk_core`` skew, worst derated pair less CRPR
+     -
+     - 0.351
+     -
+     - 0.204
+
+.. datasheet shallow: lane skew
+
+.. list-table:: Per-lane skew, ``make clock-check`` (ns), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - lane
+     - measure
+     - slow
+     - fast
+     - limit
+   * - A, input
+     - rx_clk_a at capture flops
+     - 0.188
+     - 0.087
+     - 0.5
+   * - B, input
+     - rx_clk_b at capture flops
+     - 0.167
+     - 0.089
+     - 0.5
+   * - 0, output
+     - data and forwarded clock at pads
+     - 0.373
+     - 0.141
+     - 1.0
+   * - 1, output
+     - data and forwarded clock at pads
+     - 0.357
+     - 0.137
+     - 1.0
+
+.. datasheet shallow: power
+
+.. list-table:: Power at the typical corner, final netlist (mW); SRAM macros and totals are estimates; r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - run
+     - window (ns)
+     - standard cells
+     - of it clock network
+     - SRAM macros
+     - pads
+     - total
+     - pads' share
+   * - idle, ``test=idle``
+     - 6105 to 36105
+     - 6.144
+     - 3.148
+     - 0.003
+     - 34.821
+     - 40.967
+     - 85.0%
+   * - workload, ``test=workload``
+     - 48855 to 73855
+     - 34.731
+     - 17.297
+     - 0.508
+     - 76.293
+     - 111.532
+     - 68.4%
+
+In r30 at ``b87af0d``, the idle-to-full standard-cell power is 6.144 mW / 34.731 mW = 17.69%. The sign-off's power check reads 100.4 mW over the whole ``test=workload`` run of 85,355 ns, 69.8 mW (69.5%) of it in the pads and 0.33 mW in the SRAM macros (estimate).
+
+.. datasheet shallow: supply currents
+
+.. list-table:: Mean supply currents, estimate (mA), 8 ``VDD`` pads at 1.2 V and 8 ``IOVDD`` pads at 3.3 V, r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - run
+     - ``VDD``, cells and SRAMs
+     - per ``VDD`` pad
+     - ``IOVDD``, all pad power
+     - per ``IOVDD`` pad
+   * - idle
+     - 5.1
+     - 0.6
+     - 10.6
+     - 1.3
+   * - workload
+     - 29.4
+     - 3.7
+     - 23.1
+     - 2.9
+
+.. datasheet shallow: ir drop
+
+.. list-table:: Static IR drop, sign-off, estimate, r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - rail
+     - drop (%)
+     - drop (mV)
+     - limit (%)
+     - worst point
+     - pads
+   * - ``VDD``
+     - 0.44
+     - 5.28
+     - 3
+     - ``clock_balance_772`` (1173.57, 1001.53)
+     - 8
+   * - ``VSS``
+     - 0.42
+     - 5.06
+     - 3
+     - ``eco_balance_51`` (1185.57, 998.132)
+     - 8
+
+.. datasheet shallow: throughput
+
+.. list-table:: Record interval under ``test=workload`` (core cycles), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - simulation
+     - with records waiting
+     - longest, backlog phase
+     - mean
+     - records
+     - words lost
+   * - RTL, sign-off bench
+     - 18
+     - 18
+     - 18.742
+     - 133
+     - 0
+   * - final netlist, power-ratio simulation
+     - 18
+     - 18
+     - 18.742
+     - 133
+     - 0
+
+In r30 at ``b87af0d``, the sign-off's figure ``bench_record_cycles`` is 18.
+
+.. datasheet shallow: scan chains
+
+.. list-table:: Scan chains, r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - scan in
+     - scan out
+     - flops
+   * - 0
+     - ``rx_clk_a``
+     - ``rx_a_data[0]``
+     - ``tx1_data[5]``
+     - 375
+   * - 1
+     - ``rx_clk_a``
+     - ``rx_a_data[2]``
+     - ``tx1_data[7]``
+     - 375
+   * - 2
+     - ``rx_clk_a``
+     - ``rx_a_data[1]``
+     - ``tx1_data[6]``
+     - 376
+   * - 3
+     - ``rx_clk_b``
+     - ``rx_b_data[0]``
+     - ``tx0_data[0]``
+     - 375
+   * - 4
+     - ``rx_clk_b``
+     - ``rx_b_data[2]``
+     - ``tx0_data[2]``
+     - 376
+   * - 5
+     - ``rx_clk_b``
+     - ``rx_b_data[1]``
+     - ``tx0_data[1]``
+     - 376
+   * - 6
+     - ``clk_core``
+     - ``rx_a_data[3]``
+     - ``tx0_data[3]``
+     - 332
+   * - 7
+     - ``clk_core``
+     - ``rx_b_data[3]``
+     - ``tx1_data[0]``
+     - 332
+   * - 8
+     - ``clk_core``
+     - ``rx_b_data[6]``
+     - ``tx1_data[3]``
+     - 332
+   * - 9
+     - ``clk_core``
+     - ``rx_a_data[4]``
+     - ``tx0_data[4]``
+     - 333
+   * - 10
+     - ``clk_core``
+     - ``rx_a_data[5]``
+     - ``tx0_data[5]``
+     - 332
+   * - 11
+     - ``clk_core``
+     - ``rx_a_data[6]``
+     - ``tx0_data[6]``
+     - 332
+   * - 12
+     - ``clk_core``
+     - ``rx_a_data[7]``
+     - ``tx0_data[7]``
+     - 333
+   * - 13
+     - ``clk_core``
+     - ``rx_b_data[5]``
+     - ``tx1_data[2]``
+     - 332
+   * - 14
+     - ``clk_core``
+     - ``rx_b_data[4]``
+     - ``tx1_data[1]``
+     - 332
+   * - 15
+     - ``clk_core``
+     - ``rx_b_data[7]``
+     - ``tx1_data[4]``
+     - 333
+
+.. datasheet shallow: scan enable
+
+.. list-table:: ``scan_en`` from its pad to its endpoints (ns), r30 at ``b87af0d``
+   :header-rows: 1
+
+   * - arrival
+     - ns
+     - pin
+   * - latest, slow
+     - 27.972
+     - ``u_core.u_lane_b.g_link[7].u_rx.symbol[6]$_DFFE_PN0P_/SCE``
+   * - latest, fast
+     - 11.316
+     - ``u_core.u_lane_b.g_link[7].u_rx.symbol[6]$_DFFE_PN0P_/SCE``
+   * - earliest, fast
+     - 0.582
+     - ``u_core.u_lane_a.g_link[3].u_rx.window[2]$_DFF_PN0_/SCE``
+
+In r30 at ``b87af0d``, the 11189 endpoints are 5570 ``RESET_B`` pins, 5613 ``SCE`` pins, 6 output ports, and 62 cells lie between the pad and the latest.
 
 Not measured
 ------------

@@ -172,7 +172,7 @@ What changed against 1.4 is the FIFO depth, which the board can see: a hit is dr
 
 Run r29 was the trial through global routing, and run r30 the full build, sign-off with ``--record``, own checks and 48 reset seeds (``runs/r29_shallow_trial.rst``, ``runs/r30_shallow.rst``).
 
-Run r30 built the layout from a clean clone of ``b87af0d`` in 6,621 s on 3 threads, with no router violation and no antenna left, at 59.1% utilization at the floorplan and 64.1% final. Every own check passed but the spare reach, 150.7 um at one row point of the final database against 150 um (146.6 um at the scan stage), and 48 of 48 reset seeds passed. The sign-off with ``--record`` passed 28 checks, among them equiv, rtl, gatesim, slack in both modes at every corner (func +0.418 ns setup at slow, +0.091 ns hold at fast), clocks, electrical, antenna, DRC, LVS, IR drop (0.44%), power, bench, coverage, mutants and the 24 planted faults, and wrote the level's record rows. Only the routing check's top-layer item failed, on the 41 bond-pad ports, as on every level. Its ``tool:`` row was written while the run went on, after the clone had read ``signoff/pending``, so the verdict is SIGNOFF FAIL rather than SIGNOFF OPEN.
+Run r30 built the layout from a clean clone of ``b87af0d`` in 6,621 s on 3 threads, with no router violation and no antenna left, at 59.1% utilization at the floorplan and 64.1% final. Every own check passed but the spare reach, 150.7 um at one row point of the final database against 150 um (146.6 um at the scan stage), and 48 of 48 reset seeds passed. The sign-off with ``--record`` passed 28 checks, among them equiv, rtl, gatesim, slack in both modes at every corner (func +0.418 ns setup at slow, +0.091 ns hold at fast), clocks, electrical, antenna, DRC, LVS, IR drop (0.44%), power, bench, coverage, mutants and the 24 planted faults, and wrote the level's record rows. Only the routing check's top-layer item failed, on the 41 bond-pad ports, as on every level. Its ``tool:`` row was written while the run went on, after the clone had read ``signoff/pending``, so the verdict is SIGNOFF FAIL rather than SIGNOFF OPEN. A second whole run with the row in place, on 11 threads, passed every check that it reported and was ended by the out-of-memory killer in its faults item, with no verdict (``runs/r30_shallow.rst``).
 
 Open at release: the routing row, the spare reach of 150.7 um against 150 um at one row point of the final database (r30), a ``make signoff`` of all six levels on one commit, which was not run, no release run of the level, and the items under `Open items`_.
 

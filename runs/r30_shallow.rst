@@ -78,7 +78,7 @@ Sign-off
    figures: bench_record_cycles=18 synth_cells=25864 die_area_um2=5.9998e+06 core_area_um2=2.9711e+06 cell_area_um2=6.9781e+05 wire_length_um=2.2963e+06 power_mw=100.39 period_ns=10 setup_slack_ns=0.41777 hold_slack_ns=0.091485 ...
    SIGNOFF FAIL dcc_chip_shallow (not signed off): 28 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels, record
 
-Every check passed but the routing check's top-layer item, which counts the 41 bond-pad ports on TopMetal2, as on every other level. Its ``tool:`` row in ``signoff/pending`` was written while this run went on, and the clone's copy of the file, read when the run started, did not have it. So the verdict is SIGNOFF FAIL and not SIGNOFF OPEN, with nothing else failed. The 24 planted faults were all caught, as in a faults run of its own on the working tree before (24 of 24, 3,955 s). A second whole run with the row in place was started on the same build (``--out build/signoff/dcc_chip_shallow.open``, 11 threads).
+Every check passed but the routing check's top-layer item, which counts the 41 bond-pad ports on TopMetal2, as on every other level. Its ``tool:`` row in ``signoff/pending`` was written while this run went on, and the clone's copy of the file, read when the run started, did not have it. So the verdict is SIGNOFF FAIL and not SIGNOFF OPEN, with nothing else failed. The 24 planted faults were all caught, as in a faults run of its own on the working tree before (24 of 24, 3,955 s). A second whole run with the row in place, on the same build with 11 threads (``--out build/signoff/dcc_chip_shallow.open``), passed every check that it reported (design, size, placement, structure, antenna, grid, parasitics, crossings, corners, electrical, slack, equiv, constrained, clocks, sdc, exceptions, macros, bench, coverage, power, ir, gatesim, rtl, mutants, LVS, DRC, goals), and was then ended by the kernel's out-of-memory killer after 3,269 s, in its faults item. With 11 threads that item compiled the fault benches side by side, at up to 5.5 GB for each ``cc1plus``, beside a CI run on the other four cores. It gave no verdict, so the level has none with its ``tool:`` row in place.
 
 .. list-table:: Worst slack by mode and corner (ns), sign-off
    :header-rows: 1

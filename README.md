@@ -104,7 +104,7 @@ The detail of each item is in the releases note, Open items, unless another plac
 - Revision 1.2's tie nets redrawn whole, its avoid list from trial routings (`runs/r26_metal_eco.rst`).
 - Revision 1.2's `clear_loses_to_event` caught by the unit test alone.
 - Revision 1.2's spare reach 196.8 um, not 150 um.
-- Shallow part: sign-off FAIL on the routing row alone, its `tool:` row added during r30 (`runs/r30_shallow.rst`).
+- Shallow part: sign-off FAIL on the routing row alone, its `tool:` row added during r30; a second run with the row ended by the out-of-memory killer (`runs/r30_shallow.rst`).
 - Shallow part's spare reach 150.7 um at one row point of the final database (`runs/r30_shallow.rst`).
 - `make signoff` of all six levels on one commit not run (releases note, Release 1.5).
 - Revision 1.3's exact fill of 256 and both links full at once checked in a weaker form (`tests/README.rst`, Shallow part).

@@ -773,7 +773,7 @@ The 32 tie cells of ``u_core.u_cmd_decoder.u_revision_id`` form one block of 30.
 Spare cells
 ^^^^^^^^^^^
 
-The groups and their check are the compact part's (see Compact outline, Spare cells). The shallow part has 59 groups (``make shallow-spares``).
+The groups and their check are the compact part's (see Compact outline, Spare cells). The shallow part has 59 groups (``make shallow-spares``). The scan stage places its groups within 145 um of every row point and legalizes them, and the level's ``SPARE_FIRM`` then sets each spare cell FIRM, so that no later legalization moves it and the reach measured on the scan stage's database holds on the final one. In run r30, built before that setting, 125 of the 708 spare cells moved a few um in the tree, repair and routing stages and one row point ended 150.7 um from its group, against 146.6 um on the scan stage's database. The compact part keeps its released placement, with its cells PLACED.
 
 Shallow scan chains
 ^^^^^^^^^^^^^^^^^^^

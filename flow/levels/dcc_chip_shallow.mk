@@ -28,8 +28,9 @@ export EARLY_PORTS := cmd_phase
 export ID_BLOCK := u_core.u_cmd_decoder.u_revision_id
 export ID_BLOCK_PLACE := 1220.16 1251.18
 
-# Spare cell groups, added after scan stitching
+# Spare cell groups, added after scan stitching, and held FIRM from then on
 export SPARE_CELLS := 1
+export SPARE_FIRM := 1
 
 # Register clock pins far from their leaf get a leaf of their own in the routed ECO
 export CLOCK_SLEW_ECO := 1

@@ -414,4 +414,18 @@ optimize_mirroring
 check_placement -verbose -report_file_name $reports/scan_check_placement.rpt
 global_connect
 
+# Where the level asks for it, the spare cells stay where this stage legalized them: FIRM keeps every later
+# legalization from moving them. Left PLACED in run r30, 125 of the shallow part's 708 spare cells moved a few
+# um in the tree, repair and routing stages, and the farthest row point went from 146.6 to 150.7 um of its group.
+if {[info exists ::env(SPARE_FIRM)]} {
+  set firm 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr firm
+    }
+  }
+  puts "spare cells held FIRM: $firm"
+}
+
 write_db $results/3_scan.odb

@@ -1220,7 +1220,7 @@ Shallow part
 
 The shallow part (release 1.5) is revision 1.3 at 100 MHz in a 2449.44 um die, with link FIFOs of 256 words in eight 512x32 SRAMs, its own macro placement, clock trees and spare cells, and a metal-programmable ``ID`` (specification, Shallow part). Every figure of this sheet depends on the layout, so the section gives all of them for the shallow part, from r30 at ``b87af0d``, with the constraints of 1.0. The power figures come from revision 1.3's own bench. Its pads are in ``doc/pad_list_shallow.rst``. The blocks open with ``.. datasheet shallow: <name>`` and are printed by ``make datasheet RUN=r30 COMMIT=b87af0d DOCS_FLOW=build/shallow/flow DOCS_SIGNOFF=build/signoff/dcc_chip_shallow DOCS_POWER=build/shallow/power``.
 
-The SRAM figure in the power table is the timer's, which books each access at the square of the enable's duty as in the compact part (see Sources and corners), so it is too low. The SRAM access count of the compact part (``make compact-sram-power``) was not run for the 512x32.
+The SRAM figure in the power table is the timer's, which books each access at the square of the enable's duty as in the compact part (see Sources and corners), so it is too low. ``make shallow-sram-power`` counts the asserted enable edges of the eight 512x32 macros in the workload's dump instead: 42.88 M writes and 42.88 M reads a second, which the 512x32's typical Liberty prices at 42.3 pJ a write and 36.0 pJ a read, 3.51 mW in all (3.36 mW of it on the clock edges), against the timer's 0.51 mW for the same dump (r30's workload dump of revision 1.3's bench at ``b87af0d``). The count fails on a dump without the macros' pins (``tests/cases/power/no_sram.vcd``). The SRAM power, the totals and the IR drop of the sign-off stay the timer's lower estimates.
 
 .. datasheet shallow: input lanes
 

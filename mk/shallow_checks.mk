@@ -72,3 +72,15 @@ shallow-own-checks: shallow-src
 
 shallow-reset-seeds:
 	bash tests/unit/run_reset_seeds.sh $(SHALLOW_SIGNOFF_OUT)/bench 48 $(SHALLOW_DESIGN)
+
+# SRAM ACCESSES
+# The asserted edges of the 512x32 macros' enables in the workload dump of the power ratio (revision 1.3's
+# bench), priced by the macro's typical Liberty, and the count seen to fail on a dump without macro pins
+SHALLOW_SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(SHALLOW_SRAM)_typ_1p20V_25C.lib
+.PHONY: shallow-sram-power
+shallow-sram-power:
+	@[ -n "$(SHALLOW_SRAM)" ] || { echo "no SRAM_NAME in $(SHALLOW_LEVEL)"; exit 1; }
+	SRAM_NAME=$(SHALLOW_SRAM) $(PYTHON) tests/power/sram_activity.py $(SHALLOW_DIR)/power/activity_workload.vcd 10 \
+	  $(SHALLOW_SRAM_LIBERTY)
+	! SRAM_NAME=$(SHALLOW_SRAM) $(PYTHON) tests/power/sram_activity.py tests/cases/power/no_sram.vcd 10 \
+	  $(SHALLOW_SRAM_LIBERTY) > /dev/null 2>&1 || { echo "the SRAM count passed a dump without macro pins"; exit 1; }

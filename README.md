@@ -59,7 +59,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | grade 111 | `make grade-src grade-place grade-flow-ci grade-handoff` | `make grade-signoff grade-own-checks grade-reset-seeds` | `make grade-bench grade-traces` |
 | compact | `make compact-src compact-flow-ci compact-grt compact-handoff` | `make compact-signoff compact-own-checks compact-reset-seeds` | `make compact-spares compact-sram-power pad-list-compact`, `make -C flow bands_grt classes_grt` |
 | 1.2 metal-only | `make compact-eco-src compact-eco-map compact-eco-mapping-equiv compact-eco-handoff` | `make compact-eco-signoff compact-eco-own-checks compact-eco-reset-seeds` | `make compact-eco-bench compact-eco-patch-logic`, the mask list, picture, repeat, new paths, pad list and their bad inputs (`mk/compact_eco.mk`) |
-| shallow | `make shallow-src shallow-place shallow-flow-ci shallow-grt shallow-handoff` | `make shallow-signoff shallow-own-checks shallow-reset-seeds` | `make shallow-bench shallow-function shallow-unit shallow-id-check pad-list-shallow` |
+| shallow | `make shallow-src shallow-place shallow-flow-ci shallow-grt shallow-handoff` | `make shallow-signoff shallow-own-checks shallow-reset-seeds` | `make shallow-bench shallow-function shallow-unit shallow-id-check shallow-sram-power pad-list-shallow` |
 
 `make handoff` (in `flow/`) writes the hand-off views twice, compares them and reads them back (`doc/handoff.rst`).
 

@@ -217,7 +217,9 @@ reset-x-final:
 # Three slots allow the same four at once (1.0 and three others), with a higher bar to start. Revision 1.0
 # has no faults item and starts as soon as its layout is built, before the others are ready. The 48 reset
 # seeds of the grade, the compact part, revision 1.2 and the shallow part run as soon as each one's sign-off
-# has ended.
+# has ended. The shallow part asks for a slot as soon as its layout is built: in run r31 it waited behind the
+# other levels' own checks from 00:18 to 01:12 before it asked. In r31 three slots at once with the flows of
+# revision 1.2 left 2.1 GB available with 3 GB of swap in use.
 SIGNOFF_OUT := build/signoff/dcc_chip
 SIGNOFF_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
 GRADE_THREADS := $(shell echo $$(( ($(THREADS) * 3 + 3) / 4 )))
@@ -229,10 +231,16 @@ SLOT = bash flow/scripts/signoff_slot.sh $(SIGNOFF_SLOTS) $(SIGNOFF_MIN_FREE_GB)
 
 signoff:
 	@start=$$(date +%s); status=0; \
-	rm -f build/compact_flow.done build/compact_flow.failed build/compact_eco_flow.done build/compact_eco_flow.failed; \
+	rm -f build/compact_flow.done build/compact_flow.failed build/compact_eco_flow.done build/compact_eco_flow.failed \
+	  build/shallow_flow.done build/shallow_flow.failed; \
 	$(MAKE) eco-src shallow-src || status=1; \
 	$(MAKE) grade-handoff THREADS=$(GRADE_THREADS) > build/grade_flow.log 2>&1 & grade=$$!; \
-	$(MAKE) shallow-handoff THREADS=$(GRADE_THREADS) > build/shallow_flow.log 2>&1 & shallow=$$!; \
+	( $(MAKE) shallow-handoff THREADS=$(GRADE_THREADS) > build/shallow_flow.log 2>&1 \
+	    || { touch build/shallow_flow.failed; exit 1; }; \
+	  touch build/shallow_flow.done; \
+	  $(SLOT) shallow-signoff $(MAKE) shallow-signoff THREADS=$(SIGNOFF_THREADS) > build/shallow_signoff_make.log 2>&1; \
+	  done_status=$$?; $(MAKE) shallow-reset-seeds > build/shallow_seeds.log 2>&1 || done_status=1; \
+	  exit $$done_status ) & shallow=$$!; \
 	( $(MAKE) compact-handoff THREADS=$(GRADE_THREADS) > build/compact_flow.log 2>&1 \
 	    || { touch build/compact_flow.failed build/compact_eco_flow.failed; exit 1; }; \
 	  touch build/compact_flow.done; chain=0; \
@@ -261,13 +269,9 @@ signoff:
 	if [ -e build/compact_flow.done ]; then $(MAKE) compact-own-checks THREADS=2 || status=1; else status=1; fi; \
 	until [ -e build/compact_eco_flow.done ] || [ -e build/compact_eco_flow.failed ]; do sleep 20; done; \
 	if [ -e build/compact_eco_flow.done ]; then $(MAKE) compact-eco-own-checks THREADS=2 || status=1; else status=1; fi; \
-	if wait $$shallow; then \
-	  ( $(SLOT) shallow-signoff $(MAKE) shallow-signoff THREADS=$(SIGNOFF_THREADS) > build/shallow_signoff_make.log 2>&1; \
-	    done_status=$$?; $(MAKE) shallow-reset-seeds > build/shallow_seeds.log 2>&1 || done_status=1; \
-	    exit $$done_status ) & shallowed=$$!; \
-	  $(MAKE) shallow-own-checks THREADS=2 || status=1; \
-	  wait $$shallowed || status=1; \
-	else status=1; fi; \
+	until [ -e build/shallow_flow.done ] || [ -e build/shallow_flow.failed ]; do sleep 20; done; \
+	if [ -e build/shallow_flow.done ]; then $(MAKE) shallow-own-checks THREADS=2 || status=1; else status=1; fi; \
+	wait $$shallow || status=1; \
 	wait $$graded || status=1; \
 	wait $$compact || status=1; \
 	wait $$eco || status=1; \

@@ -249,3 +249,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0 (DRC 3 of 3, LVS 22 of 22)
      - 25,864 synthesized, 36,479 placed (708 spares), 697,815 um2 of standard cells
 
+   * - r31
+     - clean clone of ``b0e1d56``, ``make signoff THREADS=4 RECORD=--record`` of the six levels, three slots
+     - every level to its GDS; sign-offs of 1.0 and the compact part; shallow part's own checks; ended by the machine's shutdown with four sign-offs unfinished
+     - 1.0 and compact part as r16 and r24, SIGNOFF OPEN on the routing ``tool:`` row alone; shallow part: no sign-off (``runs/r31_signoff.rst``)
+     - as those runs
+     - 0
+     - databases of the five earlier levels byte for byte their released ones
+     - shallow part 36,457 cells in the final database (708 spares), spare reach 146.6 um

@@ -1218,13 +1218,13 @@ The pad windows are set by the pad paths and the clock trees, which the change h
 Shallow part
 ------------
 
-The shallow part (release 1.5) is revision 1.3 at 100 MHz in a 2449.44 um die, with link FIFOs of 256 words in eight 512x32 SRAMs, its own macro placement, clock trees and spare cells, and a metal-programmable ``ID`` (specification, Shallow part). Every figure of this sheet depends on the layout, so the section gives all of them for the shallow part, from r30 at ``b87af0d``, with the constraints of 1.0. The power figures come from revision 1.3's own bench. Its pads are in ``doc/pad_list_shallow.rst``. The blocks open with ``.. datasheet shallow: <name>`` and are printed by ``make datasheet RUN=r30 COMMIT=b87af0d DOCS_FLOW=build/shallow/flow DOCS_SIGNOFF=build/signoff/dcc_chip_shallow DOCS_POWER=build/shallow/power``.
+The shallow part (release 1.5) is revision 1.3 at 100 MHz in a 2449.44 um die, with link FIFOs of 256 words in eight 512x32 SRAMs, its own macro placement, clock trees and spare cells, and a metal-programmable ``ID`` (specification, Shallow part). Every figure of this sheet depends on the layout, so the section gives all of them for the shallow part, from r32 at ``4644910``, with the constraints of 1.0. The power figures come from revision 1.3's own bench. Its pads are in ``doc/pad_list_shallow.rst``. The blocks open with ``.. datasheet shallow: <name>`` and are printed by ``make datasheet RUN=r32 COMMIT=4644910 DOCS_FLOW=build/shallow/flow DOCS_SIGNOFF=build/signoff/dcc_chip_shallow DOCS_POWER=build/shallow/power``.
 
-The SRAM figure in the power table is the timer's, which books each access at the square of the enable's duty as in the compact part (see Sources and corners), so it is too low. ``make shallow-sram-power`` counts the asserted enable edges of the eight 512x32 macros in the workload's dump instead: 42.88 M writes and 42.88 M reads a second, which the 512x32's typical Liberty prices at 42.3 pJ a write and 36.0 pJ a read, 3.51 mW in all (3.36 mW of it on the clock edges), against the timer's 0.51 mW for the same dump (r30's workload dump of revision 1.3's bench at ``b87af0d``). The count fails on a dump without the macros' pins (``tests/cases/power/no_sram.vcd``). The SRAM power, the totals and the IR drop of the sign-off stay the timer's lower estimates.
+The SRAM figure in the power table is the timer's, which books each access at the square of the enable's duty as in the compact part (see Sources and corners), so it is too low. ``make shallow-sram-power`` counts the asserted enable edges of the eight 512x32 macros in the workload's dump instead: 42.88 M writes and 42.88 M reads a second, which the 512x32's typical Liberty prices at 42.3 pJ a write and 36.0 pJ a read, 3.51 mW in all (3.36 mW of it on the clock edges), against the timer's 0.51 mW for the same dump (r32's workload dump of revision 1.3's bench at ``4644910``, and the same in r30's). The count fails on a dump without the macros' pins (``tests/cases/power/no_sram.vcd``). The SRAM power, the totals and the IR drop of the sign-off stay the timer's lower estimates.
 
 .. datasheet shallow: input lanes
 
-.. list-table:: Input lanes, data stable at the pads before and after each lane clock edge (ns), r30 at ``b87af0d``
+.. list-table:: Input lanes, data stable at the pads before and after each lane clock edge (ns), r32 at ``4644910``
    :header-rows: 1
 
    * - lane, edge
@@ -1233,29 +1233,29 @@ The SRAM figure in the power table is the timer's, which books each access at th
      - before, fast
      - after, fast
    * - A, rising
-     - 1.015
-     - 1.864
-     - 0.545
-     - 0.827
+     - 0.965
+     - 1.824
+     - 0.532
+     - 0.817
    * - A, falling
-     - 1.169
-     - 1.800
-     - 0.621
-     - 0.777
+     - 1.125
+     - 1.799
+     - 0.610
+     - 0.776
    * - B, rising
-     - 0.759
-     - 1.854
-     - 0.500
+     - 0.892
+     - 1.855
+     - 0.505
      - 0.827
    * - B, falling
-     - 0.877
-     - 1.709
-     - 0.541
-     - 0.749
+     - 1.031
+     - 1.705
+     - 0.574
+     - 0.750
 
 .. datasheet shallow: output lanes
 
-.. list-table:: Output lanes, data valid at the pads before and after each rising ``tx_fclk`` edge, 8 pF (ns), r30 at ``b87af0d``
+.. list-table:: Output lanes, data valid at the pads before and after each rising ``tx_fclk`` edge, 8 pF (ns), r32 at ``4644910``
    :header-rows: 1
 
    * - lane
@@ -1264,19 +1264,19 @@ The SRAM figure in the power table is the timer's, which books each access at th
      - before, fast
      - after, fast
    * - 0
-     - 3.455
-     - 3.529
-     - 3.796
-     - 3.783
+     - 3.396
+     - 3.500
+     - 3.777
+     - 3.772
    * - 1
-     - 3.418
-     - 3.556
-     - 3.787
-     - 3.786
+     - 3.401
+     - 3.546
+     - 3.781
+     - 3.784
 
 .. datasheet shallow: output edges
 
-.. list-table:: Output edges at the pads, 10 to 90%, 8 pF (ns), r30 at ``b87af0d``
+.. list-table:: Output edges at the pads, 10 to 90%, 8 pF (ns), r32 at ``4644910``
    :header-rows: 1
 
    * - pads
@@ -1302,45 +1302,45 @@ The SRAM figure in the power table is the timer's, which books each access at th
 
 .. datasheet shallow: command
 
-.. list-table:: Command interface, times after the rising ``clk_core`` edge at its pad (ns), r30 at ``b87af0d``
+.. list-table:: Command interface, times after the rising ``clk_core`` edge at its pad (ns), r32 at ``4644910``
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - ``cmd_in`` may change from
-     - 1.611
-     - 0.711
+     - 1.357
+     - 0.588
    * - ``cmd_in`` may change until
-     - 20.014
-     - 19.865
+     - 19.782
+     - 19.753
    * - ``cmd_phase`` changes from
-     - 6.251
-     - 2.419
+     - 6.095
+     - 2.348
    * - ``cmd_phase`` changes until
-     - 7.158
-     - 3.065
+     - 6.979
+     - 2.984
 
 .. datasheet shallow: reset
 
-.. list-table:: Reset, ``rst_n`` pad to the clear pins of the reset synchronizers (ns), r30 at ``b87af0d``
+.. list-table:: Reset, ``rst_n`` pad to the clear pins of the reset synchronizers (ns), r32 at ``4644910``
    :header-rows: 1
 
    * - figure
      - slow
      - fast
    * - latest arrival
-     - 0.764
-     - 0.318
+     - 0.766
+     - 0.323
    * - slack against the SDC's 5 ns bound
-     - 3.818
-     - 4.532
+     - 3.816
+     - 4.526
 
-In r30 at ``b87af0d``, the sign-off's recovery check reads a worst slack of 3.818 ns (slow), 4.277 ns (typical), 4.532 ns (fast).
+In r32 at ``4644910``, the sign-off's recovery check reads a worst slack of 3.816 ns (slow), 4.272 ns (typical), 4.526 ns (fast).
 
 .. datasheet shallow: clocks
 
-.. list-table:: Clock insertion from the pad, latest arrival and late-arrival spread (ns), r30 at ``b87af0d``
+.. list-table:: Clock insertion from the pad, latest arrival and late-arrival spread (ns), r32 at ``4644910``
    :header-rows: 1
 
    * - clock
@@ -1349,39 +1349,39 @@ In r30 at ``b87af0d``, the sign-off's recovery check reads a worst slack of 3.81
      - insertion, fast
      - spread, fast
    * - ``clk_core``
-     - 2.674
-     - 0.318
-     - 1.215
-     - 0.228
+     - 2.640
+     - 0.414
+     - 1.216
+     - 0.293
    * - ``rx_clk_a``
-     - 2.502
-     - 0.533
-     - 1.066
-     - 0.193
+     - 2.507
+     - 0.531
+     - 1.061
+     - 0.191
    * - ``rx_clk_b``
-     - 2.433
-     - 0.701
-     - 1.036
-     - 0.305
+     - 2.440
+     - 0.702
+     - 1.040
+     - 0.316
    * - ``tx_fclk0``, at its pad
-     - 7.376
+     - 7.409
      - one pad
-     - 3.174
+     - 3.182
      - one pad
    * - ``tx_fclk1``, at its pad
-     - 7.475
+     - 7.351
      - one pad
-     - 3.217
+     - 3.154
      - one pad
    * - ``clk_core`` skew, worst derated pair less CRPR
      -
-     - 0.351
+     - 0.410
      -
-     - 0.204
+     - 0.220
 
 .. datasheet shallow: lane skew
 
-.. list-table:: Per-lane skew, ``make clock-check`` (ns), r30 at ``b87af0d``
+.. list-table:: Per-lane skew, ``make clock-check`` (ns), r32 at ``4644910``
    :header-rows: 1
 
    * - lane
@@ -1391,28 +1391,28 @@ In r30 at ``b87af0d``, the sign-off's recovery check reads a worst slack of 3.81
      - limit
    * - A, input
      - rx_clk_a at capture flops
-     - 0.188
-     - 0.087
+     - 0.195
+     - 0.090
      - 0.5
    * - B, input
      - rx_clk_b at capture flops
-     - 0.167
-     - 0.089
+     - 0.176
+     - 0.092
      - 0.5
    * - 0, output
      - data and forwarded clock at pads
-     - 0.373
-     - 0.141
+     - 0.459
+     - 0.162
      - 1.0
    * - 1, output
      - data and forwarded clock at pads
-     - 0.357
-     - 0.137
+     - 0.383
+     - 0.139
      - 1.0
 
 .. datasheet shallow: power
 
-.. list-table:: Power at the typical corner, final netlist (mW); SRAM macros and totals are estimates; r30 at ``b87af0d``
+.. list-table:: Power at the typical corner, final netlist (mW); SRAM macros and totals are estimates; r32 at ``4644910``
    :header-rows: 1
 
    * - run
@@ -1425,26 +1425,26 @@ In r30 at ``b87af0d``, the sign-off's recovery check reads a worst slack of 3.81
      - pads' share
    * - idle, ``test=idle``
      - 6105 to 36105
-     - 6.144
-     - 3.148
+     - 6.109
+     - 3.114
      - 0.003
-     - 34.821
-     - 40.967
-     - 85.0%
+     - 34.828
+     - 40.940
+     - 85.1%
    * - workload, ``test=workload``
      - 48855 to 73855
-     - 34.731
-     - 17.297
+     - 34.614
+     - 17.174
      - 0.508
-     - 76.293
-     - 111.532
-     - 68.4%
+     - 76.301
+     - 111.423
+     - 68.5%
 
-In r30 at ``b87af0d``, the idle-to-full standard-cell power is 6.144 mW / 34.731 mW = 17.69%. The sign-off's power check reads 100.4 mW over the whole ``test=workload`` run of 85,355 ns, 69.8 mW (69.5%) of it in the pads and 0.33 mW in the SRAM macros (estimate).
+In r32 at ``4644910``, the idle-to-full standard-cell power is 6.109 mW / 34.614 mW = 17.65%. The sign-off's power check reads 100.3 mW over the whole ``test=workload`` run of 85,355 ns, 69.8 mW (69.6%) of it in the pads and 0.33 mW in the SRAM macros (estimate).
 
 .. datasheet shallow: supply currents
 
-.. list-table:: Mean supply currents, estimate (mA), 8 ``VDD`` pads at 1.2 V and 8 ``IOVDD`` pads at 3.3 V, r30 at ``b87af0d``
+.. list-table:: Mean supply currents, estimate (mA), 8 ``VDD`` pads at 1.2 V and 8 ``IOVDD`` pads at 3.3 V, r32 at ``4644910``
    :header-rows: 1
 
    * - run
@@ -1458,14 +1458,14 @@ In r30 at ``b87af0d``, the idle-to-full standard-cell power is 6.144 mW / 34.731
      - 10.6
      - 1.3
    * - workload
-     - 29.4
+     - 29.3
      - 3.7
      - 23.1
      - 2.9
 
 .. datasheet shallow: ir drop
 
-.. list-table:: Static IR drop, sign-off, estimate, r30 at ``b87af0d``
+.. list-table:: Static IR drop, sign-off, estimate, r32 at ``4644910``
    :header-rows: 1
 
    * - rail
@@ -1475,21 +1475,21 @@ In r30 at ``b87af0d``, the idle-to-full standard-cell power is 6.144 mW / 34.731
      - worst point
      - pads
    * - ``VDD``
-     - 0.44
-     - 5.28
+     - 0.50
+     - 5.96
      - 3
-     - ``clock_balance_772`` (1173.57, 1001.53)
+     - ``hold15640`` (1297.16, 1024.69)
      - 8
    * - ``VSS``
-     - 0.42
-     - 5.06
+     - 0.38
+     - 4.61
      - 3
-     - ``eco_balance_51`` (1185.57, 998.132)
+     - ``clkbuf_1_1__f_clk_core_trunk_2`` (1185.56, 1406.46)
      - 8
 
 .. datasheet shallow: throughput
 
-.. list-table:: Record interval under ``test=workload`` (core cycles), r30 at ``b87af0d``
+.. list-table:: Record interval under ``test=workload`` (core cycles), r32 at ``4644910``
    :header-rows: 1
 
    * - simulation
@@ -1511,11 +1511,11 @@ In r30 at ``b87af0d``, the idle-to-full standard-cell power is 6.144 mW / 34.731
      - 133
      - 0
 
-In r30 at ``b87af0d``, the sign-off's figure ``bench_record_cycles`` is 18.
+In r32 at ``4644910``, the sign-off's figure ``bench_record_cycles`` is 18.
 
 .. datasheet shallow: scan chains
 
-.. list-table:: Scan chains, r30 at ``b87af0d``
+.. list-table:: Scan chains, r32 at ``4644910``
    :header-rows: 1
 
    * - chain
@@ -1606,23 +1606,23 @@ In r30 at ``b87af0d``, the sign-off's figure ``bench_record_cycles`` is 18.
 
 .. datasheet shallow: scan enable
 
-.. list-table:: ``scan_en`` from its pad to its endpoints (ns), r30 at ``b87af0d``
+.. list-table:: ``scan_en`` from its pad to its endpoints (ns), r32 at ``4644910``
    :header-rows: 1
 
    * - arrival
      - ns
      - pin
    * - latest, slow
-     - 27.972
-     - ``u_core.u_lane_b.g_link[7].u_rx.symbol[6]$_DFFE_PN0P_/SCE``
+     - 28.140
+     - ``u_core.u_lane_b.g_link[7].u_rx.symbol[7]$_DFFE_PN0P_/SCE``
    * - latest, fast
-     - 11.316
-     - ``u_core.u_lane_b.g_link[7].u_rx.symbol[6]$_DFFE_PN0P_/SCE``
+     - 11.359
+     - ``u_core.u_lane_b.g_link[7].u_rx.symbol[7]$_DFFE_PN0P_/SCE``
    * - earliest, fast
-     - 0.582
+     - 0.623
      - ``u_core.u_lane_a.g_link[3].u_rx.window[2]$_DFF_PN0_/SCE``
 
-In r30 at ``b87af0d``, the 11189 endpoints are 5570 ``RESET_B`` pins, 5613 ``SCE`` pins, 6 output ports, and 62 cells lie between the pad and the latest.
+In r32 at ``4644910``, the 11189 endpoints are 5570 ``RESET_B`` pins, 5613 ``SCE`` pins, 6 output ports, and 62 cells lie between the pad and the latest.
 
 Not measured
 ------------

@@ -166,15 +166,17 @@ Open at release: the routing row and the items under `Open items`_.
 Release 1.5, the shallow part
 -----------------------------
 
-Release 1.5 is the shallow part, the sign-off level ``dcc_chip_shallow``: revision 1.3, whose link FIFOs hold 256 words in eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, in a 2449.44 um die (5,999,756 um2, 17.2% below the compact part), with the figures of run r30. Its layout was built from ``b87af0d`` and signed off with the sources, bench and configuration of ``2135961`` (specification, Shallow part). It hands over the GDS and hand-off views from ``make shallow-handoff`` in ``build/shallow/handoff``, the pad list (``doc/pad_list_shallow.rst``) with the bond pitches of the integration note, the spare list (``doc/spare_cells_shallow.txt``) and the sections on revision 1.3 and the shallow part in the interface note, the integration note, the specification and the data sheet.
+Release 1.5 is the shallow part, the sign-off level ``dcc_chip_shallow``: revision 1.3, whose link FIFOs hold 256 words in eight ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros, in a 2449.44 um die (5,999,756 um2, 17.2% below the compact part), with the figures of run r32 at ``4644910`` (specification, Shallow part). It hands over the GDS and hand-off views from ``make shallow-handoff`` in ``build/shallow/handoff``, the pad list (``doc/pad_list_shallow.rst``) with the bond pitches of the integration note, the spare list (``doc/spare_cells_shallow.txt``) and the sections on revision 1.3 and the shallow part in the interface note, the integration note, the specification and the data sheet.
 
 What changed against 1.4 is the FIFO depth, which the board can see: a hit is dropped once its link's FIFO holds 256 words, ``HIGH_WATER`` reads 0 to 256, and ``ID`` reads ``0xDCC4`` from a block of 32 tie cells that a later revision can change in Metal1 and Metal2 alone. The RTL and bench changes are ``shallow/rtl_1v3.patch`` and ``shallow/bench_1v3.patch``, and the 24 planted faults are in ``shallow/faults``. The flow takes the SRAM's name from the level, finds the macros by query, and starts the Metal5 straps over a mirrored SRAM at (height - 35) mod 40 (design review, cases 25 to 27). The compact part's and the grade's floorplan and grid databases rebuilt with these scripts equal the released ones (r29).
 
-Run r29 was the trial through global routing, and run r30 the full build, sign-off with ``--record``, own checks and 48 reset seeds (``runs/r29_shallow_trial.rst``, ``runs/r30_shallow.rst``).
+Run r29 was the trial through global routing, run r30 the first full build, and run r32 the build of record, with sign-off, own checks and 48 reset seeds (``runs/r29_shallow_trial.rst``, ``runs/r30_shallow.rst``, ``runs/r32_shallow.rst``).
 
-Run r30 built the layout from a clean clone of ``b87af0d`` in 6,621 s on 3 threads, with no router violation and no antenna left, at 59.1% utilization at the floorplan and 64.1% final. Every own check passed but the spare reach, 150.7 um at one row point of the final database against 150 um (146.6 um at the scan stage), and 48 of 48 reset seeds passed. The sign-off with ``--record`` passed 28 checks, among them equiv, rtl, gatesim, slack in both modes at every corner (func +0.418 ns setup at slow, +0.091 ns hold at fast), clocks, electrical, antenna, DRC, LVS, IR drop (0.44%), power, bench, coverage, mutants and the 24 planted faults, and wrote the level's record rows. Only the routing check's top-layer item failed, on the 41 bond-pad ports, as on every level. Its ``tool:`` row was written while the run went on, after the clone had read ``signoff/pending``, so the verdict is SIGNOFF FAIL rather than SIGNOFF OPEN. A second whole run with the row in place, on 11 threads, passed every check that it reported and was ended by the out-of-memory killer in its faults item, with no verdict (``runs/r30_shallow.rst``).
+Run r30 built the layout from a clean clone of ``b87af0d`` in 6,621 s on 3 threads. Its sign-off with ``--record`` passed 28 checks and failed only the routing check's top-layer item, whose ``tool:`` row was written while the run went on, so its verdict was SIGNOFF FAIL; a second run with the row in place was ended by the out-of-memory killer in its faults item. One row point of its final database lay 150.7 um from a spare group, because 125 of the 708 spare cells moved after the scan stage (``runs/r30_shallow.rst``). Since ``b0e1d56`` the level holds its spare cells FIRM from the scan stage on (level setting ``SPARE_FIRM``).
 
-Open at release: the routing row, the spare reach of 150.7 um against 150 um at one row point of the final database (r30), a ``make signoff`` of all six levels on one commit, which was not run, no release run of the level, and the items under `Open items`_.
+Run r32 built the shallow part alone from a clean clone of ``4644910`` in 4,249 s on 3 threads, with no router violation and no antenna left, at 59.1% utilization at the floorplan and 64.0% final. Every own check passed, the spare reach among them at 146.6 um on the final database, and 48 of 48 reset seeds passed. The sign-off with ``--record`` gave SIGNOFF OPEN: 28 checks passed, among them equiv, rtl, gatesim, slack in both modes at every corner (func +0.396 ns setup at slow, +0.090 ns hold at fast), clocks, electrical, antenna, DRC, LVS, IR drop (0.50%), power, bench, coverage, mutants and the 24 planted faults, and only the routing check's top-layer item was open, on its ``tool:`` row, as on every level (``runs/r32_shallow.rst``). The shallow part's figures in the make signoff run r31 (``b0e1d56``, same flow inputs) were the same, and that run ended before the shallow part's sign-off (``runs/r31_signoff.rst``).
+
+Open at release: the routing row, a ``make signoff`` of all six levels on one commit run to its end (r31 was cut off by the machine's shutdown), the release run on r32's build, which had not ended at this commit, and the items under `Open items`_.
 
 Targets in detail
 -----------------
@@ -223,7 +225,9 @@ Run r27's ``make signoff`` lost two record runs and its release runs to the kern
 
 Since ``0d0bb32`` the four sign-offs with planted faults share two slots and start only with 12 GB available (``flow/scripts/signoff_slot.sh``). Run r28, on that commit, signed off all five levels in one ``make signoff`` to its end with no kill (least memory available 5.0 GB), each SIGNOFF OPEN on the routing row alone, in 20,474 s with status 0 (``runs/r28_signoff.rst``). Two slots made the last two sign-offs wait 4,290 and 5,400 s.
 
-Since ``059406c`` the recipe takes three slots with a 16 GB bar and runs each level's reset seeds once its sign-off has ended. That recipe was tried with stub commands only, not yet on the flows. The bound rests on the figures read in r27 and r28, not on a limit that the recipe measures. A sign-off that starts with 12 GB available can still grow past what is left, and the slots make the run longer than r27's side-by-side start.
+Since ``059406c`` the recipe takes three slots with a 16 GB bar and runs each level's reset seeds once its sign-off has ended. Run r31 was its first run on the flows, with six levels (``runs/r31_signoff.rst``). Memory available fell to 4.4 GB at about 00:56, with three sign-offs and the flows of revision 1.2 running, and a 10 GB swap file was switched on beside the run; the lowest reading was then 2.1 GB available with 2.96 GB of swap in use, and no process was killed. The machine shut down before the run ended. So three slots with a 16 GB bar do not keep this 48 GB machine clear of swap: the bar is read only when a sign-off starts, and three faults items can compile their benches at once later. The bound rests on the figures read in r27, r28 and r31, not on a limit that the recipe measures.
+
+Since ``f222a80`` the shallow part's sign-off asks for a slot as soon as its layout is built; in r31 it waited behind the other levels' own checks from 00:18 to 01:12 before it asked. That order was tried with stub commands only.
 
 CI run times
 ------------
@@ -263,6 +267,9 @@ CI run times
    * - ``4af0fff``
      - 2,312 s
      - a second sign-off run of the shallow part on 11 cores; with empty HOME, pinned to the 4 cores left, so a check that CI passes and not a time for it
+   * - ``4644910``
+     - 883 s
+     - run r32's flow of the shallow part on 3 threads; with empty HOME; its longest step the shallow part's function run (878 s)
 
 The commits after ``28ca442`` changed ``flow/scripts/check_spares.tcl``, whose CI use on the scan stage's database was run again and passed with both bad inputs failing, the rules of the metal-only stage and documents. The commits after ``18dc97b`` change the ``make signoff`` recipe, which CI does not run, and documents. Every time up to ``18dc97b`` is above the 20 minutes aimed at, most of it in the two mutant runs. From ``2df00a8`` the steps run side by side and mutants and coverage run on the newest sources alone. Its longest step is that function run of revision 1.2 (892 s, 776 s of it mutants in a run of the same step alone); the flows through placement took 306 to 573 s, the port traces 592 s, the model and unit tests 521 s. At ``2135961`` the longest step is the shallow part's function run (1,260 s), then the flows through placement (803 to 853 s), the port traces (849 s) and the unit tests (598 s).
 
@@ -272,8 +279,8 @@ Open items
 Sign-off and release
 ~~~~~~~~~~~~~~~~~~~~
 
-- Routing: the sign-off command's routing check counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row of each level in ``signoff/pending``, and ``make layers`` stands in and finds no signal or clock segment above Metal5. It was tried again with signoff 1.6d in r26, r27 and r28.
-- Release runs: ``signoff run --release`` failed on the routing row alone in r14, r15 and, for all four levels, r25. On r27's build, beside r28, those of revision 1.2 (30 checks passed, 17 faults caught), 1.1 (30 passed, 9 faults caught) and 1.0 (28 passed) failed on the routing row alone too, each with its record check passing (``runs/r27_signoff.rst``, ``runs/r28_signoff.rst``). The release runs of the grade and the compact part on r28's build, made after r28, failed on the routing row alone too (29 checks passed each, 9 faults caught, record rows passing). The shallow part has no release run.
+- Routing: the sign-off command's routing check counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row of each level in ``signoff/pending``, and ``make layers`` stands in and finds no signal or clock segment above Metal5. It was tried again with signoff 1.6d in r26, r27, r28 and r31, on the shallow part's r30 database by the routing check alone, and in r32.
+- Release runs: ``signoff run --release`` failed on the routing row alone in r14, r15 and, for all four levels, r25. On r27's build, beside r28, those of revision 1.2 (30 checks passed, 17 faults caught), 1.1 (30 passed, 9 faults caught) and 1.0 (28 passed) failed on the routing row alone too, each with its record check passing (``runs/r27_signoff.rst``, ``runs/r28_signoff.rst``). The release runs of the grade and the compact part on r28's build, made after r28, failed on the routing row alone too (29 checks passed each, 9 faults caught, record rows passing). The shallow part's release run on r32's build had not ended at this commit.
 - Revision 1.2's record run with the 17 faults judged is r28's, from ``make signoff``. r27's second, started by hand on r27's build after the out-of-memory killer ended the first, gave the same. r26's had failed on the faults item for lack of disk space.
 - Memory of ``make signoff``: see `Memory of make signoff`_.
 

@@ -773,12 +773,12 @@ The 32 tie cells of ``u_core.u_cmd_decoder.u_revision_id`` form one block of 30.
 Spare cells
 ^^^^^^^^^^^
 
-The groups and their check are the compact part's (see Compact outline, Spare cells). The shallow part has 59 groups (``make shallow-spares``). The scan stage places its groups within 145 um of every row point and legalizes them, and the level's ``SPARE_FIRM`` then sets each spare cell FIRM, so that no later legalization moves it and the reach measured on the scan stage's database holds on the final one. In run r30, built before that setting, 125 of the 708 spare cells moved a few um in the tree, repair and routing stages and one row point ended 150.7 um from its group, against 146.6 um on the scan stage's database. The compact part keeps its released placement, with its cells PLACED.
+The groups and their check are the compact part's (see Compact outline, Spare cells). The shallow part has 59 groups (``make shallow-spares``). The scan stage places its groups within 145 um of every row point and legalizes them, and the level's ``SPARE_FIRM`` then sets each spare cell FIRM, so that no later legalization moves it and the reach measured on the scan stage's database holds on the final one. In run r30, built before that setting, 125 of the 708 spare cells moved a few um in the tree, repair and routing stages and one row point ended 150.7 um from its group, against 146.6 um on the scan stage's database; in run r32, with the setting, the final database keeps 146.6 um. The compact part keeps its released placement, with its cells PLACED.
 
 Shallow scan chains
 ^^^^^^^^^^^^^^^^^^^
 
-The shallow part has sixteen chains on the scan pads of 1.1, stitched by location in its own floorplan, so the ``clk_core`` chains take the scan pads in another order than in the compact part. The spare flops and the ``ID`` block are in no chain. The table is that of run r30.
+The shallow part has sixteen chains on the scan pads of 1.1, stitched by location in its own floorplan, so the ``clk_core`` chains take the scan pads in another order than in the compact part. The spare flops and the ``ID`` block are in no chain. The table is that of runs r30 and r32, whose scan stages made the same chains.
 
 .. list-table::
    :header-rows: 1

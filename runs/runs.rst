@@ -257,3 +257,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0
      - databases of the five earlier levels byte for byte their released ones
      - shallow part 36,457 cells in the final database (708 spares), spare reach 146.6 um
+   * - r32
+     - clean clone of ``4644910`` (shallow part alone, flow inputs of ``b0e1d56``)
+     - final (full build, sign-off with ``--record``, own checks, 48 reset seeds)
+     - func +0.396 slow, shift +3.098 slow; SIGNOFF OPEN on the routing ``tool:`` row alone (``runs/r32_shallow.rst``)
+     - +0.090
+     - 0
+     - 0 (DRC 3 of 3, LVS 22 of 22)
+     - 25,864 synthesized, 36,457 placed (708 spares), 697,662 um2 of standard cells

@@ -75,17 +75,17 @@ dcc_chip_eco,synth_cells,26448
 dcc_chip_eco,timed_endpoints,29605
 dcc_chip_eco,wire_length_um,2.47817e+06
 dcc_chip_shallow,bench_record_cycles,18
-dcc_chip_shallow,cell_area_um2,697815
+dcc_chip_shallow,cell_area_um2,697662
 dcc_chip_shallow,core_area_um2,2.97107e+06
 dcc_chip_shallow,die_area_um2,5.99976e+06
 dcc_chip_shallow,excepted_endpoints,1482
 dcc_chip_shallow,exceptions,14
-dcc_chip_shallow,hold_slack_ns,0.091485
+dcc_chip_shallow,hold_slack_ns,0.090223
 dcc_chip_shallow,max_delays_ns,19
 dcc_chip_shallow,multicycles,3
 dcc_chip_shallow,period_ns,10
-dcc_chip_shallow,power_mw,100.385
-dcc_chip_shallow,setup_slack_ns,0.417773
+dcc_chip_shallow,power_mw,100.289
+dcc_chip_shallow,setup_slack_ns,0.396012
 dcc_chip_shallow,synth_cells,25864
 dcc_chip_shallow,timed_endpoints,28828
-dcc_chip_shallow,wire_length_um,2.29634e+06
+dcc_chip_shallow,wire_length_um,2.29814e+06

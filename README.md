@@ -2,9 +2,9 @@
 
 Shieldbug-DCC is the readout data concentrator of a tracker back-end board. One die takes the sixteen 8b10b links of two front-end hybrids (two DDR input lanes at 40 MHz), turns every hit into a 32-bit word, buffers the words per link in eight two-port SRAMs, packs them into 256-bit records and sends them to the board FPGA on two 8-bit output lanes with forwarded clocks. It is a flat full chip in IHP SG13G2 at a 100 MHz core clock, with its pad ring and seal ring. Revision 1.1 adds the `FLUSH` register, revision 1.2 counts misaddressed writes, and revision 1.3 has 256-word link FIFOs in 512x32 SRAMs instead of 512 words in 1024x32. Each part below is built from one RTL with patches and is a sign-off level with its own configuration in `signoff/`.
 
-<img src="runs/r30_final.png" width="360" alt="The shallow part, final layout (r30)">
+<img src="runs/r32_final.png" width="360" alt="The shallow part, final layout (r32)">
 
-The shallow part (release 1.5, revision 1.3) as built by run r30: a 2449.44 um die with the macros in two columns of four round the lane channels and a middle band of logic across the core (`runs/r30_shallow.rst`).
+The shallow part (release 1.5, revision 1.3) as built by run r32: a 2449.44 um die with the macros in two columns of four round the lane channels and a middle band of logic across the core (`runs/r32_shallow.rst`).
 
 ## Parts
 
@@ -17,28 +17,28 @@ No part is signed off. Each sign-off fails only the routing check's top-layer it
 | `dcc_chip_111` | 1.2 | 1.1, `0xDCC2` | speed grade 111: 1.1 at 9.0 ns (111.1 MHz) in the outline of 1.0 | OPEN (r22, r28), release run FAIL | r22 at `862a96c` | as 1.0, thin margins |
 | `dcc_chip_compact` | 1.3 | 1.1, `0xDCC2` | 1.1 at 100 MHz, die 2691.36 um square for 70% utilization, 62 spare groups | OPEN (r25, r28), release run FAIL | r24 with `bf511d1`, as r25 | as 1.0, channel A density |
 | `dcc_chip_compact_eco` | 1.4 | 1.2, `0xDCC3` | revision 1.2 on the compact part's spare cells, Metal1 to Metal3 only | OPEN (r27, r28), release run FAIL | r26 with `6eef803`, as r27 and r28 | as 1.0, spare reach |
-| `dcc_chip_shallow` | 1.5 | 1.3, `0xDCC4` | 256-word FIFOs in eight 512x32 SRAMs, die 2449.44 um square, 59 spare groups, metal-programmable `ID` | FAIL on the routing row alone (r30, its `tool:` row added during the run) | r30, layout from `b87af0d`, sources `2135961` | as 1.0, spare reach 150.7 um, no release run |
+| `dcc_chip_shallow` | 1.5 | 1.3, `0xDCC4` | 256-word FIFOs in eight 512x32 SRAMs, die 2449.44 um square, 59 spare groups, metal-programmable `ID` | OPEN (r32), release run not ended | r32 at `4644910` | as 1.0 |
 
 ## Targets
 
 Run r16 rebuilt the databases of r14 and r15, and runs r25, r27 and r28 those of every level, byte for byte with the same figures (releases note, Rebuilds of every level). The grade is timed at its 9.0 ns period against the same limits.
 
-| target | limit | 1.0, r16 (as r14) | 1.1, r16 (as r15) | grade 111, r22 | compact, r24 (as r25) | 1.2 metal-only, r26 (as r27 and r28) | shallow (1.3), r30 | state |
+| target | limit | 1.0, r16 (as r14) | 1.1, r16 (as r15) | grade 111, r22 | compact, r24 (as r25) | 1.2 metal-only, r26 (as r27 and r28) | shallow (1.3), r32 | state |
 |---|---|---|---|---|---|---|---|---|
 | record interval with records waiting | 18 core cycles | 18 (mean 18.74, no word lost), bench `test=workload` | 18, bench `test=workload` of 1.1 | 18 at 9.0 ns, bench `test=workload` of 1.1 on the grade's RTL | 18, bench `test=workload` of 1.1 on the compact part's sources | 18, bench `test=workload` of 1.2 | 18, bench `test=workload` of 1.3 | met |
-| synthesized cells | about 26,500 planned (first estimate 31,000), size ceiling 53,000 | 26,511 (25,237 logic and flops), 37,586 placed | 26,448 (25,159 logic and flops), 37,923 placed | 26,377 (25,096 logic and flops), 37,080 placed | 26,448 (25,159 logic and flops) as 1.1, 37,271 placed with 744 spare cells | none added: 52 spare cells of the compact part used, 37,271 placed as 1.3 | 25,864 (24,556 logic and flops), 36,479 placed with 708 spare cells and the 32 `ID` tie cells | met |
+| synthesized cells | about 26,500 planned (first estimate 31,000), size ceiling 53,000 | 26,511 (25,237 logic and flops), 37,586 placed | 26,448 (25,159 logic and flops), 37,923 placed | 26,377 (25,096 logic and flops), 37,080 placed | 26,448 (25,159 logic and flops) as 1.1, 37,271 placed with 744 spare cells | none added: 52 spare cells of the compact part used, 37,271 placed as 1.3 | 25,864 (24,556 logic and flops), 36,457 placed with 708 spare cells and the 32 `ID` tie cells | met |
 | die area | 8,782,451 um2, outline frozen at RTL freeze; 7,243,419 um2 for the compact part, 5,999,757 um2 for the shallow part | die 2963.52 um square, core 2237.76 um square | the same (`[frozen]` outline, pins, placement) | the same outline as 1.0 (locked goal `die_area_um2`) | die 2691.36 um square (7,243,419 um2, locked goal of the compact part), core 1965.6 um square | the compact part's (`[frozen]` outline, pins, placement, base layers) | die 2449.44 um square (5,999,756 um2, locked goal 5,999,757 um2), core 1723.68 um square | met |
-| utilization | 53% starting figure; 69.3% at the floorplan for the compact part, 59.5% for the shallow part | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.5% final | 69.3% at the floorplan (its own starting figure), 73.3% final, 73.0% without the spare cells | 69.3% at the floorplan, 73.3% final, as 1.3 | 59.1% at the floorplan (its own starting figure 59.5%), 64.1% final, 63.8% without the spare cells | met |
-| setup, both modes, every corner | 0 ns | func +0.379 slow, +0.645 typical, +0.765 fast; shift +2.393 slow | func +0.379 slow, +0.644 typical, +0.765 fast; shift +2.388 slow | func +0.176 slow, +0.348 typical, +0.412 fast; shift +2.818 slow | func +0.360 slow, +0.634 typical, +0.757 fast; shift +2.896 slow | func +0.362 slow, +0.634 typical, +0.758 fast; shift +2.895 slow | func +0.418 slow, +0.669 typical, +0.787 fast; shift +3.312 slow | met |
-| hold, both modes, every corner | 0 ns | worst +0.057 (fast); slow +0.130 func, +0.117 shift | worst +0.057 (fast); slow +0.123 func, +0.117 shift | worst +0.060 (fast); slow +0.081 func, +0.088 shift | worst +0.055 (fast); slow +0.231 func, +0.135 shift | worst +0.055 (fast); slow +0.231 func, +0.135 shift | worst +0.091 (fast); slow +0.275 func, +0.102 shift | met |
-| insertion delay, every clock | 3.5 ns | slow: `clk_core` 3.226, `rx_clk_a` 3.053, `rx_clk_b` 2.643; fast: 1.436, 1.330, 1.145 | slow: 3.220, 3.061, 2.638; fast: 1.432, 1.337, 1.143 | slow: 2.930, 2.778, 2.468; fast: 1.298, 1.245, 1.049 | slow: 2.778, 2.637, 2.460; fast: 1.219, 1.112, 1.047 | slow: 2.779, 2.637, 2.460; fast: 1.219, 1.112, 1.047 (tree held) | slow: 2.674, 2.502, 2.433; fast: 1.215, 1.066, 1.036 | met |
-| `clk_core` skew, late-arrival spread | 0.6 ns | 0.366 slow, 0.176 fast | 0.375 slow, 0.170 fast | 0.530 slow, 0.301 fast | 0.311 slow, 0.185 fast | 0.311 slow, 0.185 fast | 0.318 slow, 0.228 fast | met |
-| `clk_core` skew, worst pair with derates, less CRPR | 0.6 ns | 0.474 slow, 0.230 fast | 0.468 slow, 0.232 fast | 0.553 slow, 0.311 fast | 0.416 slow, 0.231 fast | 0.416 slow, 0.238 fast | 0.351 slow, 0.204 fast | met |
-| input lane capture spread | 0.5 ns per lane | lane A 0.191 / 0.088, lane B 0.177 / 0.097 (slow / fast) | lane A 0.191 / 0.088, lane B 0.177 / 0.097 | lane A 0.182 / 0.086, lane B 0.195 / 0.101 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | lane A 0.188 / 0.087, lane B 0.167 / 0.089 | met |
-| output lane data-to-clock skew | 1.0 ns per lane | lane 0 0.464 / 0.169, lane 1 0.399 / 0.153 (slow / fast) | lane 0 0.464 / 0.169, lane 1 0.399 / 0.152 | lane 0 0.265 / 0.123, lane 1 0.257 / 0.141 | lane 0 0.449 / 0.160, lane 1 0.368 / 0.131 | lane 0 0.449 / 0.160, lane 1 0.366 / 0.131 | lane 0 0.373 / 0.141, lane 1 0.357 / 0.137 | met |
-| clock pin slew at typical | 150 ps | 129.4 ps, 0 pins over | 129.4 ps, 0 pins over | 103.1 ps, 0 pins over | 104.3 ps, 0 pins over | 104.3 ps, 0 pins over | 123.5 ps, 0 pins over | met |
-| idle-to-full standard-cell power | 20% | 18.08% (idle 6.655 mW, workload 36.811 mW) | 18.09% (idle 6.669 mW, workload 36.870 mW) | 17.69% (idle 6.725 mW, workload 38.017 mW), bench at 9.0 ns | 17.58% (idle 6.293 mW, workload 35.797 mW) | 17.59% (idle 6.300 mW, workload 35.811 mW), bench of 1.2 | 17.69% (idle 6.144 mW, workload 34.731 mW), bench of 1.3 | met |
-| static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | `VDD` 0.40%, `VSS` 0.37% | `VDD` 0.39%, `VSS` 0.36% | `VDD` 0.54%, `VSS` 0.66% | `VDD` / `VSS` worst 0.66% (7.891 mV) | `VDD` 0.44%, `VSS` 0.42% | met |
+| utilization | 53% starting figure; 69.3% at the floorplan for the compact part, 59.5% for the shallow part | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.7% final | 53.5% at the floorplan, 56.5% final | 69.3% at the floorplan (its own starting figure), 73.3% final, 73.0% without the spare cells | 69.3% at the floorplan, 73.3% final, as 1.3 | 59.1% at the floorplan (its own starting figure 59.5%), 64.0% final, 63.8% without the spare cells | met |
+| setup, both modes, every corner | 0 ns | func +0.379 slow, +0.645 typical, +0.765 fast; shift +2.393 slow | func +0.379 slow, +0.644 typical, +0.765 fast; shift +2.388 slow | func +0.176 slow, +0.348 typical, +0.412 fast; shift +2.818 slow | func +0.360 slow, +0.634 typical, +0.757 fast; shift +2.896 slow | func +0.362 slow, +0.634 typical, +0.758 fast; shift +2.895 slow | func +0.396 slow, +0.658 typical, +0.777 fast; shift +3.098 slow | met |
+| hold, both modes, every corner | 0 ns | worst +0.057 (fast); slow +0.130 func, +0.117 shift | worst +0.057 (fast); slow +0.123 func, +0.117 shift | worst +0.060 (fast); slow +0.081 func, +0.088 shift | worst +0.055 (fast); slow +0.231 func, +0.135 shift | worst +0.055 (fast); slow +0.231 func, +0.135 shift | worst +0.090 (fast); slow +0.253 func, +0.145 shift | met |
+| insertion delay, every clock | 3.5 ns | slow: `clk_core` 3.226, `rx_clk_a` 3.053, `rx_clk_b` 2.643; fast: 1.436, 1.330, 1.145 | slow: 3.220, 3.061, 2.638; fast: 1.432, 1.337, 1.143 | slow: 2.930, 2.778, 2.468; fast: 1.298, 1.245, 1.049 | slow: 2.778, 2.637, 2.460; fast: 1.219, 1.112, 1.047 | slow: 2.779, 2.637, 2.460; fast: 1.219, 1.112, 1.047 (tree held) | slow: 2.640, 2.507, 2.440; fast: 1.216, 1.061, 1.040 | met |
+| `clk_core` skew, late-arrival spread | 0.6 ns | 0.366 slow, 0.176 fast | 0.375 slow, 0.170 fast | 0.530 slow, 0.301 fast | 0.311 slow, 0.185 fast | 0.311 slow, 0.185 fast | 0.414 slow, 0.293 fast | met |
+| `clk_core` skew, worst pair with derates, less CRPR | 0.6 ns | 0.474 slow, 0.230 fast | 0.468 slow, 0.232 fast | 0.553 slow, 0.311 fast | 0.416 slow, 0.231 fast | 0.416 slow, 0.238 fast | 0.410 slow, 0.220 fast | met |
+| input lane capture spread | 0.5 ns per lane | lane A 0.191 / 0.088, lane B 0.177 / 0.097 (slow / fast) | lane A 0.191 / 0.088, lane B 0.177 / 0.097 | lane A 0.182 / 0.086, lane B 0.195 / 0.101 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | lane A 0.195 / 0.090, lane B 0.176 / 0.092 | met |
+| output lane data-to-clock skew | 1.0 ns per lane | lane 0 0.464 / 0.169, lane 1 0.399 / 0.153 (slow / fast) | lane 0 0.464 / 0.169, lane 1 0.399 / 0.152 | lane 0 0.265 / 0.123, lane 1 0.257 / 0.141 | lane 0 0.449 / 0.160, lane 1 0.368 / 0.131 | lane 0 0.449 / 0.160, lane 1 0.366 / 0.131 | lane 0 0.459 / 0.162, lane 1 0.383 / 0.139 | met |
+| clock pin slew at typical | 150 ps | 129.4 ps, 0 pins over | 129.4 ps, 0 pins over | 103.1 ps, 0 pins over | 104.3 ps, 0 pins over | 104.3 ps, 0 pins over | 127.0 ps, 0 pins over | met |
+| idle-to-full standard-cell power | 20% | 18.08% (idle 6.655 mW, workload 36.811 mW) | 18.09% (idle 6.669 mW, workload 36.870 mW) | 17.69% (idle 6.725 mW, workload 38.017 mW), bench at 9.0 ns | 17.58% (idle 6.293 mW, workload 35.797 mW) | 17.59% (idle 6.300 mW, workload 35.811 mW), bench of 1.2 | 17.65% (idle 6.109 mW, workload 34.614 mW), bench of 1.3 | met |
+| static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | `VDD` 0.40%, `VSS` 0.37% | `VDD` 0.39%, `VSS` 0.36% | `VDD` 0.54%, `VSS` 0.66% | `VDD` / `VSS` worst 0.66% (7.891 mV) | `VDD` 0.50%, `VSS` 0.38% | met |
 | DRC, LVS | no marker | no marker, LVS clean, router 0, antennas 0 | as 1.0 | as 1.0 | as 1.0 | no marker (DRC 3 of 3, LVS 23 of 23), router 0 between nets, antennas 0 | no marker (DRC 3 of 3, LVS 22 of 22), router 0, antennas 0 | met |
 | routing layers | signal and clock wiring up to Metal5 | 0 segments above Metal5 (`make layers`); the sign-off's item counts the 41 bond-pad ports | as 1.0 | as 1.0 | as 1.0 | as 1.0; mask list Metal1, Via1, Metal2, Via2, Metal3 only | as 1.0 | open (`tool:` row) |
 | coverage, mutants | 90%; 85% and 70% | lines and branches 100%; mutants 26 of 30 and 16 of 20 | as 1.0; nine planted faults of the new logic and the read credits caught | as 1.0 but mutants 27 of 30 (one equivalent in each); the nine faults of 1.1 caught on the grade's RTL | as 1.0; the nine faults of 1.1 caught on its sources | as 1.0 (86.7% and 80.0%); 17 of 17 planted faults caught (r27, r28) | lines and branches 100%; mutants 27 of 30 and 16 of 20; the 24 planted faults caught | met |
@@ -50,7 +50,7 @@ Each power ratio runs the bench of its own revision. The flow times each corner 
 
 The project needs the installed sign-off command `signoff` (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2` with `$FLOW_HOME/platforms/ihp-sg13g2`. Only SIGNOFF PASS counts as signed off.
 
-`make signoff` builds every level from its sources to the hand-off views and runs the sign-off command, the own checks and the reset seeds of each (`RECORD=--record` renews `runs/signoff.csv`). The five sign-offs with planted faults share `SIGNOFF_SLOTS` (3) slots and start only with `SIGNOFF_MIN_FREE_GB` (16) of memory available. The recipe with the shallow part, six levels, has not yet been run to its end. The targets of each level:
+`make signoff` builds every level from its sources to the hand-off views and runs the sign-off command, the own checks and the reset seeds of each (`RECORD=--record` renews `runs/signoff.csv`). The five sign-offs with planted faults share `SIGNOFF_SLOTS` (3) slots and start only with `SIGNOFF_MIN_FREE_GB` (16) of memory available. With six levels it has not yet run to its end: run r31 was cut off by the machine's shutdown after every flow and two sign-offs (`runs/r31_signoff.rst`). The targets of each level:
 
 | level | build | sign-off and own checks | other |
 |---|---|---|---|
@@ -75,7 +75,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 | 1.2 | `design`, `bench`; gate-level patch check with two bad cases; `signoff --early` on its synthesized netlist |
 | shallow (1.3) | `design`, `bench`, `mutants`, `coverage`; unit tests; placement, scan stage, spare check, floorplan check, `signoff --early`; four-state reset check on its synthesized netlist |
 
-Mutants and coverage run on the newest sources alone. Those of the older revisions are judged by their levels' full sign-offs in `make signoff` (r28), and each older revision keeps its bench in CI. The planted faults, gate-level simulation and everything after placement need hours of flow and run only in `make signoff`. On a clean clone of `2135961` with empty HOME, pinned to 12 of the 15 cores beside run r30's flow, a faults run and two release runs, CI passed in 1,265 s (releases note, CI run times).
+Mutants and coverage run on the newest sources alone. Those of the older revisions are judged by their levels' full sign-offs in `make signoff` (r28), and each older revision keeps its bench in CI. The planted faults, gate-level simulation and everything after placement need hours of flow and run only in `make signoff`. On a clean clone of `4644910` with empty HOME, beside run r32's flow on 3 threads, CI passed in 883 s (releases note, CI run times).
 
 ## Repository
 
@@ -104,7 +104,5 @@ The detail of each item is in the releases note, Open items, unless another plac
 - Revision 1.2's tie nets redrawn whole, its avoid list from trial routings (`runs/r26_metal_eco.rst`).
 - Revision 1.2's `clear_loses_to_event` caught by the unit test alone.
 - Revision 1.2's spare reach 196.8 um, not 150 um.
-- Shallow part: sign-off FAIL on the routing row alone, its `tool:` row added during r30; a second run with the row ended by the out-of-memory killer (`runs/r30_shallow.rst`).
-- Shallow part's spare reach 150.7 um at one row point of the final database (`runs/r30_shallow.rst`).
-- `make signoff` of all six levels on one commit not run (releases note, Release 1.5).
+- `make signoff` of all six levels on one commit not run to its end; three slots needed swap in r31 (`runs/r31_signoff.rst`).
 - Revision 1.3's exact fill of 256 and both links full at once checked in a weaker form (`tests/README.rst`, Shallow part).

@@ -21,7 +21,7 @@ No part is signed off. Each sign-off fails only the routing check's top-layer it
 
 ## Targets
 
-Run r16 rebuilt the databases of r14 and r15, and runs r25, r27 and r28 those of every level, byte for byte with the same figures (releases note, Rebuilds of every level). The grade is timed at its 9.0 ns period against the same limits.
+Run r16 rebuilt the databases of r14 and r15, and runs r25, r27, r28 and r31 those of every earlier level, byte for byte with the same figures (releases note, Rebuilds of every level). The grade is timed at its 9.0 ns period against the same limits.
 
 | target | limit | 1.0, r16 (as r14) | 1.1, r16 (as r15) | grade 111, r22 | compact, r24 (as r25) | 1.2 metal-only, r26 (as r27 and r28) | shallow (1.3), r32 | state |
 |---|---|---|---|---|---|---|---|---|
@@ -65,15 +65,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 **What CI runs.** `.ci/run` installs pytest, checks the tools and calls `make ci`: seventeen steps side by side (`CI_JOBS`, 9 at once, each with its own thread count), with logs and wall times in `build/ci/`. Every `--only` run starts with `signoff lock`.
 
-| level | in CI |
-|---|---|
-| all | model tests, unit tests, README comparison (`tests/docs/compare_readme.py`) |
-| 1.0 | `design`, `bench`, the bench at 9.0 ns; placement, floorplan check, `signoff --early`; four-state reset check on the synthesized netlist |
-| 1.1 | `design`, `bench`, packing path unit test; its runs at 9.0 ns as the reference of the grade's port traces; `signoff --early` on its synthesized netlist |
-| grade 111 | placement, floorplan check, `signoff --early`; port traces against 1.1 with two bad inputs |
-| compact | placement, scan stage, spare check with bad inputs, floorplan check, `signoff --early` |
-| 1.2 | `design`, `bench`; gate-level patch check with two bad cases; `signoff --early` on its synthesized netlist |
-| shallow (1.3) | `design`, `bench`, `mutants`, `coverage`; unit tests; placement, scan stage, spare check, floorplan check, `signoff --early`; four-state reset check on its synthesized netlist |
+In CI: the model and unit tests and the README comparison (`tests/docs/compare_readme.py`); `design` and `bench` of 1.0, 1.1, 1.2 and 1.3, with 1.0's bench at 9.0 ns as well, 1.1's packing path unit test, and 1.1's runs at 9.0 ns as the reference of the grade's port traces (two bad inputs); `mutants` and `coverage` of 1.3; placement, floorplan check and `signoff --early` of 1.0, the grade, the compact part and the shallow part, with the scan stage and spare check (bad inputs) of the last two; `signoff --early` on the synthesized netlists of 1.1 and 1.2, 1.2's gate-level patch check with two bad cases, and the four-state reset check on the synthesized netlists of 1.0 and 1.3.
 
 Mutants and coverage run on the newest sources alone. Those of the older revisions are judged by their levels' full sign-offs in `make signoff` (r28), and each older revision keeps its bench in CI. The planted faults, gate-level simulation and everything after placement need hours of flow and run only in `make signoff`. On a clean clone of `4644910` with empty HOME, beside run r32's flow on 3 threads, CI passed in 883 s (releases note, CI run times).
 
@@ -94,9 +86,8 @@ Mutants and coverage run on the newest sources alone. Those of the older revisio
 The detail of each item is in the releases note, Open items, unless another place is named.
 
 - Routing top-layer item on a `tool:` row of every level (`signoff/pending`).
-- Release runs fail on the routing row (every level but the shallow part, which has none; releases note, Open items).
+- Release runs fail on the routing row (releases note, Open items).
 - Revision 1.2's record run with its faults judged is r28's (`runs/r27_signoff.rst`).
-- Memory bound of `make signoff` rests on r27 and r28 (releases note, Memory of make signoff).
 - Seven or eight mutants survive in each revision (`tests/README.rst`, Mutants).
 - Verification and estimate limits of the earlier releases: the reset plan of 1.0 on one seed, scan shift with ideal delays, SRAM and total power as estimates, the bench at two periods only, the FLUSH stress, one seed per port trace, `scan_en` constant in timing, no spare flop wired in a metal-only change (releases note, Open items).
 - Grade margins thin at the slow corner (`runs/r22_grade.rst`).
@@ -104,5 +95,5 @@ The detail of each item is in the releases note, Open items, unless another plac
 - Revision 1.2's tie nets redrawn whole, its avoid list from trial routings (`runs/r26_metal_eco.rst`).
 - Revision 1.2's `clear_loses_to_event` caught by the unit test alone.
 - Revision 1.2's spare reach 196.8 um, not 150 um.
-- `make signoff` of all six levels on one commit not run to its end; three slots needed swap in r31 (`runs/r31_signoff.rst`).
+- `make signoff` of all six levels on one commit not run to its end; its memory bound rests on r27, r28 and r31, where three slots needed swap (`runs/r31_signoff.rst`).
 - Revision 1.3's exact fill of 256 and both links full at once checked in a weaker form (`tests/README.rst`, Shallow part).

@@ -53,10 +53,10 @@ No release is signed off. Only SIGNOFF PASS counts, and every sign-off so far is
    * - 1.5
      - ``dcc_chip_shallow``
      - 1.3, ``0xDCC4``
-     - layout ``b87af0d``, sources and configuration ``2135961``
-     - r30
-     - r30, SIGNOFF FAIL on routing alone (28 passed, 24 faults), its ``tool:`` row written during the run
-     - none
+     - ``4644910`` (flow inputs of ``b0e1d56``)
+     - r32 (r30 before the spares were held FIRM)
+     - r32, SIGNOFF OPEN (28 passed, 24 faults)
+     - r32's build, SIGNOFF FAIL on routing (29 passed, 24 faults, record rows passing)
 
 The release runs of the grade and the compact part on r28's build (same databases as r22 and r25, clone of ``0d0bb32``) were run after r28 with ``signoff run ... --release -j 2``: each gave SIGNOFF FAIL with 29 checks passed, the 9 faults caught and the record rows passing, and the routing check's top-layer item failed.
 
@@ -176,7 +176,7 @@ Run r30 built the layout from a clean clone of ``b87af0d`` in 6,621 s on 3 threa
 
 Run r32 built the shallow part alone from a clean clone of ``4644910`` in 4,249 s on 3 threads, with no router violation and no antenna left, at 59.1% utilization at the floorplan and 64.0% final. Every own check passed, the spare reach among them at 146.6 um on the final database, and 48 of 48 reset seeds passed. The sign-off with ``--record`` gave SIGNOFF OPEN: 28 checks passed, among them equiv, rtl, gatesim, slack in both modes at every corner (func +0.396 ns setup at slow, +0.090 ns hold at fast), clocks, electrical, antenna, DRC, LVS, IR drop (0.50%), power, bench, coverage, mutants and the 24 planted faults, and only the routing check's top-layer item was open, on its ``tool:`` row, as on every level (``runs/r32_shallow.rst``). The shallow part's figures in the make signoff run r31 (``b0e1d56``, same flow inputs) were the same, and that run ended before the shallow part's sign-off (``runs/r31_signoff.rst``).
 
-Open at release: the routing row, a ``make signoff`` of all six levels on one commit run to its end (r31 was cut off by the machine's shutdown), the release run on r32's build, which had not ended at this commit, and the items under `Open items`_.
+Open at release: the routing row, a ``make signoff`` of all six levels on one commit run to its end (r31 was cut off by the machine's shutdown), the release run on r32's build, which failed on the routing row alone (29 checks passed, the 24 faults caught and the 17 record items passing), and the items under `Open items`_.
 
 Targets in detail
 -----------------
@@ -280,7 +280,7 @@ Sign-off and release
 ~~~~~~~~~~~~~~~~~~~~
 
 - Routing: the sign-off command's routing check counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row of each level in ``signoff/pending``, and ``make layers`` stands in and finds no signal or clock segment above Metal5. It was tried again with signoff 1.6d in r26, r27, r28 and r31, on the shallow part's r30 database by the routing check alone, and in r32.
-- Release runs: ``signoff run --release`` failed on the routing row alone in r14, r15 and, for all four levels, r25. On r27's build, beside r28, those of revision 1.2 (30 checks passed, 17 faults caught), 1.1 (30 passed, 9 faults caught) and 1.0 (28 passed) failed on the routing row alone too, each with its record check passing (``runs/r27_signoff.rst``, ``runs/r28_signoff.rst``). The release runs of the grade and the compact part on r28's build, made after r28, failed on the routing row alone too (29 checks passed each, 9 faults caught, record rows passing). The shallow part's release run on r32's build had not ended at this commit.
+- Release runs: ``signoff run --release`` failed on the routing row alone in r14, r15 and, for all four levels, r25. On r27's build, beside r28, those of revision 1.2 (30 checks passed, 17 faults caught), 1.1 (30 passed, 9 faults caught) and 1.0 (28 passed) failed on the routing row alone too, each with its record check passing (``runs/r27_signoff.rst``, ``runs/r28_signoff.rst``). The release runs of the grade and the compact part on r28's build, made after r28, failed on the routing row alone too (29 checks passed each, 9 faults caught, record rows passing). The shallow part's release run on r32's build, started once its record rows were written, failed on the routing row alone too (29 passed, 24 faults caught, record 17 of 17, 3,211 s, ``runs/r32_shallow.rst``).
 - Revision 1.2's record run with the 17 faults judged is r28's, from ``make signoff``. r27's second, started by hand on r27's build after the out-of-memory killer ended the first, gave the same. r26's had failed on the faults item for lack of disk space.
 - Memory of ``make signoff``: see `Memory of make signoff`_.
 

@@ -120,3 +120,23 @@ Memory
 ------
 
 The least memory available in the whole run was 10.1 GB, at 04:23, during the sign-off; no swap was used (a 10 GB swap file was switched on before the run).
+
+Release run
+-----------
+
+Once the record rows were written, ``signoff run signoff/dcc_chip_shallow.toml --release -j 6 --out build/signoff/dcc_chip_shallow.release`` ran on the same build, 3,211 s:
+
+::
+
+   FAIL  routing      5 of 6 items passed, 699 s
+           fail top_layer: 41 nets above Metal5: clk_core on TopMetal2 at 1018.000 2344.000 um, cmd_in on TopMetal2 ...
+   PASS  faults       24 of 24 items passed, 1467 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL dcc_chip_shallow (not signed off): 29 passed; failed: routing; not applicable: lock, frozen, rebuilt, levels
+
+A release run allows nothing open, so the routing row fails it, as on every level. Every other check passed, the record rows among them. The tool noted that the kit's extra rules were not run for a release of over 10,000 cells.
+
+Not run
+-------
+
+- ``make signoff`` of all six levels on one commit to its end: run r31 was cut off by the machine's shutdown (``runs/r31_signoff.rst``), and this run built the shallow part alone.

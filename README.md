@@ -17,7 +17,7 @@ No part is signed off. Each sign-off fails only the routing check's top-layer it
 | `dcc_chip_111` | 1.2 | 1.1, `0xDCC2` | speed grade 111: 1.1 at 9.0 ns (111.1 MHz) in the outline of 1.0 | OPEN (r22, r28), release run FAIL | r22 at `862a96c` | as 1.0, thin margins |
 | `dcc_chip_compact` | 1.3 | 1.1, `0xDCC2` | 1.1 at 100 MHz, die 2691.36 um square for 70% utilization, 62 spare groups | OPEN (r25, r28), release run FAIL | r24 with `bf511d1`, as r25 | as 1.0, channel A density |
 | `dcc_chip_compact_eco` | 1.4 | 1.2, `0xDCC3` | revision 1.2 on the compact part's spare cells, Metal1 to Metal3 only | OPEN (r27, r28), release run FAIL | r26 with `6eef803`, as r27 and r28 | as 1.0, spare reach |
-| `dcc_chip_shallow` | 1.5 | 1.3, `0xDCC4` | 256-word FIFOs in eight 512x32 SRAMs, die 2449.44 um square, 59 spare groups, metal-programmable `ID` | OPEN (r32), release run not ended | r32 at `4644910` | as 1.0 |
+| `dcc_chip_shallow` | 1.5 | 1.3, `0xDCC4` | 256-word FIFOs in eight 512x32 SRAMs, die 2449.44 um square, 59 spare groups, metal-programmable `ID` | OPEN (r32), release run FAIL | r32 at `4644910` | as 1.0, bench cases at the pins |
 
 ## Targets
 

@@ -270,6 +270,9 @@ CI run times
    * - ``4644910``
      - 883 s
      - run r32's flow of the shallow part on 3 threads; with empty HOME; its longest step the shallow part's function run (878 s)
+   * - ``5fe0a9e``
+     - 858 s
+     - a quiet machine; with empty HOME; its longest step the shallow part's function run (854 s)
 
 The commits after ``28ca442`` changed ``flow/scripts/check_spares.tcl``, whose CI use on the scan stage's database was run again and passed with both bad inputs failing, the rules of the metal-only stage and documents. The commits after ``18dc97b`` change the ``make signoff`` recipe, which CI does not run, and documents. Every time up to ``18dc97b`` is above the 20 minutes aimed at, most of it in the two mutant runs. From ``2df00a8`` the steps run side by side and mutants and coverage run on the newest sources alone. Its longest step is that function run of revision 1.2 (892 s, 776 s of it mutants in a run of the same step alone); the flows through placement took 306 to 573 s, the port traces 592 s, the model and unit tests 521 s. At ``2135961`` the longest step is the shallow part's function run (1,260 s), then the flows through placement (803 to 853 s), the port traces (849 s) and the unit tests (598 s).
 

@@ -67,7 +67,7 @@ The project needs the installed sign-off command `signoff` (the project's sign-o
 
 In CI: the model and unit tests and the README comparison (`tests/docs/compare_readme.py`); `design` and `bench` of 1.0, 1.1, 1.2 and 1.3, with 1.0's bench at 9.0 ns as well, 1.1's packing path unit test, and 1.1's runs at 9.0 ns as the reference of the grade's port traces (two bad inputs); `mutants` and `coverage` of 1.3; placement, floorplan check and `signoff --early` of 1.0, the grade, the compact part and the shallow part, with the scan stage and spare check (bad inputs) of the last two; `signoff --early` on the synthesized netlists of 1.1 and 1.2, 1.2's gate-level patch check with two bad cases, and the four-state reset check on the synthesized netlists of 1.0 and 1.3.
 
-Mutants and coverage run on the newest sources alone. Those of the older revisions are judged by their levels' full sign-offs in `make signoff` (r28), and each older revision keeps its bench in CI. The planted faults, gate-level simulation and everything after placement need hours of flow and run only in `make signoff`. On a clean clone of `4644910` with empty HOME, beside run r32's flow on 3 threads, CI passed in 883 s (releases note, CI run times).
+Mutants and coverage run on the newest sources alone. Those of the older revisions are judged by their levels' full sign-offs in `make signoff` (r28), and each older revision keeps its bench in CI. The planted faults, gate-level simulation and everything after placement need hours of flow and run only in `make signoff`. On a clean clone of `5fe0a9e` with empty HOME on a quiet machine, CI passed in 858 s (releases note, CI run times).
 
 ## Repository
 

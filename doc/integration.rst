@@ -74,12 +74,12 @@ A packet is a start bit (0) and 32 payload bits, most significant first: an 8-bi
 - inserts a 0 after every run of three consecutive 1 bits among the payload bits, including a run at the end of the CRC, so that four high samples in a row always mean idle;
 - may start the next packet right after the last bit of the previous one.
 
-A packet takes 33 to 43 samples, 66 to 86 core cycles, and is carried out in the cycle after its last bit. Every packet is a register write. A packet with a wrong CRC, or one that breaks off, is dropped and counted in ``CMD_ERRORS`` (``0x07``), so the firmware should read that register back by a status request after a configuration sequence. Registers are read through ``STATUS_REQUEST`` (``0x05``), which sends eight registers from a given address as a status record on the output lanes.
+A packet takes 33 to 43 samples, 66 to 86 core cycles, and is carried out in the cycle after its last bit. Every packet is a register write. A packet with a wrong CRC, or one that breaks off, is dropped and counted in ``CMD_ERRORS`` (``0x07``), so the firmware should read that register back by a status request after a configuration sequence. Registers are read through ``STATUS_REQUEST`` (``0x05``), which sends eight registers from a given address as a status record on the output lanes. A status record takes one record time from the data records, so at the highest hit rate the output has room for about one status record every 450 core cycles; more frequent requests fill the link FIFOs until hits are dropped (interface note, Output stream).
 
 Revisions and the end-of-run flush
 ----------------------------------
 
-Three revisions exist, and the firmware tells them apart by ``ID`` (``0x00``): ``0xDCC1`` is revision 1.0, ``0xDCC2`` revision 1.1 and ``0xDCC3`` revision 1.2 (below). Revision 1.1 is revision 1.0 with one register more, ``FLUSH`` (``0x0A``), made as an ECO on the routed layout of 1.0. Pads, pad order, outline, timing and supplies are those of 1.0, and every other register behaves the same.
+Four revisions exist, and the firmware tells them apart by ``ID`` (``0x00``): ``0xDCC1`` is revision 1.0, ``0xDCC2`` revision 1.1, ``0xDCC3`` revision 1.2 and ``0xDCC4`` revision 1.3 (both below). Revision 1.1 is revision 1.0 with one register more, ``FLUSH`` (``0x0A``), made as an ECO on the routed layout of 1.0. Pads, pad order, outline, timing and supplies are those of 1.0, and every other register behaves the same.
 
 At the end of a spill the firmware should write ``FLUSH`` once the last hit frames have reached the pads. The open record then closes in the cycle after the packet is carried out, instead of ``FLUSH_CYCLES`` core cycles after its last hit, and leaves at the next record boundary behind any records already waiting. A hit still inside the chip when the write takes effect, for example in a link FIFO, goes into the next record, which the flush timer closes as before, so the firmware should leave at least 100 core cycles (1 us) between the last hit frame and the write. A write with nothing open does nothing, so the firmware may write ``FLUSH`` without knowing whether a record is open. Revision 1.0 ignores the write.
 

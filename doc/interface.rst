@@ -123,7 +123,7 @@ Links
 
 Each link carries 8b10b code groups (IEEE Std 802.3, clause 36) at 80 Mb/s. A link bit is captured at each edge of the lane clock, and the bit taken at a rising edge comes before the bit taken at the following falling edge. Code-group bits are sent in the order ``a`` first to ``j`` last.
 
-The only control symbol is the comma K28.5. The receiver looks for the comma sequence (``0011111`` or ``1100000`` in bits ``abcdeif``) at every bit offset and aligns its symbol boundary to the last comma found. K28.1 and K28.7 also carry the sequence, so they move the boundary, but they decode as code errors. Running disparity is taken from each K28.5: after its RD- form the running disparity is positive, after its RD+ form negative, and a comma is never a disparity error. A link is aligned from its first K28.5. It loses alignment after four code errors with no other symbol between them. An unaligned link reports no symbols and counts no line errors until the next K28.5.
+The only control symbol is the comma K28.5. The receiver looks for the comma sequence (``0011111`` or ``1100000`` in bits ``abcdeif``) at every bit offset and aligns its symbol boundary to the last comma found. Symbols completed at the old boundary are reported as usual, and the symbol in progress when the boundary moves is discarded without a count. K28.1 and K28.7 also carry the sequence, so they move the boundary, but they decode as code errors. Running disparity is taken from each K28.5: after its RD- form the running disparity is positive, after its RD+ form negative, and a comma is never a disparity error. A link is aligned from its first K28.5. It loses alignment after four code errors with no other symbol between them. An unaligned link reports no symbols and counts no line errors until the next K28.5.
 
 Per symbol the receiver reports one of the following.
 
@@ -224,11 +224,11 @@ A record is a header word and eight data words, 18 cycles in all. When no record
 
 Words start on a fixed two-cycle grid from reset, so the upper half of a word is always sent in the same cycle parity. The board finds that parity from the first non-zero half-word, since the upper half of a header is never zero.
 
-A data record holds hit words in its first ``count`` data words, and zeros in the rest. A data record is closed when it holds eight hits, or when ``FLUSH_CYCLES`` core cycles have passed since its last hit reached the record stage. When the flush timer runs out in the same cycle as a hit reaches the record, the hit joins the record and the timer starts again. With the output otherwise idle, every hit of a record has therefore left no later than ``FLUSH_CYCLES`` + 100 core cycles after the last bit of the record's latest hit frame reaches the pad.
+A data record holds hit words in its first ``count`` data words, and zeros in the rest. A data record is closed when it holds eight hits, or when ``FLUSH_CYCLES`` core cycles have passed since its last hit reached the record stage. A record keeps the ``FLUSH_CYCLES`` value in effect when its last hit reached the record stage; a new value applies from the next hit. When the flush timer runs out in the same cycle as a hit reaches the record, the hit joins the record and the timer starts again. With the output otherwise idle, every hit of a record has therefore left no later than that ``FLUSH_CYCLES`` value + 100 core cycles after the last bit of the record's latest hit frame reaches the pad.
 
 A status record answers a write to ``STATUS_REQUEST``. Its data word ``i`` is the register at address ``A+i`` (``A`` from the request, wrapping at 255) in bits 15:0, with the address in bits 23:16 and zeros in bits 31:24. Its count is 8, and its values are those that the registers held at the start of the cycle in which the request took effect. A status record that is ready at a record boundary is sent before any data record.
 
-With all 16 links at their highest legal rate (one hit per three symbols), records leave back to back, one every 18 core cycles, as long as records are waiting. The mean record interval is then about 18.75 cycles.
+With all 16 links at their highest legal rate (one hit per three symbols), records leave back to back, one every 18 core cycles, as long as records are waiting. The mean record interval is then about 18.75 cycles. A status record takes one record time from the data records, so at the highest hit rate the output has room for about one status record every 450 core cycles; more frequent requests fill the link FIFOs until hits are dropped.
 
 Command packets
 ---------------
@@ -283,7 +283,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``STATUS_REQUEST``
      - write
      - reads as ``0x0000``
-     - a write sends a status record of eight registers from the address in bits 7:0
+     - a write sends a status record of eight registers from the address in bits 7:0; bits 15:8 are ignored
    * - ``0x06``
      - ``LANE_STATUS``
      - read
@@ -298,7 +298,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``HIGH_WATER``
      - read, write clears
      - ``0x0000``
-     - highest fill of any link FIFO seen by the read side, 0 to 512 (0 to 256 in revision 1.3)
+     - highest fill of any link FIFO seen by the read side, 0 to 512 (0 to 256 in revision 1.3). It reads 512 (256) once a FIFO has been full while its link was not being read. The read side subtracts its own read pointer from the write pointer as it arrives across the clock crossing, about 100 ns late, so a FIFO that fills while it is being read can read up to about ten words below its depth
    * - ``0x09``
      - ``ALIGNED``
      - read
@@ -308,7 +308,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``FLUSH``
      - write
      - reads as ``0x0000``
-     - a write closes the open data record, see below; revision 1.1 only
+     - a write closes the open data record, see below; revision 1.1 and later, unmapped in 1.0
    * - ``0x10`` to ``0x1F``
      - ``LINK_COUNT0`` to ``15``
      - read, write clears
@@ -328,7 +328,7 @@ A write to ``FLUSH`` closes the open data record at once, exactly as if the flus
 
 A closed record leaves as any data record, with the next sequence number, ``count`` set to the hits that it holds and zeros in the rest. A flush moves no record boundary other than the one that it closes, and the hits of each link keep their order.
 
-Only one status request can wait at a time. Because a status record leaves within two record times and a packet takes at least 66 core cycles, a second request can never find the first still waiting.
+Only one status request can wait at a time. Its header's upper half is sent at most 18 core cycles after the cycle in which the request takes effect (the rest of a data record that has just started, then the status record), and its last half-word 17 cycles after that. A packet takes at least 66 core cycles, so a second request can never find the first still waiting.
 
 Speed grade 111
 ---------------
@@ -428,7 +428,7 @@ Revision 1.3
 Revision 1.3 is revision 1.2 with link FIFOs of 256 hit words, for the shallow part (release 1.5) that serves the outer tracker layers. Two changes are seen at the registers.
 
 - A hit that finds its link's FIFO holding 256 words is dropped and counted in the link's drop count. A FIFO takes its 256th word without a drop.
-- ``HIGH_WATER`` reads 0 to 256 in the same field, and reads 256 once any link FIFO has been full.
+- ``HIGH_WATER`` reads 0 to 256 in the same field (register table).
 
 ``ID`` reads ``0xDCC4``. Every other register, field, window, the status record with its wrap, ``FLUSH``, the misaddressed-write count in ``CMD_ERRORS[15:8]``, the read-credit rule, the resets and their minimum lengths are those of revision 1.2. The record interval is 18 core cycles with records waiting, as before, so the mean rate that the part sustains is unchanged and only a burst longer than 256 hits on one link is cut shorter.
 
@@ -476,9 +476,11 @@ Resets
      - lane A and the rest
      - none
 
-``rst_n`` is asynchronous. Each clock domain leaves reset through its own synchronizer, at most three cycles of its own clock after ``rst_n`` rises, so 250 ns covers two lane clock cycles for the assertion to reach every register through its synchronizer and leaves margin. While a domain is in reset its port accepts nothing: lane inputs are ignored, ``cmd_in`` is not sampled and the output lanes send idle words, from at most four core cycles after ``rst_n`` falls. The registers and outputs are undefined until the first ``rst_n``. The core leaves reset on the second rising ``clk_core`` edge after ``rst_n`` rises, so ``cmd_phase``, which is low during reset, first changes on the third.
+``rst_n`` is asynchronous. Each clock domain leaves reset through its own synchronizer, at most three cycles of its own clock after ``rst_n`` rises, so 250 ns covers two lane clock cycles for the assertion to reach every register through its synchronizer and leaves margin. While a domain is in reset its port accepts nothing: lane inputs are ignored, ``cmd_in`` is not sampled, the output lanes send idle words and ``cmd_phase`` is low, from at most four core cycles after ``rst_n`` falls. The registers and outputs are undefined until the first ``rst_n``. The core leaves reset on the second rising ``clk_core`` edge after ``rst_n`` rises, so ``cmd_phase`` first changes on the third.
 
-A lane soft reset starts when its ``CONTROL`` bit is set. From that cycle the core holds the lane's FIFOs empty and discards the lane's hits that have not yet reached the packing network. The request then crosses to the lane, which resets its logic, including its FIFO write sides, and acknowledges. Once the acknowledgement has reached the core, the core clears the lane's read pointers. When the bit is cleared, the request is withdrawn once the acknowledgement has been seen, the lane leaves reset, and the hold ends when the lane's release has been acknowledged back to the core. ``LANE_STATUS`` shows the hold. With the lane clock stopped the lane never acknowledges, and the hold stays on until the clock runs again or ``rst_n`` is asserted.
+A lane soft reset starts when its ``CONTROL`` bit is set. From that cycle the core holds the lane's FIFOs empty and discards the lane's hits that have not yet reached the packing network. The request then crosses to the lane, which resets its logic, including its FIFO write sides, and acknowledges. Once the acknowledgement has reached the core, the core clears the lane's read pointers. When the bit is cleared, the request is withdrawn once the acknowledgement has been seen, the lane leaves reset, and the hold ends when the lane's release has been acknowledged back to the core. With the lane clock running, the hold ends at most 4 lane clock cycles and 4 core cycles after the write that clears the bit takes effect. ``LANE_STATUS`` shows the hold. With the lane clock stopped the lane never acknowledges, and the hold stays on until the clock runs again or ``rst_n`` is asserted.
+
+While in soft reset, a lane's receivers keep taking link bits, but the lane reports no symbol and counts no error. A comma whose last bit arrives after the lane has left soft reset aligns its links, even if it began during the hold.
 
 A link entering soft reset counts no drop that the reset causes. Until the lane has reset its FIFO write sides, a hit still reaches its FIFO and is dropped and counted only if that FIFO is full by its own fill. The hits that the hold discards are not counted. Drops counted before the bit was set stand, since the drop counts survive the soft reset.
 

@@ -271,7 +271,7 @@ Timing budgets
    * - input pad edges
      - ``sg13g2_IOPadIn`` rises in 0.14 to 0.22 ns and falls in 0.74 to 0.84 ns at the slow corner; the falling-capture flops see that 0.6 ns gap plus their inverter, so the rising-capture branch carries a matched delay (``sg13g2_dlygate4sd3_1``) to meet the 0.5 ns capture spread
    * - output lanes, data to forwarded clock
-     - the forwarded clock's rising edge follows ``clk_core``'s falling edge, 0.6 ns late at the slow corner, so the output data flops' branch carries a matched delay to meet the 1.0 ns skew target at both corners
+     - the forwarded clock's rising edge follows ``clk_core``'s falling edge; each lane's eight data flops and its forwarded-clock inverter hang on one lane buffer and two leaf buffers (Clock trees), with no matched delay, so that only the leaf nets, the flops, the inverter and the pads lie off the shared clock path; the target is 1.0 ns at both corners
    * - skew
      - ``clk_core`` 0.6 ns; each input lane's 16 capture flops 0.5 ns; each output lane's nine pads 1.0 ns
 
@@ -389,9 +389,9 @@ After every ``rst_n`` of the run, the bench checks three things. The output must
      - Lane A is held with zeros on its links. Its first comma is stepped in 32 steps from 150 ns before to 237.5 ns after the edge at which ``CONTROL`` bit 0 is cleared. A comma received wholly before that edge must align nothing, and a second comma after the status snapshot must align every link.
      - pass; frames leave for a comma that starts 50 ns before the clear or later
    * - drop counts around a lane soft reset
-     - none here
-     - Not checked in ``test=reset_edges``, because a lane soft reset can count one spurious drop before the lane enters reset (README, Open items).
-     - not checked
+     - ``test=directed``
+     - Not in ``test=reset_edges``, whose sweeps stay far from a full FIFO. ``test=directed`` holds nine soft resets of each lane with traffic well below the full level, six of them against the 513th hit of every link, after each of which every ``LINK_COUNT`` must read as before (Tests, Mutants).
+     - pass in the sign-off bench of revision 1.0 (17 of 17 runs in r16)
 
 Each check was seen to fail once on a fault planted in a scratch copy of the bench, which was not committed.
 
@@ -432,12 +432,11 @@ Each check was seen to fail once on a fault planted in a scratch copy of the ben
    * - lane edges predicted half a period late
      - ``lane 1 cut for an edge at 448.323 ns, predicted 460.823 ns``
 
-Some cases cannot be reached from the pins, and the note leaves others open:
+Some cases cannot be reached from the pins, and the runs have limits of their own:
 
 - The cycle in which a pointer crosses is not visible. The ``rst_n`` sweep spans everything from the last bit of a frame to its first word at the pads, and only ``HIGH_WATER`` and the next hits show the pointers afterwards. The lane side of the read pointer is seen only through drops at a full FIFO, which these runs do not reach.
-- ``LANE_STATUS`` is read by a status request, which takes effect at least 66 core cycles after the packet that clears ``CONTROL``. The end of the hold is therefore known only to lie before that snapshot, and the note gives no bound on the handshake.
+- ``LANE_STATUS`` is read by a status request, which takes effect at least 66 core cycles after the packet that clears ``CONTROL``. The end of the hold is therefore seen only to lie before that snapshot.
 - No transfer between clocks is in flight when ``rst_n`` rises, since every FIFO is empty. The first event that crosses is a link's alignment, which needs seven bits (87.5 ns) after the lane's release, while the core leaves reset within 30 ns.
-- The note does not say whether a lane ignores its inputs while it is held in soft reset. A comma that starts 50 ns before the clearing write takes effect, and so arrives while the lane is still held, aligns every link.
 - From a random start with ``rst_n`` high, the assertions ``no_collision`` (packing network) and ``no_push_when_full`` (record buffer) fail at the first ``clk_core`` edge for 10 of 24 seeds, before any reset, so the run uses seed 3. With ``rst_n`` falling before the first clock edge, 2 of 10 seeds sent headers with a random epoch field after the reset, and the same seeds pass when ``rst_n`` falls 120 ns in. We take these for starts in which a reset synchronizer begins asserted: ``rst_n`` then gives it no falling edge in simulation, and a register behind a closed clock gate keeps its value, where the clear of a real register is level-sensitive. The power-up therefore lets every clock run three cycles before ``rst_n`` falls.
 - Only ``cmd_phase`` shows the random start at the pins. The output reads ``0x0000`` before the first clock edge.
 

@@ -194,7 +194,7 @@ The clock trees are built by ``flow/scripts/cts.tcl`` and ``clock_balance.tcl`` 
 
 The routed ECO stage (``flow/scripts/eco.tcl``) runs one more round of leaf balancing on ``clk_core`` with the extracted parasitics, since extraction moves the leaves by up to 0.2 ns against the placement estimate.
 
-Insertion, ``clk_core`` skew, the capture spread and the output skew are measured by ``flow/scripts/clock_skew.tcl`` (``make clock-check`` on the final layout, each corner on its own SPEF). ``clk_core`` skew is given two ways, each held to 0.6 ns: the spread of late arrivals over every register and macro clock pin, and the worst launch and capture pair, with the launch clock late and the capture clock early under the SDC's 5% derates and the common path credited (CRPR), over every register pair that a setup or recovery check joins. ``flow/scripts/clock_slew.tcl`` holds every register clock pin to 150 ps at the typical corner after the tree and on the final layout.
+Insertion, ``clk_core`` skew, the capture spread and the output skew are measured by ``flow/scripts/clock_skew.tcl`` (``make clock-check`` on the final layout, each corner on its own SPEF). ``clk_core`` skew is given two ways, each held to 0.6 ns: the spread of late arrivals over every register and macro clock pin, and the worst launch and capture pair, with the launch clock late and the capture clock early under the SDC's 5% derates and the common path credited (CRPR), over every register pair that a setup or recovery check joins. Each output lane's skew is given the same two ways, each held to 1.0 ns, over the rising and the falling transition of each of its eight data pads and the rising transition of its forwarded clock's pad, less half a period: the spread of late arrivals, and the worst pair of a late and an early arrival under the derates, less the common path pessimism at the last tree pin that the two ends share (the smaller of that pin's rising and falling late-minus-early difference). The four arrivals of each pad are listed in ``6_final_output_lanes_<corner>.txt``. ``flow/scripts/clock_slew.tcl`` holds every register clock pin to 150 ps at the typical corner after the tree and on the final layout.
 
 The sign-off's ``clock_skew_ns`` figure is the largest arrival spread over all clocks, which is ``rx_clk_a``'s: its falling-capture flops beside the pads against the far end of the lane's tree. These registers share no path, so that spread is not a skew that any check sees.
 

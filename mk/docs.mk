@@ -11,7 +11,7 @@ COMMIT ?= $(shell git rev-parse --short HEAD)
 SPEF_SLOW ?= $(DOCS_FLOW)/6_final_slow.spef
 SPEF_FAST ?= $(DOCS_FLOW)/6_final_fast.spef
 
-.PHONY: pad-list pad-list-compact pad-list-shallow datasheet
+.PHONY: pad-list pad-list-compact pad-list-shallow datasheet datasheet-lanes
 
 # Rewrites doc/pad_list.rst (PAD_LIST), and fails where the pads differ from the interface note or the scan plan
 PAD_LIST ?= doc/pad_list.rst
@@ -39,3 +39,9 @@ datasheet:
 	$(PYTHON) flow/scripts/datasheet.py --run $(RUN) --commit $(COMMIT) --flow $(DOCS_FLOW) \
 	  --spef-slow $(SPEF_SLOW) --spef-fast $(SPEF_FAST) --signoff $(DOCS_SIGNOFF) --power $(DOCS_POWER) \
 	  --sdc $(DOCS_SDC) --build $(DOCS_BUILD) --threads $(THREADS)
+
+# Prints the lane skew block alone, from the reports of make clock-check in DOCS_FLOW
+datasheet-lanes:
+	$(if $(RUN),,$(error RUN is not set (the run's name, for example RUN=r07)))
+	$(PYTHON) flow/scripts/datasheet.py --lane-skew --run $(RUN) --commit $(COMMIT) --flow $(DOCS_FLOW) \
+	  --build $(DOCS_BUILD)

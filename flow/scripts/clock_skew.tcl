@@ -337,17 +337,84 @@ foreach clock {rx_clk_a rx_clk_b} lane {a b} {
 }
 
 # Output lanes: the eight data pads and the forwarded clock's pad, whose rising edge leaves half a period
-# after the inverted clk_core edge that launches the data
-foreach lane {0 1} {
-  set half [expr {[get_property [get_clocks clk_core] period] / 2.0}]
-  set times [list [expr {[get_property [get_pins u_pad_tx_fclk${lane}.u_cell/pad] arrival_max_rise] - $half}]]
-  foreach bit {0 1 2 3 4 5 6 7} {
-    lappend times [get_property [get_pins u_pad_tx${lane}_data$bit.u_cell/pad] arrival_max_rise]
-  }
-  set times [lsort -real $times]
-  set skew [expr {[lindex $times end] - [lindex $times 0]}]
-  puts $insertion [format "%-8s %-38s %6d %9.3f %9.3f %9.3f %6.1f  %s" $lane "data and forwarded clock at pads" 9 \
-    [lindex $times 0] [lindex $times end] $skew $output_limit [judge $skew $output_limit]]
+# after the inverted clk_core edge that launches the data. Each data pad counts both its rising and its
+# falling transition, the forwarded clock's pad its rising one. The figure is given two ways, each held to
+# the limit: the spread of late arrivals, and the worst pair of a late and an early arrival under the SDC's
+# derates less the common path pessimism at the last tree pin that the two clock paths share (the smaller
+# of its rising and falling late-minus-early difference, since the two ends may pass it on opposite
+# edges). Every point's four arrivals go to the lane report.
+proc lane_credit {node} {
+  set pin $::tree_pin($node)
+  return [expr {min([get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise], \
+    [get_property $pin arrival_max_fall] - [get_property $pin arrival_min_fall])}]
 }
+
+set lane_report [open $reports/${stage}_output_lanes_$corner.txt w]
+puts $lane_report "$stage, $corner corner, output lane arrivals at the pads in ns (forwarded clock less half a period)"
+set half [expr {[get_property [get_clocks $core_clock] period] / 2.0}]
+foreach lane {0 1} {
+  # Points: name, transition, late arrival, early arrival, clock leaf
+  set points {}
+  set clock_leaf [climb [net_driver [get_pins u_pad_tx_fclk${lane}.u_cell/c2p]] $core_clock]
+  set pad [get_pins u_pad_tx_fclk${lane}.u_cell/pad]
+  lappend points [list tx_fclk$lane rise [expr {[get_property $pad arrival_max_rise] - $half}] \
+    [expr {[get_property $pad arrival_min_rise] - $half}] $clock_leaf]
+  foreach bit {0 1 2 3 4 5 6 7} {
+    set starts {}
+    foreach start [get_fanin -to [get_pins u_pad_tx${lane}_data$bit.u_cell/c2p] -startpoints_only -flat] {
+      if {[dict exists $core_sinks [get_full_name $start]]} {
+        lappend starts $start
+      }
+    }
+    if {[llength $starts] != 1} {
+      error "tx${lane}_data\[$bit\]: [llength $starts] $core_clock registers drive the pad, one expected"
+    }
+    set leaf $sink_leaf([get_full_name [lindex $starts 0]])
+    set pad [get_pins u_pad_tx${lane}_data$bit.u_cell/pad]
+    foreach edge {rise fall} {
+      lappend points [list tx${lane}_data\[$bit\] $edge [get_property $pad arrival_max_$edge] \
+        [get_property $pad arrival_min_$edge] $leaf]
+    }
+  }
+  if {[llength $points] != 17} {
+    error "output lane $lane: [llength $points] pad arrivals, 17 expected"
+  }
+  set lates [lsort -real [lmap point $points { lindex $point 2 }]]
+  set late_spread [expr {[lindex $lates end] - [lindex $lates 0]}]
+  set worst ""
+  foreach late_point $points {
+    foreach early_point $points {
+      if {$late_point eq $early_point} {
+        continue
+      }
+      set node [common_node [lindex $late_point 4] [lindex $early_point 4]]
+      if {$node eq ""} {
+        error "output lane $lane: [lindex $late_point 0] and [lindex $early_point 0] share no clock tree pin"
+      }
+      set credit [lane_credit $node]
+      set skew [expr {[lindex $late_point 2] - [lindex $early_point 3] - $credit}]
+      if {$worst eq "" || $skew > [lindex $worst 0]} {
+        set worst [list $skew $late_point $early_point $node $credit]
+      }
+    }
+  }
+  lassign $worst lane_skew late_point early_point node credit
+  puts $lane_report ""
+  puts $lane_report "lane $lane"
+  puts $lane_report [format "%-16s %-5s %9s %9s  %s" pad edge late_ns early_ns leaf]
+  foreach point $points {
+    puts $lane_report [format "%-16s %-5s %9.3f %9.3f  %s" {*}$point]
+  }
+  puts $lane_report [format "late-arrival spread %.3f ns" $late_spread]
+  puts $lane_report [format "worst pair %.3f ns: %s %s late %.3f, %s %s early %.3f, credit %.3f at %s" $lane_skew \
+    [lindex $late_point 0] [lindex $late_point 1] [lindex $late_point 2] \
+    [lindex $early_point 0] [lindex $early_point 1] [lindex $early_point 3] $credit $node]
+  puts $insertion [format "%-8s %-38s %6d %9.3f %9.3f %9.3f %6.1f  %s" $lane "both data edges, late arrival spread" 17 \
+    [lindex $lates 0] [lindex $lates end] $late_spread $output_limit [judge $late_spread $output_limit]]
+  puts $insertion [format "%-8s %-38s %6d %9.3f %9.3f %9.3f %6.1f  %s" $lane "both data edges, derated, less CRPR" 17 \
+    [lindex $early_point 3] [lindex $late_point 2] $lane_skew $output_limit [judge $lane_skew $output_limit]]
+}
+close $lane_report
 close $insertion
 puts [exec cat $reports/${stage}_insertion_$corner.txt]
+puts [exec cat $reports/${stage}_output_lanes_$corner.txt]

@@ -86,6 +86,7 @@ def timing(figures, corner, key):
 # not know stops the data sheet, so that a new figure of the clock check is noticed and added.
 NUMBER = r"(-?[\d.]+)"
 GROUPS = ("clk_core", "a", "b", "0", "1")
+OUTPUT_MEASURES = ("both data edges, late arrival spread", "both data edges, derated, less CRPR")
 
 
 def clock_check(args):
@@ -119,13 +120,19 @@ def clock_check(args):
                 pair[words[0]] = words[1]
                 continue
             raise DatasheetError(f"{path}: line not parsed: '{text}'")
+        # Each input lane has one row, each output lane the two of OUTPUT_MEASURES
         lanes = {}
         for (group, measure), entry in groups.items():
             if group == "clk_core":
                 continue
-            if group in lanes:
-                raise DatasheetError(f"{path}: two rows for lane {group}")
-            lanes[group] = {**entry, "measure": measure}
+            if group in ("0", "1") and measure not in OUTPUT_MEASURES:
+                raise DatasheetError(f"{path}: unknown row '{measure}' for output lane {group}")
+            if group in lanes and (group in ("a", "b") or measure in lanes[group]):
+                raise DatasheetError(f"{path}: two rows '{measure}' for lane {group}")
+            lanes.setdefault(group, {})[measure] = entry
+        for group in ("0", "1"):
+            if group in lanes and sorted(lanes[group]) != sorted(OUTPUT_MEASURES):
+                raise DatasheetError(f"{path}: output lane {group} has the rows {sorted(lanes[group])}")
         core_pair = groups.get(("clk_core", "worst pair, derated, less CRPR"))
         if core_pair and sorted(pair) != ["capture", "launch"]:
             raise DatasheetError(f"{path}: the clk_core pair row has no launch and capture register")
@@ -286,6 +293,16 @@ def table(title, header, rows, widths=None):
 # FIGURES
 # Each block opens with a comment that names it, the same comment as in doc/datasheet.rst, so that a new run
 # is taken over block by block.
+def lane_skew_block(run, clocks):
+    rows = []
+    for lane, name in (("a", "A, input"), ("b", "B, input"), ("0", "0, output"), ("1", "1, output")):
+        for measure in clocks[CORNERS[0]]["lanes"][lane]:
+            entries = [clocks[corner]["lanes"][lane][measure] for corner in CORNERS]
+            rows.append([name, measure, entries[0]["skew"], entries[1]["skew"], entries[0]["limit"]])
+    return ("lane skew", table(f"Per-lane skew, ``make clock-check`` (ns), {run}",
+                               ["lane", "measure", "slow", "fast", "limit"], rows))
+
+
 def write_blocks(run, pads, clocks, report, drops, power, voltages, benches, chains, crossing_bound):
     blocks = []
 
@@ -367,12 +384,7 @@ def write_blocks(run, pads, clocks, report, drops, power, voltages, benches, cha
         f"Clock insertion from the pad, latest arrival and late-arrival spread (ns), {run}",
         ["clock", "insertion, slow", "spread, slow", "insertion, fast", "spread, fast"], rows)))
 
-    rows = []
-    for lane, name in (("a", "A, input"), ("b", "B, input"), ("0", "0, output"), ("1", "1, output")):
-        entries = [clocks[corner]["lanes"][lane] for corner in CORNERS]
-        rows.append([name, entries[0]["measure"], entries[0]["skew"], entries[1]["skew"], entries[0]["limit"]])
-    blocks.append(("lane skew", table(f"Per-lane skew, ``make clock-check`` (ns), {run}",
-                                      ["lane", "measure", "slow", "fast", "limit"], rows)))
+    blocks.append(lane_skew_block(run, clocks))
 
     idle, workload = power["idle"], power["workload"]
     rows = []
@@ -457,11 +469,25 @@ def main():
                         help="the level's func SDC")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--lane-skew", action="store_true",
+                        help="print the lane skew block alone, from the clock check's reports in --flow")
     args = parser.parse_args()
     args.spef_slow = args.spef_slow or args.flow / "6_final_slow.spef"
     args.spef_fast = args.spef_fast or args.flow / "6_final_fast.spef"
     args.build.mkdir(parents=True, exist_ok=True)
     run = f"{args.run} at ``{args.commit}``"
+
+    if args.lane_skew:
+        try:
+            name, body = lane_skew_block(run, clock_check(args))
+        except DatasheetError as error:
+            print(f"DATASHEET FAIL: {error}")
+            return 1
+        text = f".. datasheet: {name}\n\n{body}\n"
+        (args.build / "lane_skew.rst").write_text(text)
+        print(text)
+        print(f"DATASHEET PASS: lane skew block written to {args.build / 'lane_skew.rst'}")
+        return 0
 
     try:
         clocks = clock_check(args)

@@ -163,16 +163,20 @@ scan-shift:
 
 # Insertion, clk_core skew (late-arrival spread and worst derated pair) and the lane skew table at both
 # corners, on the extracted final layout with each corner's own SPEF
+# Both corners and the slew check run even after a miss, and the target fails if any did.
 clock-check:
-	for corner in slow fast; do \
+	@status=0; for corner in slow fast; do \
+	  rm -f $(FINAL)/reports/6_final_insertion_$$corner.txt $(FINAL)/reports/6_final_output_lanes_$$corner.txt; \
 	  $(FLOW_ENV) STAGE=6_final CORNER=$$corner SPEF=$(CURDIR)/$(FINAL)/6_final_$$corner.spef CLOCK_CHECK=1 \
 	    $(OPENROAD) flow/scripts/clock_report.tcl > $(FINAL)/logs/clock_check_$$corner.log 2>&1 \
-	    || { tail -30 $(FINAL)/logs/clock_check_$$corner.log; exit 1; }; \
-	  cat $(FINAL)/reports/6_final_insertion_$$corner.txt; \
-	done
+	    || { tail -3 $(FINAL)/logs/clock_check_$$corner.log; status=1; }; \
+	  cat $(FINAL)/reports/6_final_insertion_$$corner.txt $(FINAL)/reports/6_final_output_lanes_$$corner.txt \
+	    || status=1; \
+	done; \
 	CHECK_DB=$(FINAL)/6_final.odb SPEF=$(FINAL)/6_final.spef $(FLOW_ENV) $(OPENROAD) flow/scripts/clock_slew.tcl \
-	  > $(FINAL)/logs/clock_slew.log 2>&1 || { tail -5 $(FINAL)/logs/clock_slew.log; exit 1; }
-	grep -A1 '^clock pin slew' $(FINAL)/logs/clock_slew.log
+	  > $(FINAL)/logs/clock_slew.log 2>&1 || { tail -5 $(FINAL)/logs/clock_slew.log; status=1; }; \
+	grep -A1 '^clock pin slew' $(FINAL)/logs/clock_slew.log || status=1; \
+	exit $$status
 
 STARTING_UTILIZATION ?= 53
 

@@ -178,6 +178,8 @@ Clocks
 
 Insertion is the latest arrival at a register clock pin, counted from the clock's edge at its pad, and the spread is the latest less the earliest arrival over the domain's registers (a falling-edge register counts from the falling edge). The specification's limits are 3.5 ns of insertion on every clock and 0.6 ns of ``clk_core`` skew. For a forwarded clock the insertion is its rising edge at its own pad, counted from the falling ``clk_core`` edge at the clock pad. The clock check also takes ``clk_core`` skew over the launch-capture pairs that the timer checks, with the SDC's derates (late launch, early capture) less the common-path pessimism.
 
+Each output lane's skew covers the rising and the falling transition at each of its eight data pads and the rising transition at its forwarded clock's pad, less half a period. It is given two ways, each held to 1.0 ns: the spread of late arrivals, and the worst pair of one transition's late arrival and another's early arrival under the SDC's 5% derates, less the common-path pessimism at the last clock tree pin that the two share. Every pad's four arrivals are in the clock check's ``6_final_output_lanes_slow.txt`` and ``_fast.txt``. The lane skew blocks of every section come from r33, whose final databases are byte for byte those of the runs that each section names. Lane 0's derated figure is over 1.0 ns at the slow corner on every part but the grade: ``tx0_data[0]`` to ``[2]`` pass the scan-out multiplexers of three lane-domain chains and reach their pad cells about 0.4 ns after the other five bits, and each pad falls 0.13 to 0.17 ns ahead of its rise. The grade puts a multiplexer of the same kind ahead of every other data pad (specification, Speed grade 111). It is an open item. The board's window at the pads is the output lanes table above, which the timer computes with the same derates.
+
 .. datasheet: clocks
 
 .. list-table:: Clock insertion from the pad, latest arrival and late-arrival spread (ns), r15 at ``b877fa7``
@@ -221,7 +223,7 @@ Insertion is the latest arrival at a register clock pin, counted from the clock'
 
 .. datasheet: lane skew
 
-.. list-table:: Per-lane skew, ``make clock-check`` (ns), r15 at ``b877fa7``
+.. list-table:: Per-lane skew, ``make clock-check`` (ns), r33 at ``1cf623d``
    :header-rows: 1
 
    * - lane
@@ -240,14 +242,24 @@ Insertion is the latest arrival at a register clock pin, counted from the clock'
      - 0.097
      - 0.5
    * - 0, output
-     - data and forwarded clock at pads
-     - 0.464
-     - 0.169
+     - both data edges, late arrival spread
+     - 0.628
+     - 0.526
+     - 1.0
+   * - 0, output
+     - both data edges, derated, less CRPR
+     - 1.077
+     - 0.695
      - 1.0
    * - 1, output
-     - data and forwarded clock at pads
-     - 0.399
-     - 0.152
+     - both data edges, late arrival spread
+     - 0.564
+     - 0.510
+     - 1.0
+   * - 1, output
+     - both data edges, derated, less CRPR
+     - 0.994
+     - 0.679
      - 1.0
 
 Power
@@ -519,6 +531,8 @@ Speed grade 111 is revision 1.1 with ``clk_core`` and the forwarded clocks at 9.
    * - lane 1, after, fast
      - 3.771
      - 3.332
+
+The grade's output lane skew over both data edges (``make clock-check``, r33 on r22's database, see Clocks): late-arrival spread 0.420 ns on lane 0 and 0.413 ns on lane 1 at the slow corner, 0.467 and 0.483 ns at the fast corner; derated pair less CRPR 0.919 and 0.916 ns slow, 0.659 and 0.668 ns fast, all within 1.0 ns.
 
 .. list-table:: Command interface, times after the rising ``clk_core`` edge at its pad (ns)
    :header-rows: 1
@@ -926,7 +940,7 @@ In r24 at ``bf511d1``, the sign-off's recovery check reads a worst slack of 3.54
 
 .. datasheet compact: lane skew
 
-.. list-table:: Per-lane skew, ``make clock-check`` (ns), r24 at ``bf511d1``
+.. list-table:: Per-lane skew, ``make clock-check`` (ns), r33 at ``1cf623d``
    :header-rows: 1
 
    * - lane
@@ -945,14 +959,24 @@ In r24 at ``bf511d1``, the sign-off's recovery check reads a worst slack of 3.54
      - 0.098
      - 0.5
    * - 0, output
-     - data and forwarded clock at pads
-     - 0.449
-     - 0.160
+     - both data edges, late arrival spread
+     - 0.613
+     - 0.518
+     - 1.0
+   * - 0, output
+     - both data edges, derated, less CRPR
+     - 1.062
+     - 0.687
      - 1.0
    * - 1, output
-     - data and forwarded clock at pads
-     - 0.368
-     - 0.131
+     - both data edges, late arrival spread
+     - 0.532
+     - 0.488
+     - 1.0
+   * - 1, output
+     - both data edges, derated, less CRPR
+     - 0.988
+     - 0.659
      - 1.0
 
 .. datasheet compact: power
@@ -1206,9 +1230,9 @@ Release 1.4 is revision 1.2 made on the compact part's layout in Metal1 to Metal
    * - clock pin slew at typical
      - 104.3 ps
      - 104.3 ps
-   * - output lane data-to-clock skew, slow
-     - lane 0 0.449 ns, lane 1 0.366 ns
-     - lane 0 0.449 ns, lane 1 0.368 ns
+   * - output lane skew over both data edges, slow, late-arrival spread and derated pair (r33)
+     - lane 0 0.613 and 1.062 ns, lane 1 0.529 and 0.986 ns
+     - lane 0 0.613 and 1.062 ns, lane 1 0.532 and 0.988 ns
    * - idle and workload power, standard cells, typical
      - 6.300 mW and 35.811 mW (17.59%)
      - 6.293 mW and 35.797 mW (17.58%)
@@ -1381,7 +1405,7 @@ In r32 at ``4644910``, the sign-off's recovery check reads a worst slack of 3.81
 
 .. datasheet shallow: lane skew
 
-.. list-table:: Per-lane skew, ``make clock-check`` (ns), r32 at ``4644910``
+.. list-table:: Per-lane skew, ``make clock-check`` (ns), r33 at ``1cf623d``
    :header-rows: 1
 
    * - lane
@@ -1400,14 +1424,24 @@ In r32 at ``4644910``, the sign-off's recovery check reads a worst slack of 3.81
      - 0.092
      - 0.5
    * - 0, output
-     - data and forwarded clock at pads
-     - 0.459
-     - 0.162
+     - both data edges, late arrival spread
+     - 0.622
+     - 0.519
+     - 1.0
+   * - 0, output
+     - both data edges, derated, less CRPR
+     - 1.069
+     - 0.687
      - 1.0
    * - 1, output
-     - data and forwarded clock at pads
-     - 0.383
-     - 0.139
+     - both data edges, late arrival spread
+     - 0.549
+     - 0.497
+     - 1.0
+   * - 1, output
+     - both data edges, derated, less CRPR
+     - 0.977
+     - 0.666
      - 1.0
 
 .. datasheet shallow: power

@@ -3,7 +3,7 @@ Shieldbug-DCC releases
 
 Shieldbug-DCC has six releases, each a sign-off level with its own configuration in ``signoff/``. Revision 1.0 is the base design. Revision 1.1 adds the ``FLUSH`` register as an ECO on its routed layout. Speed grade 111 and the compact part are two further layouts of revision 1.1, and revision 1.2 is made on the compact part as a metal-only change. The shallow part (release 1.5) carries revision 1.3, with 256-word FIFOs, in a smaller die.
 
-No release is signed off. Only SIGNOFF PASS counts, and every sign-off so far is SIGNOFF OPEN on the routing check's top-layer item alone. That item counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row in ``signoff/pending``, and ``make layers`` stands in for it. A release run (``signoff run --release``) allows nothing open, so it fails on that row for as long as the row is open. The status history and release notes below were moved here from the README, and ``python3 tests/docs/compare_readme.py`` reports every figure, run, commit, level and ``ID`` of the README at a given commit (``--old-ref``, by default ``c6f70b8``, the last commit with the long README) that appears in neither the README nor this note.
+No release is signed off. Only SIGNOFF PASS counts, and every sign-off so far is SIGNOFF OPEN on the routing check's top-layer item alone. That item counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row in ``signoff/pending``, and ``make layers`` stands in for it. A release run (``signoff run --release``) allows nothing open, so it fails on that row for as long as the row is open. The own clock check, which since r33 takes the output lanes over both data edges, misses output lane 0's derated skew at the slow corner on every level but the grade (`Open items`_, Design and flow); the earlier runs' statements that every own check passed refer to the check of their time, which took rising data edges alone. The status history and release notes below were moved here from the README, and ``python3 tests/docs/compare_readme.py`` reports every figure, run, commit, level and ``ID`` of the README at a given commit (``--old-ref``, by default ``c6f70b8``, the last commit with the long README) that appears in neither the README nor this note.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,8 @@ Targets in detail
 Cells of the README's targets table, in full where the table shortens them:
 
 - Synthesized cells of 1.1: 26,448 in the resynthesized netlist (25,159 logic and flops); 37,923 placed, 571 added to the 37,586 of 1.0 and 234 removed (r16, as r15).
-- Output lanes of the grade: lane 0 0.265 / 0.123 ns, lane 1 0.257 / 0.141 ns (slow / fast), with a valid window of 6.257 and 6.290 ns at the slow corner (3.176 and 3.081 ns each side on lane 0) (r22).
+- Output lane skew over both data edges (r33, each level's final database, ``make clock-check``): see the README's targets table. Before r33 the clock check took each data pad's late rising arrival alone, which read in ns (slow / fast) lane 0 0.464 / 0.169 and lane 1 0.399 / 0.153 on 1.0, 0.464 / 0.169 and 0.399 / 0.152 on 1.1, 0.449 / 0.160 and 0.368 / 0.131 on the compact part, 0.449 / 0.160 and 0.366 / 0.131 on revision 1.2 and 0.459 / 0.162 and 0.383 / 0.139 on the shallow part.
+- Output lanes of the grade: over rising data edges alone, in ns (slow / fast), lane 0 0.265 / 0.123 and lane 1 0.257 / 0.141, with a valid window of 6.257 and 6.290 ns at the slow corner (3.176 and 3.081 ns each side on lane 0) (r22).
 - DRC of 1.0 and the levels built like it: no marker, with 1,098 ``Pad.fR`` markers inside the kit's pad cells not counted (r16).
 - Coverage and mutants of revision 1.2: as 1.0 (86.7% and 80.0%). The 17 planted faults were not judged in r26's record run (disk full), and 17 of 17 were caught in r27's and r28's.
 - ECO size limits, from the patch: 1.1 at most 686 added, 0 moved, 386 removed, 27 resized and 1,647 nets rerouted; 1.2 none added, moved, removed or resized, and 90 nets rerouted. Revision 1.2 met them with 0 added, 0 moved, 0 removed, 0 resized and 90 nets rerouted (targets 0, 0, 0, 0 and 90), on 52 spare cells (r26).
@@ -215,6 +216,9 @@ Each ``make signoff`` since r16 has rebuilt the released databases byte for byte
    * - r28
      - clean clone of ``0d0bb32``
      - all five byte for byte again, each signed off in one run with no kill (``runs/r28_signoff.rst``)
+   * - r33
+     - clean clone of ``60ca352``
+     - all six levels' final DEFs byte for byte as r31 and r32, the clock check over both data edges and the routing check with its row keyed to the top-layer item on each (``runs/r33_rebuild.rst``)
 
 Each power ratio runs the bench of its own revision, 1.0, 1.1 and the compact part at 10 ns and the grade at 9.0 ns.
 
@@ -282,7 +286,7 @@ Open items
 Sign-off and release
 ~~~~~~~~~~~~~~~~~~~~
 
-- Routing: the sign-off command's routing check counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row of each level in ``signoff/pending``, and ``make layers`` stands in and finds no signal or clock segment above Metal5. It was tried again with signoff 1.6d in r26, r27, r28 and r31, on the shallow part's r30 database by the routing check alone, and in r32.
+- Routing: the sign-off command's routing check counts the ports, which are the kit's bond pads on TopMetal2, as signal wiring above Metal5 (41 nets). It stays open on a ``tool:`` row of each level in ``signoff/pending``, and ``make layers`` stands in and finds no signal or clock segment above Metal5. Each level's row is keyed to that item alone (``NAME:routing:top_layer``), so any other routing item fails the sign-off. It was tried again with signoff 1.6d in r26, r27, r28 and r31, on the shallow part's r30 database by the routing check alone, in r32, and in r33 on every level's final database, where the routing check was OPEN with 5 of 6 items passed and only ``top_layer`` open.
 - Release runs: ``signoff run --release`` failed on the routing row alone in r14, r15 and, for all four levels, r25. On r27's build, beside r28, those of revision 1.2 (30 checks passed, 17 faults caught), 1.1 (30 passed, 9 faults caught) and 1.0 (28 passed) failed on the routing row alone too, each with its record check passing (``runs/r27_signoff.rst``, ``runs/r28_signoff.rst``). The release runs of the grade and the compact part on r28's build, made after r28, failed on the routing row alone too (29 checks passed each, 9 faults caught, record rows passing). The shallow part's release run on r32's build, started once its record rows were written, failed on the routing row alone too (29 passed, 24 faults caught, record 17 of 17, 3,211 s, ``runs/r32_shallow.rst``).
 - Revision 1.2's record run with the 17 faults judged is r28's, from ``make signoff``. r27's second, started by hand on r27's build after the out-of-memory killer ended the first, gave the same. r26's had failed on the faults item for lack of disk space.
 - Memory of ``make signoff``: see `Memory of make signoff`_.
@@ -309,6 +313,7 @@ Design and flow
 ~~~~~~~~~~~~~~~
 
 - ``flow/scripts/datasheet.py``, a document generator that feeds no flow stage, was changed for 1.1 to name the start of the worst recovery path.
+- Output lane 0's skew, worst derated pair less CRPR over both data edges, is over 1.0 ns at the slow corner on every level but the grade (r33): 1.077 ns on 1.0 and 1.1, 1.062 ns on the compact part and revision 1.2, 1.069 ns on the shallow part. The output flops' clock arrivals lie within 0.06 ns, but ``tx0_data[0]`` to ``[2]`` pass the scan-out multiplexers of three lane-domain chains (``u_scan_out_tx0_data0`` to ``2``, ``sg13g2_mux2_2``) and reach their pad cells' inputs about 0.4 ns after the other five bits, each pad falls 0.13 to 0.17 ns ahead of its rise, and the 5% derates act on the paths below the lane buffer. Lane 1, whose ``tx1_data[5]`` to ``[7]`` carry the other three such multiplexers, reads 0.977 to 0.994 ns there. Both figures are within 0.70 ns at the fast corner. The grade's ``OUTPUT_LANE_MATCH`` puts a multiplexer of the same kind ahead of every other data pad and reads 0.919 ns; on the other levels that needs a new layout. The misses stand in ``signoff/pending`` as the project's own rows. The late-arrival spread over both edges is within 0.63 ns on every lane.
 - ``scan_en`` is constant in both timing modes. The integration note asks the tester to stop the clocks while it changes (integration note, Scan).
 - Speed grade 111: the margins are thin in places at the slow corner. Output lanes have +0.081 ns after the strobe (lane 0), ``clk_core`` skew over derated pairs is 0.553 ns against 0.6 ns, and hold is +0.060 ns (r22).
 - Compact part, spare groups: it has 62, above the 45 to 50 that the row area alone suggests, because the thin north and south strips and the four channel segments each need their own to keep every row within 150 um of a group.

@@ -8,13 +8,13 @@ The shallow part (release 1.5, revision 1.3) as built by run r32: a 2449.44 um d
 
 ## Parts
 
-No part is signed off. Each sign-off fails only the routing check's top-layer item, which counts the 41 ports (the kit's bond pads on TopMetal2) as wiring above Metal5. It is held on a `tool:` row in `signoff/pending`, so the verdict is SIGNOFF OPEN, `make layers` stands in for it (0 segments above Metal5 on every level), and every release run (`signoff run --release`) fails on it. Each level's history is in the releases note (`doc/releases.rst`).
+No part is signed off. Each sign-off fails only the routing check's top-layer item, which counts the 41 ports (the kit's bond pads on TopMetal2) as wiring above Metal5. It is held on a `tool:` row keyed to that item alone (`NAME:routing:top_layer`) in `signoff/pending`, so the verdict is SIGNOFF OPEN (run r33 on every level's final database), `make layers` stands in for it (0 segments above Metal5 on every level), and every release run (`signoff run --release`) fails on it. Each level's history is in the releases note (`doc/releases.rst`).
 
 | level | release | revision, `ID` | part | verdict | figures from | open |
 |---|---|---|---|---|---|---|
-| `dcc_chip` | 1.0 | 1.0, `0xDCC1` | base design at 100 MHz, die 2963.52 um square | OPEN (r14, r16, r28), release run FAIL | r16 at `e858bad`, as r14 from `cc25409` | routing row, mutants, power estimates |
+| `dcc_chip` | 1.0 | 1.0, `0xDCC1` | base design at 100 MHz, die 2963.52 um square | OPEN (r14, r16, r28), release run FAIL | r16 at `e858bad`, as r14 from `cc25409` | routing row, output lane 0 skew, mutants, power estimates |
 | `dcc_chip_eco` | 1.1 | 1.1, `0xDCC2` | `FLUSH` (`0x0A`) added as an ECO on the routed layout of 1.0 | OPEN (r15, r16, r28), release run FAIL | r16 at `e858bad`, as r15 from `b877fa7` | as 1.0 |
-| `dcc_chip_111` | 1.2 | 1.1, `0xDCC2` | speed grade 111: 1.1 at 9.0 ns (111.1 MHz) in the outline of 1.0 | OPEN (r22, r28), release run FAIL | r22 at `862a96c` | as 1.0, thin margins |
+| `dcc_chip_111` | 1.2 | 1.1, `0xDCC2` | speed grade 111: 1.1 at 9.0 ns (111.1 MHz) in the outline of 1.0 | OPEN (r22, r28), release run FAIL | r22 at `862a96c` | routing row, mutants, power estimates, thin margins |
 | `dcc_chip_compact` | 1.3 | 1.1, `0xDCC2` | 1.1 at 100 MHz, die 2691.36 um square for 70% utilization, 62 spare groups | OPEN (r25, r28), release run FAIL | r24 with `bf511d1`, as r25 | as 1.0, channel A density |
 | `dcc_chip_compact_eco` | 1.4 | 1.2, `0xDCC3` | revision 1.2 on the compact part's spare cells, Metal1 to Metal3 only | OPEN (r27, r28), release run FAIL | r26 with `6eef803`, as r27 and r28 | as 1.0, spare reach |
 | `dcc_chip_shallow` | 1.5 | 1.3, `0xDCC4` | 256-word FIFOs in eight 512x32 SRAMs, die 2449.44 um square, 59 spare groups, metal-programmable `ID` | OPEN (r32), release run FAIL | r32 at `4644910` | as 1.0, bench cases at the pins |
@@ -35,7 +35,7 @@ Run r16 rebuilt the databases of r14 and r15, and runs r25, r27, r28 and r31 tho
 | `clk_core` skew, late-arrival spread | 0.6 ns | 0.366 slow, 0.176 fast | 0.375 slow, 0.170 fast | 0.530 slow, 0.301 fast | 0.311 slow, 0.185 fast | 0.311 slow, 0.185 fast | 0.414 slow, 0.293 fast | met |
 | `clk_core` skew, worst pair with derates, less CRPR | 0.6 ns | 0.474 slow, 0.230 fast | 0.468 slow, 0.232 fast | 0.553 slow, 0.311 fast | 0.416 slow, 0.231 fast | 0.416 slow, 0.238 fast | 0.410 slow, 0.220 fast | met |
 | input lane capture spread | 0.5 ns per lane | lane A 0.191 / 0.088, lane B 0.177 / 0.097 (slow / fast) | lane A 0.191 / 0.088, lane B 0.177 / 0.097 | lane A 0.182 / 0.086, lane B 0.195 / 0.101 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | lane A 0.206 / 0.093, lane B 0.194 / 0.098 | lane A 0.195 / 0.090, lane B 0.176 / 0.092 | met |
-| output lane data-to-clock skew | 1.0 ns per lane | lane 0 0.464 / 0.169, lane 1 0.399 / 0.153 (slow / fast) | lane 0 0.464 / 0.169, lane 1 0.399 / 0.152 | lane 0 0.265 / 0.123, lane 1 0.257 / 0.141 | lane 0 0.449 / 0.160, lane 1 0.368 / 0.131 | lane 0 0.449 / 0.160, lane 1 0.366 / 0.131 | lane 0 0.459 / 0.162, lane 1 0.383 / 0.139 | met |
+| output lane data-to-clock skew, both data edges (r33 on each level's database; late-arrival spread, then derated pair less CRPR) | 1.0 ns per lane, both corners | slow: lane 0 0.628 and 1.077, lane 1 0.564 and 0.994; fast: 0.526 and 0.695, 0.511 and 0.680 | slow: lane 0 0.628 and 1.077, lane 1 0.564 and 0.994; fast: 0.526 and 0.695, 0.510 and 0.679 | slow: lane 0 0.420 and 0.919, lane 1 0.413 and 0.916; fast: 0.467 and 0.659, 0.483 and 0.668 | slow: lane 0 0.613 and 1.062, lane 1 0.532 and 0.988; fast: 0.518 and 0.687, 0.488 and 0.659 | slow: lane 0 0.613 and 1.062, lane 1 0.529 and 0.986; fast: 0.518 and 0.687, 0.488 and 0.658 | slow: lane 0 0.622 and 1.069, lane 1 0.549 and 0.977; fast: 0.519 and 0.687, 0.497 and 0.666 | missed: lane 0's derated pair at the slow corner on every level but the grade (`signoff/pending`) |
 | clock pin slew at typical | 150 ps | 129.4 ps, 0 pins over | 129.4 ps, 0 pins over | 103.1 ps, 0 pins over | 104.3 ps, 0 pins over | 104.3 ps, 0 pins over | 127.0 ps, 0 pins over | met |
 | idle-to-full standard-cell power | 20% | 18.08% (idle 6.655 mW, workload 36.811 mW) | 18.09% (idle 6.669 mW, workload 36.870 mW) | 17.69% (idle 6.725 mW, workload 38.017 mW), bench at 9.0 ns | 17.58% (idle 6.293 mW, workload 35.797 mW) | 17.59% (idle 6.300 mW, workload 35.811 mW), bench of 1.2 | 17.65% (idle 6.109 mW, workload 34.614 mW), bench of 1.3 | met |
 | static IR drop | 3% per rail | `VDD` 0.40%, `VSS` 0.37%, fed from the supply pads | `VDD` 0.40%, `VSS` 0.37% | `VDD` 0.39%, `VSS` 0.36% | `VDD` 0.54%, `VSS` 0.66% | `VDD` / `VSS` worst 0.66% (7.891 mV) | `VDD` 0.50%, `VSS` 0.38% | met |
@@ -86,6 +86,7 @@ Mutants and coverage run on the newest sources alone. Those of the older revisio
 The detail of each item is in the releases note, Open items, unless another place is named.
 
 - Routing top-layer item on a `tool:` row of every level (`signoff/pending`).
+- Output lane 0's derated skew over both data edges at the slow corner: 1.062 to 1.077 ns against 1.0 ns on every level but the grade, since the scan-out multiplexers of three lane-domain chains put about 0.4 ns more on `tx0_data[0]` to `[2]` than on the other five bits; the grade's matching multiplexers on the other pads (`OUTPUT_LANE_MATCH`) even this (0.919 ns), which on the other levels needs a new layout (`signoff/pending`, `runs/r33_rebuild.rst`).
 - Release runs fail on the routing row (releases note, Open items).
 - Revision 1.2's record run with its faults judged is r28's (`runs/r27_signoff.rst`).
 - Seven or eight mutants survive in each revision (`tests/README.rst`, Mutants).

@@ -61,7 +61,7 @@ The plan was reviewed before any RTL was written, by working concrete cases thro
      - Output skew: the forwarded clock's rising edge comes from ``clk_core``'s falling edge, 0.6 ns late at the slow corner, which with derate uses most of the 1.0 ns budget.
      - medium
      - Each output lane's eight data flops and its forwarded-clock inverter on one lane buffer and two leaf buffers, with no matched delay (specification, Clock trees); board clock edge rate and duty cycle in the interface note and the SDC.
-     - ``make clock-check``, lane skew table, output data-to-clock skew at both corners: lane 0 0.464 and 0.169 ns, lane 1 0.399 and 0.153 ns in run r14
+     - ``make clock-check``, lane skew table, output data-to-clock skew over both data edges at both corners, on 1.0's database in run r33: derated pair less CRPR lane 0 1.077 and 0.695 ns, lane 1 0.994 and 0.680 ns (late-arrival spread 0.628, 0.526, 0.564 and 0.511 ns); lane 0 is over 1.0 ns at the slow corner, from the scan-out multiplexers on ``tx0_data[0]`` to ``[2]``, and stays open (``signoff/pending``)
    * - 11
      - ``clk_core`` insertion from the north-centre pad to the far end of channel B reaches 3.25 to 3.6 ns with a stock tree, against the 3.5 ns cap.
      - medium

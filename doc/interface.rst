@@ -298,7 +298,7 @@ Registers are 16 bits wide. A write to a read-only or unmapped address is ignore
      - ``HIGH_WATER``
      - read, write clears
      - ``0x0000``
-     - highest fill of any link FIFO seen by the read side, 0 to 512 (0 to 256 in revision 1.3). It reads 512 (256) once a FIFO has been full while its link was not being read. The read side subtracts its own read pointer from the write pointer as it arrives across the clock crossing, about 100 ns late, so a FIFO that fills while it is being read can read up to about ten words below its depth
+     - highest fill of any link FIFO seen by the read side, 0 to 512 (0 to 256 in revision 1.3). It reads 512 (256) once a FIFO has been full while its link was not being read. The write side fills to the depth against a read pointer that reaches it up to two lane clock cycles late, and the read side subtracts its current read pointer from a write pointer that reaches it up to one lane clock and three core cycles late, so a FIFO that fills while it is being read can read up to about ten words below its depth (one read a core cycle over those 100 ns)
    * - ``0x09``
      - ``ALIGNED``
      - read

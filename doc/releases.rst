@@ -20,42 +20,42 @@ No release is signed off. Only SIGNOFF PASS counts, and every sign-off so far is
      - 1.0, ``0xDCC1``
      - ``cc25409``, documents ``e33694f``
      - r14, rebuilt by r16 at ``e858bad``
-     - r28, SIGNOFF OPEN (27 passed)
+     - r33, SIGNOFF OPEN (28 passed)
      - r27's build, SIGNOFF FAIL on routing (28 passed)
    * - 1.1
      - ``dcc_chip_eco``
      - 1.1, ``0xDCC2``
      - ``b877fa7``
      - r15, rebuilt by r16 at ``e858bad``
-     - r28, SIGNOFF OPEN (29 passed, 9 faults)
+     - r33, SIGNOFF OPEN (30 passed, 9 faults)
      - r27's build, SIGNOFF FAIL on routing (30 passed)
    * - 1.2
      - ``dcc_chip_111``
      - 1.1, ``0xDCC2``
      - ``862a96c``
      - r22
-     - r28, SIGNOFF OPEN (28 passed, 9 faults)
+     - r33, SIGNOFF OPEN (29 passed, 9 faults)
      - r28's build, SIGNOFF FAIL on routing (29 passed, 9 faults, record rows passing)
    * - 1.3
      - ``dcc_chip_compact``
      - 1.1, ``0xDCC2``
      - ``bf511d1``
      - r24, signed off with its record by r25
-     - r28, SIGNOFF OPEN (28 passed, 9 faults)
+     - r33, SIGNOFF OPEN (29 passed, 9 faults)
      - r28's build, SIGNOFF FAIL on routing (29 passed, 9 faults, record rows passing)
    * - 1.4
      - ``dcc_chip_compact_eco``
      - 1.2, ``0xDCC3``
      - stage scripts ``6eef803``, spare check ``f3d22a6``
      - r26, signed off by r27 and r28
-     - r28, SIGNOFF OPEN (29 passed, 17 faults)
+     - r33, SIGNOFF OPEN (30 passed, 17 faults)
      - r27's build, SIGNOFF FAIL on routing (30 passed)
    * - 1.5
      - ``dcc_chip_shallow``
      - 1.3, ``0xDCC4``
      - ``4644910`` (flow inputs of ``b0e1d56``)
      - r32 (r30 before the spares were held FIRM)
-     - r32, SIGNOFF OPEN (28 passed, 24 faults)
+     - r33, SIGNOFF OPEN (29 passed, 24 faults)
      - r32's build, SIGNOFF FAIL on routing (29 passed, 24 faults, record rows passing)
 
 The release runs of the grade and the compact part on r28's build (same databases as r22 and r25, clone of ``0d0bb32``) were run after r28 with ``signoff run ... --release -j 2``: each gave SIGNOFF FAIL with 29 checks passed, the 9 faults caught and the record rows passing, and the routing check's top-layer item failed.

@@ -265,3 +265,11 @@ With ideal clocks the ``tx_fclk`` groups are not a timing result: only the data 
      - 0
      - 0 (DRC 3 of 3, LVS 22 of 22)
      - 25,864 synthesized, 36,457 placed (708 spares), 697,662 um2 of standard cells
+   * - r33
+     - clean clone of ``60ca352`` (layouts), checks with ``1cf623d``
+     - every level to its GDS; clock check, layers, routing check and full sign-off of each level
+     - as r16, r22, r24, r26 and r32; SIGNOFF OPEN on the routing row alone, now keyed to ``top_layer``, on all six levels; output lane 0's derated skew 1.062 to 1.077 ns at the slow corner on five levels (``runs/r33_rebuild.rst``)
+     - as those runs
+     - 0
+     - every final DEF byte for byte its released one (DRC 3 of 3 and LVS clean on each)
+     - as those runs

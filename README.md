@@ -12,12 +12,12 @@ No part is signed off. Each sign-off fails only the routing check's top-layer it
 
 | level | release | revision, `ID` | part | verdict | figures from | open |
 |---|---|---|---|---|---|---|
-| `dcc_chip` | 1.0 | 1.0, `0xDCC1` | base design at 100 MHz, die 2963.52 um square | OPEN (r14, r16, r28), release run FAIL | r16 at `e858bad`, as r14 from `cc25409` | routing row, output lane 0 skew, mutants, power estimates |
-| `dcc_chip_eco` | 1.1 | 1.1, `0xDCC2` | `FLUSH` (`0x0A`) added as an ECO on the routed layout of 1.0 | OPEN (r15, r16, r28), release run FAIL | r16 at `e858bad`, as r15 from `b877fa7` | as 1.0 |
-| `dcc_chip_111` | 1.2 | 1.1, `0xDCC2` | speed grade 111: 1.1 at 9.0 ns (111.1 MHz) in the outline of 1.0 | OPEN (r22, r28), release run FAIL | r22 at `862a96c` | routing row, mutants, power estimates, thin margins |
-| `dcc_chip_compact` | 1.3 | 1.1, `0xDCC2` | 1.1 at 100 MHz, die 2691.36 um square for 70% utilization, 62 spare groups | OPEN (r25, r28), release run FAIL | r24 with `bf511d1`, as r25 | as 1.0, channel A density |
-| `dcc_chip_compact_eco` | 1.4 | 1.2, `0xDCC3` | revision 1.2 on the compact part's spare cells, Metal1 to Metal3 only | OPEN (r27, r28), release run FAIL | r26 with `6eef803`, as r27 and r28 | as 1.0, spare reach |
-| `dcc_chip_shallow` | 1.5 | 1.3, `0xDCC4` | 256-word FIFOs in eight 512x32 SRAMs, die 2449.44 um square, 59 spare groups, metal-programmable `ID` | OPEN (r32), release run FAIL | r32 at `4644910` | as 1.0, bench cases at the pins |
+| `dcc_chip` | 1.0 | 1.0, `0xDCC1` | base design at 100 MHz, die 2963.52 um square | OPEN (r14, r16, r28, r33), release run FAIL | r16 at `e858bad`, as r14 from `cc25409` | routing row, output lane 0 skew, mutants, power estimates |
+| `dcc_chip_eco` | 1.1 | 1.1, `0xDCC2` | `FLUSH` (`0x0A`) added as an ECO on the routed layout of 1.0 | OPEN (r15, r16, r28, r33), release run FAIL | r16 at `e858bad`, as r15 from `b877fa7` | as 1.0 |
+| `dcc_chip_111` | 1.2 | 1.1, `0xDCC2` | speed grade 111: 1.1 at 9.0 ns (111.1 MHz) in the outline of 1.0 | OPEN (r22, r28, r33), release run FAIL | r22 at `862a96c` | routing row, mutants, power estimates, thin margins |
+| `dcc_chip_compact` | 1.3 | 1.1, `0xDCC2` | 1.1 at 100 MHz, die 2691.36 um square for 70% utilization, 62 spare groups | OPEN (r25, r28, r33), release run FAIL | r24 with `bf511d1`, as r25 | as 1.0, channel A density |
+| `dcc_chip_compact_eco` | 1.4 | 1.2, `0xDCC3` | revision 1.2 on the compact part's spare cells, Metal1 to Metal3 only | OPEN (r27, r28, r33), release run FAIL | r26 with `6eef803`, as r27 and r28 | as 1.0, spare reach |
+| `dcc_chip_shallow` | 1.5 | 1.3, `0xDCC4` | 256-word FIFOs in eight 512x32 SRAMs, die 2449.44 um square, 59 spare groups, metal-programmable `ID` | OPEN (r32, r33), release run FAIL | r32 at `4644910` | as 1.0, bench cases at the pins |
 
 ## Targets
 
@@ -50,7 +50,7 @@ Each power ratio runs the bench of its own revision. The flow times each corner 
 
 The project needs the installed sign-off command `signoff` (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2` with `$FLOW_HOME/platforms/ihp-sg13g2`. Only SIGNOFF PASS counts as signed off.
 
-`make signoff` builds every level from its sources to the hand-off views and runs the sign-off command, the own checks and the reset seeds of each (`RECORD=--record` renews `runs/signoff.csv`). The five sign-offs with planted faults share `SIGNOFF_SLOTS` (3) slots and start only with `SIGNOFF_MIN_FREE_GB` (16) of memory available. With six levels it has not yet run to its end: run r31 was cut off by the machine's shutdown after every flow and two sign-offs (`runs/r31_signoff.rst`). The targets of each level:
+`make signoff` builds every level from its sources to the hand-off views and runs the sign-off command, the own checks and the reset seeds of each (`RECORD=--record` renews `runs/signoff.csv`). The five sign-offs with planted faults share `SIGNOFF_SLOTS` (3) slots and start only with `SIGNOFF_MIN_FREE_GB` (16) of memory available. `make clock-check` fails on output lane 0's skew on five levels (open item), so `make signoff` ends with a nonzero status once its own checks run. With six levels it has not yet run to its end: run r31 was cut off by the machine's shutdown after every flow and two sign-offs (`runs/r31_signoff.rst`). The targets of each level:
 
 | level | build | sign-off and own checks | other |
 |---|---|---|---|

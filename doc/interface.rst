@@ -123,7 +123,7 @@ Links
 
 Each link carries 8b10b code groups (IEEE Std 802.3, clause 36) at 80 Mb/s. A link bit is captured at each edge of the lane clock, and the bit taken at a rising edge comes before the bit taken at the following falling edge. Code-group bits are sent in the order ``a`` first to ``j`` last.
 
-The only control symbol is the comma K28.5. The receiver looks for the comma sequence (``0011111`` or ``1100000`` in bits ``abcdeif``) at every bit offset and aligns its symbol boundary to the last comma found. Symbols completed at the old boundary are reported as usual, and the symbol in progress when the boundary moves is discarded without a count. K28.1 and K28.7 also carry the sequence, so they move the boundary, but they decode as code errors. Running disparity is taken from each K28.5: after its RD- form the running disparity is positive, after its RD+ form negative, and a comma is never a disparity error. A link is aligned from its first K28.5. It loses alignment after four code errors with no other symbol between them. An unaligned link reports no symbols and counts no line errors until the next K28.5.
+The only control symbol is the comma K28.5. The receiver looks for the comma sequence (``0011111`` or ``1100000`` in bits ``abcdeif``) at every bit offset and aligns its symbol boundary to the last comma found. The boundary moves in the lane clock cycle (a rising edge and the falling edge after it) that takes the comma's last bit. A symbol at the old boundary whose last bit was taken in an earlier cycle is reported as usual; any other, including one whose last bit is taken in that same cycle, is discarded without a count. K28.1 and K28.7 also carry the sequence, so they move the boundary, but they decode as code errors. Running disparity is taken from each K28.5: after its RD- form the running disparity is positive, after its RD+ form negative, and a comma is never a disparity error. A link is aligned from its first K28.5. It loses alignment after four code errors with no other symbol between them. An unaligned link reports no symbols and counts no line errors until the next K28.5.
 
 Per symbol the receiver reports one of the following.
 
@@ -478,7 +478,7 @@ Resets
 
 ``rst_n`` is asynchronous. Each clock domain leaves reset through its own synchronizer, at most three cycles of its own clock after ``rst_n`` rises, so 250 ns covers two lane clock cycles for the assertion to reach every register through its synchronizer and leaves margin. While a domain is in reset its port accepts nothing: lane inputs are ignored, ``cmd_in`` is not sampled, the output lanes send idle words and ``cmd_phase`` is low, from at most four core cycles after ``rst_n`` falls. The registers and outputs are undefined until the first ``rst_n``. The core leaves reset on the second rising ``clk_core`` edge after ``rst_n`` rises, so ``cmd_phase`` first changes on the third.
 
-A lane soft reset starts when its ``CONTROL`` bit is set. From that cycle the core holds the lane's FIFOs empty and discards the lane's hits that have not yet reached the packing network. The request then crosses to the lane, which resets its logic, including its FIFO write sides, and acknowledges. Once the acknowledgement has reached the core, the core clears the lane's read pointers. When the bit is cleared, the request is withdrawn once the acknowledgement has been seen, the lane leaves reset, and the hold ends when the lane's release has been acknowledged back to the core. With the lane clock running, the hold ends at most 4 lane clock cycles and 4 core cycles after the write that clears the bit takes effect. ``LANE_STATUS`` shows the hold. With the lane clock stopped the lane never acknowledges, and the hold stays on until the clock runs again or ``rst_n`` is asserted.
+A lane soft reset starts when its ``CONTROL`` bit is set. From that cycle the core holds the lane's FIFOs empty and discards the lane's hits that have not yet reached the packing network. The request then crosses to the lane, which resets its logic, including its FIFO write sides, and acknowledges. Once the acknowledgement has reached the core, the core clears the lane's read pointers. When the bit is cleared, the request is withdrawn once the acknowledgement has been seen, the lane leaves reset, and the hold ends when the lane's release has been acknowledged back to the core. With the lane clock running, the hold ends at most 5 lane clock cycles and 5 core cycles after the write that clears the bit takes effect: 4 of each through the handshake's flops, and one more of each for a synchronizer whose first stage goes metastable and resolves to the old value. ``LANE_STATUS`` shows the hold. With the lane clock stopped the lane never acknowledges, and the hold stays on until the clock runs again or ``rst_n`` is asserted.
 
 While in soft reset, a lane's receivers keep taking link bits, but the lane reports no symbol and counts no error. A comma whose last bit arrives after the lane has left soft reset aligns its links, even if it began during the hold.
 

@@ -313,7 +313,7 @@ Design and flow
 ~~~~~~~~~~~~~~~
 
 - ``flow/scripts/datasheet.py``, a document generator that feeds no flow stage, was changed for 1.1 to name the start of the worst recovery path.
-- Output lane 0's skew, worst derated pair less CRPR over both data edges, is over 1.0 ns at the slow corner on every level but the grade (r33): 1.077 ns on 1.0 and 1.1, 1.062 ns on the compact part and revision 1.2, 1.069 ns on the shallow part. The output flops' clock arrivals lie within 0.06 ns, but ``tx0_data[0]`` to ``[2]`` pass the scan-out multiplexers of three lane-domain chains (``u_scan_out_tx0_data0`` to ``2``, ``sg13g2_mux2_2``) and reach their pad cells' inputs about 0.4 ns after the other five bits, each pad falls 0.13 to 0.17 ns ahead of its rise, and the 5% derates act on the paths below the lane buffer. Lane 1, whose ``tx1_data[5]`` to ``[7]`` carry the other three such multiplexers, reads 0.977 to 0.994 ns there. Both figures are within 0.70 ns at the fast corner. The grade's ``OUTPUT_LANE_MATCH`` puts a multiplexer of the same kind ahead of every other data pad and reads 0.919 ns; on the other levels that needs a new layout. The misses stand in ``signoff/pending`` as the project's own rows. The late-arrival spread over both edges is within 0.63 ns on every lane.
+- Output lane 0's skew, worst derated pair less CRPR over both data edges, is over 1.0 ns at the slow corner on every level but the grade (r33): 1.077 ns on 1.0 and 1.1, 1.062 ns on the compact part and revision 1.2, 1.069 ns on the shallow part. The output flops' clock arrivals lie within 0.06 ns, but ``tx0_data[0]`` to ``[2]`` pass the scan-out multiplexers of three lane-domain chains (``u_scan_out_tx0_data0`` to ``2``, ``sg13g2_mux2_2``) and reach their pad cells' inputs about 0.4 ns after the other five bits, each pad falls 0.13 to 0.17 ns ahead of its rise, and the 5% derates act on the paths below the lane buffer. Lane 1, whose ``tx1_data[5]`` to ``[7]`` carry the other three such multiplexers, reads 0.977 to 0.994 ns there. Both figures are within 0.70 ns at the fast corner. The grade's ``OUTPUT_LANE_MATCH`` puts a multiplexer of the same kind ahead of every other data pad and reads 0.919 ns; on the other levels that needs a new layout. The misses stand in ``signoff/pending`` as the project's own rows ``clock_check_NAME_output_lane_0``. The late-arrival spread over both edges is within 0.63 ns on every lane.
 - ``scan_en`` is constant in both timing modes. The integration note asks the tester to stop the clocks while it changes (integration note, Scan).
 - Speed grade 111: the margins are thin in places at the slow corner. Output lanes have +0.081 ns after the strobe (lane 0), ``clk_core`` skew over derated pairs is 0.553 ns against 0.6 ns, and hold is +0.060 ns (r22).
 - Compact part, spare groups: it has 62, above the 45 to 50 that the row area alone suggests, because the thin north and south strips and the four channel segments each need their own to keep every row within 150 um of a group.

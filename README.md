@@ -86,7 +86,7 @@ Mutants and coverage run on the newest sources alone. Those of the older revisio
 The detail of each item is in the releases note, Open items, unless another place is named.
 
 - Routing top-layer item on a `tool:` row of every level (`signoff/pending`).
-- Output lane 0's derated skew over both data edges at the slow corner: 1.062 to 1.077 ns against 1.0 ns on every level but the grade, since the scan-out multiplexers of three lane-domain chains put about 0.4 ns more on `tx0_data[0]` to `[2]` than on the other five bits; the grade's matching multiplexers on the other pads (`OUTPUT_LANE_MATCH`) even this (0.919 ns), which on the other levels needs a new layout (`signoff/pending`, `runs/r33_rebuild.rst`).
+- Output lane 0's derated skew over both data edges at the slow corner: 1.062 to 1.077 ns against 1.0 ns on every level but the grade, since the scan-out multiplexers of three lane-domain chains put about 0.4 ns more on `tx0_data[0]` to `[2]` than on the other five bits; the grade's matching multiplexers on the other pads (`OUTPUT_LANE_MATCH`) even this (0.919 ns), which on the other levels needs a new layout (`clock_check_NAME_output_lane_0` in `signoff/pending`, `runs/r33_rebuild.rst`).
 - Release runs fail on the routing row (releases note, Open items).
 - Revision 1.2's record run with its faults judged is r28's (`runs/r27_signoff.rst`).
 - Seven or eight mutants survive in each revision (`tests/README.rst`, Mutants).
